@@ -5,7 +5,7 @@
 package gemm_pkg;
 
   // Array size
-  localparam int K           = 4;
+  localparam int K           = 8;
   localparam int SLICES_BEAT = 8 / K;
   localparam int SLICE_W     = 64 * K;
   localparam int LANE_OP_W   = 2 * 8 * K;
