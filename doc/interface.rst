@@ -1,0 +1,636 @@
+.. ============================================================================
+.. interface.rst -- ports, commands, registers and ordering rules
+.. ============================================================================
+
+#######################
+Interface specification
+#######################
+
+This document gives everything the engine shows at its ports, at both levels,
+fully enough to verify it. The arithmetic on the values is defined in the
+arithmetic specification, and the engine's structure in the specification.
+Bit ranges are written [high:low], ``[x +: w]`` is the w bits from bit x up, and
+all numbers in 0x are hexadecimal. K is the package parameter (planned 4) and
+SPB = 8/K is the number of slices in a beat.
+
+==================
+1. Top-level ports
+==================
+
+The ports of ``gemm_engine`` are listed below. A budget is the input delay of
+an input (the time after the clock edge at which it arrives) or the output
+delay of an output (the time the receiver needs before the next edge). Budgets
+count from the mean clock arrival at the port registers, apply in the ``func``
+mode, and are 5 ns for every port in the ``shift`` mode. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs load 5 fF.
+
++---------------+-----+-------+--------------------------------+-----------------------+
+| Port          | Dir | Width | Edge                           | Budget                |
++===============+=====+=======+================================+=======================+
+| ``clk``       | in  | 1     | south, at the east corner      | driven by             |
+|               |     |       |                                | ``BUFx4_ASAP7_75t_R`` |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``rst_n``     | in  | 1     | west                           | 625 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``cmd_valid`` | in  | 1     | west                           | 680 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``cmd_data``  | in  | 64    | west                           | 680 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``cmd_ready`` | out | 1     | west                           | 680 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``rsp_valid`` | out | 1     | west                           | 680 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``rsp_data``  | out | 64    | west                           | 680 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``rsp_ready`` | in  | 1     | west                           | 680 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``a_valid``   | in  | 1     | west                           | 500 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``a_data``    | in  | 512   | west, the bytes of row i       | 500 ps                |
+|               |     |       | facing tile row i div 2        |                       |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``a_ready``   | out | 1     | west                           | 500 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``b_valid``   | in  | 1     | north                          | 500 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``b_data``    | in  | 512   | north, the bytes of column j   | 500 ps                |
+|               |     |       | facing tile column j div 2     |                       |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``b_ready``   | out | 1     | north                          | 500 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``wr_valid``  | out | 8     | east, north part               | 560 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``wr_addr``   | out | 96    | east, north part               | 560 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``wr_data``   | out | 512   | east, north part               | 560 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``wr_ready``  | in  | 8     | east, north part               | 560 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``scan_en``   | in  | 1     | west                           | 625 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``test_mode`` | in  | 1     | west                           | 625 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``scan_in``   | in  | 20    | [15:0] north, [19:16] west     | 625 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+| ``scan_out``  | out | 20    | [15:0] south, [19:16] west     | 625 ps                |
++---------------+-----+-------+--------------------------------+-----------------------+
+
+In the ``func`` mode ``scan_en`` and ``test_mode`` must be 0. The scan chains
+are described in section 12.
+
+============
+2. Transfers
+============
+
+Every stream port uses the same handshake. A transfer takes place at a rising
+edge of ``clk`` at which valid and ready are both high. Once the source raises
+valid, it holds valid and its data unchanged until the transfer, while ready
+may rise and fall freely. This applies to ``cmd``, ``a`` and ``b``, where the
+engine is the receiver, and to ``rsp`` and each bank port, where the engine is
+the source. The only exception is a reset (section 9).
+
+==================
+3. Operand streams
+==================
+
+3.1 Beat layout
+---------------
+
+A beat carries SPB slices of one operand. Slice s of a beat (s from 0 to
+SPB - 1) lies at ``a_data[s*64*K +: 64*K]``. Within a slice, element k (0 to
+K - 1) of row i (0 to 7) is the byte at ``[(i*K + k)*8 +: 8]`` of the slice. B
+beats have the same layout, with column j of B in place of row i of A. The
+sizes for each legal K are listed below.
+
+=  ===  ==========  ============
+K  SPB  Slice bits  Beats a pair
+=  ===  ==========  ============
+2  4    128         ceil(2n/4)
+4  2    256         n
+8  1    512         2n
+=  ===  ==========  ============
+
+3.2 Pairs and jobs
+------------------
+
+A pair is 2n slices, numbered q = 0 to 2n - 1. Slice q belongs to block q mod 2
+and is step q div 2 of that block, so the order is block 0 step 0, block 1
+step 0, block 0 step 1, and so on. Every pair starts in a new beat and takes
+ceil(2n/SPB) beats. When 2n is not a multiple of SPB, the unused slice positions
+of the pair's last beat are ignored and may hold any value. A job of P pairs
+takes P·ceil(2n/SPB) beats on each stream, and the next job's beats follow
+directly.
+
+Beats are taken only for a job that has started. ``a_ready`` and ``b_ready``
+stay low while no started job needs more beats. The two streams are
+independent, and a beat of one stream may be taken ahead of the other's. A
+slice issues when both of its operands are present.
+
+3.3 Results
+-----------
+
+Output element out(i, j) of a block is the lane accumulation over the block's
+n steps, where step s adds the K products of A row i and B column j taken from
+the block's slice at step s (the arithmetic specification, section 2). The A
+operands are read in the job's A format and the B operands in its B format.
+Lane (i, j) lies in tile (i div 2, j div 2), at lane row i mod 2 and lane
+column j mod 2.
+
+3.4 Rate
+--------
+
+With n of 8 or more, and with the operand streams and the banks keeping up,
+one slice issues every cycle, so each stream takes one beat every SPB cycles.
+With n below 8 a pair issues every 16 cycles. The issue rules are given in the
+specification, section 2.8.
+
+==================
+4. Command packets
+==================
+
+4.1 Header
+----------
+
+A packet is a header word followed by ``length`` data words. The header fields
+are listed below.
+
+=======  ============================================================
+Bits     Field
+=======  ============================================================
+[63:56]  opcode
+[55:48]  index: register index, or history address (tensor·16 + slot)
+[47:40]  length: the number of data words that follow, 0 to 255
+[39:24]  tag, copied into every response the packet causes
+[23:0]   ignored
+=======  ============================================================
+
+4.2 Opcodes
+-----------
+
+The opcodes are listed below with their lengths, actions and responses. A
+register or history command that succeeds without a read sends no response.
+
++------+------------+-----------+----------------------------------------+----------------+
+| Code | Name       | Length    | Action                                 | Response       |
++======+============+===========+========================================+================+
+| 0x01 | WRITE_REG  | 1 or more | data word w, bits [31:0], is written   | none           |
+|      |            |           | to register index + w. Bits [63:32]    |                |
+|      |            |           | are ignored.                           |                |
++------+------------+-----------+----------------------------------------+----------------+
+| 0x02 | READ_REG   | 0         | reads register index                   | REG_DATA       |
++------+------------+-----------+----------------------------------------+----------------+
+| 0x03 | WRITE_HIST | 1         | bits [31:0] of the data word are       | none           |
+|      |            |           | written to history address index       |                |
++------+------------+-----------+----------------------------------------+----------------+
+| 0x04 | READ_HIST  | 0         | reads history address index            | HIST_DATA      |
++------+------------+-----------+----------------------------------------+----------------+
+| 0x05 | RUN        | 0         | starts a job with a copy of the staged | JOB_DONE when  |
+|      |            |           | configuration                          | the job        |
+|      |            |           |                                        | completes      |
++------+------------+-----------+----------------------------------------+----------------+
+| 0x06 | SYNC       | 0         | waits until every earlier RUN that     | SYNC_DONE      |
+|      |            |           | started has sent its JOB_DONE          |                |
++------+------------+-----------+----------------------------------------+----------------+
+
+4.3 Framing and order
+---------------------
+
+The length field frames every packet. The engine takes exactly ``length`` data
+words after the header, whatever the opcode and whether the packet is valid,
+so the next header always follows. A packet is acted on when its last word (the
+header when the length is 0) has been transferred.
+
+Commands act strictly in order, and the engine takes no word of a later packet
+until the earlier command has been carried out. The commands below must wait
+for the stated event, and ``cmd_ready`` stays low while they do.
+
++--------------------------------+------------------------------------------------------------+
+| Command                        | Carried out when                                           |
++================================+============================================================+
+| RUN                            | a job context is free, every earlier job on the same       |
+|                                | tensor has committed, and that tensor's window refresh has |
+|                                | finished                                                   |
++--------------------------------+------------------------------------------------------------+
+| history command: WRITE_HIST,   | every earlier RUN has completed (its last word written and |
+| READ_HIST, and a WRITE_REG or  | its amax committed)                                        |
+| READ_REG of a ``HIST_STATE``   |                                                            |
+| register                       |                                                            |
++--------------------------------+------------------------------------------------------------+
+| SYNC                           | every earlier RUN that started has sent its JOB_DONE, and  |
+|                                | SYNC_DONE has been queued                                  |
++--------------------------------+------------------------------------------------------------+
+
+``cmd_ready`` is also low while the response queue is full, whatever the next
+command, and during and after a reset (section 9).
+
+4.4 Errors
+----------
+
+A packet that cannot be carried out is discarded, with all its data words, and
+causes exactly one error response. Nothing else changes. The checks are made in
+the order of the table below, and the first that fails decides the error code.
+
++------+--------------+--------------------------------------------------------------+
+| Code | Name         | Cause                                                        |
++======+==============+==============================================================+
+| 1    | BAD_OPCODE   | the opcode is not one of section 4.2                         |
++------+--------------+--------------------------------------------------------------+
+| 2    | BAD_LENGTH   | the length is wrong for the opcode: 0 for WRITE_REG, other   |
+|      |              | than 1 for WRITE_HIST, other than 0 for the rest             |
++------+--------------+--------------------------------------------------------------+
+| 3    | BAD_REGISTER | READ_REG of an index that is not a register, or WRITE_REG    |
+|      |              | where any of the indices index to index + length - 1 is not  |
+|      |              | a writable register (nothing is then written)                |
++------+--------------+--------------------------------------------------------------+
+| 4    | REFUSED_RUN  | RUN while the staged ``STEPS`` or ``PAIRS`` is 0. No job     |
+|      |              | starts.                                                      |
++------+--------------+--------------------------------------------------------------+
+
+============
+5. Responses
+============
+
+5.1 Response word
+-----------------
+
+Every response is one 64-bit word on ``rsp_data``, laid out as listed below.
+Unused bits are 0. The word has no room for the whole 16-bit tag beside a
+32-bit value, so a response carries the low eight bits of its packet's tag.
+
++---------+--------+------------------------------------------------------------------------+
+| Bits    | Field  | Contents                                                               |
++=========+========+========================================================================+
+| [63:56] | kind   | 0x01 REG_DATA, 0x02 HIST_DATA, 0x03 JOB_DONE, 0x04 SYNC_DONE, 0x0E     |
+|         |        | ERROR                                                                  |
++---------+--------+------------------------------------------------------------------------+
+| [55:48] | index  | REG_DATA: the register index. HIST_DATA: the history address.          |
+|         |        | JOB_DONE: so, two's complement. ERROR: the error code. SYNC_DONE: 0.   |
++---------+--------+------------------------------------------------------------------------+
+| [47:40] | detail | JOB_DONE: the job's tensor in [43:40]. ERROR: the packet's opcode.     |
+|         |        | Otherwise 0.                                                           |
++---------+--------+------------------------------------------------------------------------+
+| [39:32] | tag    | bits [7:0] of the tag of the packet that caused the response (for      |
+|         |        | JOB_DONE, the RUN's tag)                                               |
++---------+--------+------------------------------------------------------------------------+
+| [31:0]  | value  | REG_DATA: the register value. HIST_DATA: the entry. JOB_DONE: the      |
+|         |        | job's amax (FP32). Otherwise 0.                                        |
++---------+--------+------------------------------------------------------------------------+
+
+5.2 Order
+---------
+
+Responses to commands leave in command order, JOB_DONEs leave in RUN order, and
+a SYNC_DONE leaves after the JOB_DONE of every earlier RUN that started. The
+order between a JOB_DONE and the responses of commands that follow its RUN is
+free. The response queue holds four responses.
+
+============
+6. Registers
+============
+
+Every register is 32 bits wide and stores only its fields. Other bits read as
+0 and ignore writes. Signed fields are two's complement.
+
+6.1 Staged configuration
+------------------------
+
+The registers below can be read and written at any time. RUN copies them into
+the new job's context, so later writes never affect a job that has started.
+
++-------+------------+----------------------------------------------+-------+
+| Index | Name       | Fields                                       | Reset |
++=======+============+==============================================+=======+
+| 0x00  | FORMAT     | [0] A format, [1] B format, [2] output       | 0     |
+|       |            | format (0 E4M3, 1 E5M2)                      |       |
++-------+------------+----------------------------------------------+-------+
+| 0x01  | SCALE_A    | [7:0] sa, signed                             | 0     |
++-------+------------+----------------------------------------------+-------+
+| 0x02  | SCALE_B    | [7:0] sb, signed                             | 0     |
++-------+------------+----------------------------------------------+-------+
+| 0x03  | STEPS      | [11:0] n, steps a block                      | 0     |
++-------+------------+----------------------------------------------+-------+
+| 0x04  | PAIRS      | [15:0] P, pairs a job                        | 0     |
++-------+------------+----------------------------------------------+-------+
+| 0x05  | TENSOR     | [3:0] tensor                                 | 0     |
++-------+------------+----------------------------------------------+-------+
+| 0x06  | ROW_BASE   | [11:0]                                       | 0     |
++-------+------------+----------------------------------------------+-------+
+| 0x07  | ROW_STRIDE | [11:0]                                       | 0     |
++-------+------------+----------------------------------------------+-------+
+| 0x08  | COL_BASE   | [11:0]                                       | 0     |
++-------+------------+----------------------------------------------+-------+
+| 0x09  | COL_STRIDE | [11:0]                                       | 0     |
++-------+------------+----------------------------------------------+-------+
+
+6.2 History state
+-----------------
+
+Each tensor t (0 to 15) has the read and write register below. A read or write
+of it is a history command (section 4.3), and a write starts a refresh of the
+tensor's window maximum.
+
++----------+---------------+----------------------------------------+--------------------+
+| Index    | Name          | Fields                                 | Reset              |
++==========+===============+========================================+====================+
+| 0x10 + t | HIST_STATE[t] | [3:0] slot pointer, the next slot to   | pointer 0, count   |
+|          |               | be written. [8:4] count of valid       | 0, field [19:16]   |
+|          |               | entries, 0 to 16 (a written value      | 15 (window 16)     |
+|          |               | above 16 is stored as 16). [19:16]     |                    |
+|          |               | window length minus one (window 1 to   |                    |
+|          |               | 16).                                   |                    |
++----------+---------------+----------------------------------------+--------------------+
+
+6.3 Information
+---------------
+
+The register below is read-only, and a write to it is BAD_REGISTER.
+
++-------+------+--------------------------------------------------+----------------+
+| Index | Name | Fields                                           | Value at K = 4 |
++=======+======+==================================================+================+
+| 0x20  | INFO | [7:0] K, [15:8] number of job contexts (4),      | 0x47450404     |
+|       |      | [31:16] 0x4745                                   |                |
++-------+------+--------------------------------------------------+----------------+
+
+Every other index is not a register. An index above 0xFF, which a WRITE_REG can
+reach through its length, is not a register either.
+
+=======
+7. Jobs
+=======
+
+A RUN that is not refused starts a job once it is carried out (section 4.3).
+The job takes one of four contexts and a copy of the staged configuration. Its
+output scale so is computed at that moment from its tensor's window maximum and
+its output format (the arithmetic specification, section 5).
+
+The job consumes its beats (section 3.2) and writes 32 words for each of its
+pairs (section 8). It completes when its last word has been written and its
+amax (the arithmetic specification, section 4) has been committed to the
+history (the specification, section 3). JOB_DONE is then
+queued with the job's so, tensor, tag and amax, and the context is freed when
+its JOB_DONE enters the response queue. Jobs complete in RUN order.
+
+==============
+8. Bank writes
+==============
+
+8.1 Ports
+---------
+
+Bank b (0 to 7) uses ``wr_valid[b]``, ``wr_addr[12*b +: 12]``,
+``wr_data[64*b +: 64]`` and ``wr_ready[b]``. A word is written at an edge with
+valid and ready both high.
+
+8.2 Words and addresses
+-----------------------
+
+The blocks of a job are numbered g = 2p + blk, where p is the pair (0 to
+P - 1) and blk the block within it. Each block is written once as eight row
+words and once as eight column words, as listed below. All address arithmetic
+is modulo 4096.
+
++----------+---------------+-------------------------+----------------------------+
+| Word     | Bank          | Address                 | Data                       |
++==========+===============+=========================+============================+
+| row i    | i             | ROW_BASE + g·ROW_STRIDE | byte j (bits [8j +: 8]) is |
+|          |               |                         | out(i, j)                  |
++----------+---------------+-------------------------+----------------------------+
+| column j | (j + 4) mod 8 | COL_BASE + g·COL_STRIDE | byte i (bits [8i +: 8]) is |
+|          |               |                         | out(i, j)                  |
++----------+---------------+-------------------------+----------------------------+
+
+Each pair thus puts exactly four words on every bank. Every word is written
+exactly once. The order of the writes on a bank is free, and so is the order
+across banks.
+
+========
+9. Reset
+========
+
+9.1 Timing
+----------
+
+``rst_n`` is sampled at every rising edge of ``clk``. Let edge s be the first
+edge that samples it low, and edge r the first edge after s that samples it
+high. The engine is held in reset for 15 cycles after edge r, so a pulse of one
+cycle holds it for 16. The array then leaves reset over a further seven
+cycles. The ports behave as follows.
+
++--------------------------+--------------------------------------------------------------+
+| Edges                    | Ports                                                        |
++==========================+==============================================================+
+| up to s + 1              | transfers may still take place. Their data is then lost to   |
+|                          | the reset, but a bank word written at these edges stays      |
+|                          | written.                                                     |
++--------------------------+--------------------------------------------------------------+
+| s + 2 to r + 23          | no transfer takes place. ``cmd_ready``, ``a_ready``,         |
+|                          | ``b_ready``, ``rsp_valid`` and every ``wr_valid`` are low.   |
++--------------------------+--------------------------------------------------------------+
+| r + 24 (READY_DELAY =    | ``cmd_ready`` is high and a command word offered is          |
+| 24) and later            | transferred at edge r + 24. ``a_ready`` and ``b_ready`` rise |
+|                          | once a job has started. ``rsp_valid`` and ``wr_valid`` rise  |
+|                          | when a response or a word is due.                            |
++--------------------------+--------------------------------------------------------------+
+
+A source that had raised valid before the reset may drop it at any time from
+edge s on. The engine drops ``rsp_valid`` and ``wr_valid`` without a transfer,
+which is the one exception to section 2.
+
+9.2 Effect
+----------
+
+A reset returns the engine's state as listed below.
+
++--------------------------+----------------------------------------------------------+
+| State                    | After a reset                                            |
++==========================+==========================================================+
+| staged registers         | reset values (section 6.1)                               |
++--------------------------+----------------------------------------------------------+
+| ``HIST_STATE`` registers | pointer 0, count 0, window 16                            |
++--------------------------+----------------------------------------------------------+
+| history SRAM             | unchanged, and unused while the counts are 0. A          |
+|                          | READ_HIST returns the old contents.                      |
++--------------------------+----------------------------------------------------------+
+| jobs and contexts        | discarded, with no JOB_DONE, and all four contexts free  |
++--------------------------+----------------------------------------------------------+
+| partial command packet   | discarded. The first word after the reset is a header.   |
++--------------------------+----------------------------------------------------------+
+| queued responses         | discarded                                                |
++--------------------------+----------------------------------------------------------+
+| operand beats taken      | discarded. The first beat on each stream after the reset |
+|                          | belongs to the first job started after it.               |
++--------------------------+----------------------------------------------------------+
+| words in the bank queues | discarded, never written                                 |
++--------------------------+----------------------------------------------------------+
+| tiles                    | valid bits of the pipelines and the drain cleared, so no |
+|                          | word from before the reset reaches the output path. The  |
+|                          | accumulators and shadows keep their values, which are    |
+|                          | never read before they are loaded again, because a       |
+|                          | block's first step ignores the accumulator.              |
++--------------------------+----------------------------------------------------------+
+
+======================
+10. Requests that meet
+======================
+
+The outcome, or the fact that the order is free, is listed below for every case
+in which two requests meet on one address or resource.
+
++------------------------------------+--------------------------------------------------------+
+| Requests                           | Outcome                                                |
++====================================+========================================================+
+| a commit or refresh and a command  | the commit or refresh goes first and the command       |
+| access on the history SRAM port in | access waits. No result changes, because the waits of  |
+| one cycle                          | section 4.3 already order them.                        |
++------------------------------------+--------------------------------------------------------+
+| READ_HIST, WRITE_HIST or a         | waits until that job has completed, so it reads or     |
+| ``HIST_STATE`` access after a RUN  | overwrites the state after the job's commit            |
+| on any tensor                      |                                                        |
++------------------------------------+--------------------------------------------------------+
+| a history command while a job on   | a history command ahead of the RUN in the command      |
+| the same tensor is in flight       | stream acts before the job starts, and one after it    |
+|                                    | waits for the job's commit. An entry written into the  |
+|                                    | window is used by the next RUN on that tensor, which   |
+|                                    | waits for the refresh.                                 |
++------------------------------------+--------------------------------------------------------+
+| a ``HIST_STATE`` write while a job | waits for the job's commit, then replaces pointer,     |
+| on that tensor is in flight        | count and window as written                            |
++------------------------------------+--------------------------------------------------------+
+| RUN on a tensor with an earlier    | waits. Its so includes the earlier job's amax.         |
+| job not yet committed              |                                                        |
++------------------------------------+--------------------------------------------------------+
+| RUN on a tensor with no job in     | starts when a context is free and overlaps the jobs on |
+| flight                             | other tensors. Its so uses the tensor's current        |
+|                                    | window.                                                |
++------------------------------------+--------------------------------------------------------+
+| RUN while all four contexts are in | waits until a JOB_DONE frees a context                 |
+| use                                |                                                        |
++------------------------------------+--------------------------------------------------------+
+| WRITE_REG of staged registers      | never affects a started job. The next RUN copies the   |
+| while a job runs                   | new values.                                            |
++------------------------------------+--------------------------------------------------------+
+| READ_REG of staged registers while | returns the staged value, not the running job's        |
+| a job runs                         |                                                        |
++------------------------------------+--------------------------------------------------------+
+| a refused RUN among other RUNs     | starts nothing, takes no context and is not waited for |
+|                                    | by SYNC                                                |
++------------------------------------+--------------------------------------------------------+
+| a row word and a column word for   | both are queued. The order of writes on a bank is      |
+| one bank in one cycle              | free.                                                  |
++------------------------------------+--------------------------------------------------------+
+| two words on one bank and one      | both are written. Either may land last.                |
+| address, in one job or two (for    |                                                        |
+| example a stride of 0)             |                                                        |
++------------------------------------+--------------------------------------------------------+
+| a bank not ready for a long time   | its queue fills to its reserved words, the next pair's |
+|                                    | last slices wait at the feeders, the other banks keep  |
+|                                    | writing and no word is lost                            |
++------------------------------------+--------------------------------------------------------+
+| a JOB_DONE and a command response  | the order between them is free. Each keeps its own     |
+| in one cycle                       | order (section 5.2).                                   |
++------------------------------------+--------------------------------------------------------+
+| ``rsp_ready`` held low until the   | ``cmd_ready`` falls. Pairs already issued still write  |
+| response queue is full             | all their words. A completed job keeps its context     |
+|                                    | until its JOB_DONE enters the queue, so new RUNs wait  |
+|                                    | once all contexts are held.                            |
++------------------------------------+--------------------------------------------------------+
+| beats of the next job while the    | taken in stream order. The job boundary follows from   |
+| current job issues                 | the beat counts of section 3.2.                        |
++------------------------------------+--------------------------------------------------------+
+| a reset and any request            | section 9                                              |
++------------------------------------+--------------------------------------------------------+
+
+==================
+11. Tile partition
+==================
+
+11.1 Ports
+----------
+
+The ports of ``gemm_tile`` are listed below, with their widths at K = 4 in
+brackets. Each west and east port pair lies at the same y, and each north and
+south pair at the same x, so that neighbouring tiles connect across a channel
+on one track.
+
+==========================  ===  ==========  ===============================
+Port                        Dir  Width       Edge
+==========================  ===  ==========  ===============================
+``clk``                     in   1           west, middle
+``rst_in_n``                in   1           west
+``rst_out_n``               out  1           east
+``a_in_data``               in   2·8·K [64]  west
+``a_out_data``              out  2·8·K [64]  east
+``a_in_ctrl``               in   6           west
+``a_out_ctrl``              out  6           east
+``b_in_data``               in   2·8·K [64]  north
+``b_out_data``              out  2·8·K [64]  south
+``drain_in_data``           in   64          south
+``drain_in_valid``          in   1           south
+``drain_out_data``          out  64          north
+``drain_out_valid``         out  1           north
+``scan_in``                 in   4           north, at the x of ``scan_out``
+``scan_out``                out  4           south
+``scan_en``, ``test_mode``  in   1 each      any
+``tile_row``                in   2           any
+==========================  ===  ==========  ===============================
+
+11.2 Fields
+-----------
+
+The fields of the data and control ports are listed below.
+
++---------------+------------------------------------------------------------------+
+| Port          | Layout                                                           |
++===============+==================================================================+
+| ``a_in_data`` | lane row l (0 or 1), element k at ``[(l*K + k)*8 +: 8]``         |
++---------------+------------------------------------------------------------------+
+| ``b_in_data`` | lane column l (0 or 1), element k at ``[(l*K + k)*8 +: 8]``      |
++---------------+------------------------------------------------------------------+
+| ``a_in_ctrl`` | [0] valid, [1] block, [2] first step, [3] last step, [4] A       |
+|               | format, [5] B format                                             |
++---------------+------------------------------------------------------------------+
+| drain word    | [31:0] lane column 0, [63:32] lane column 1                      |
++---------------+------------------------------------------------------------------+
+| ``tile_row``  | the tile's row r, tied at the top                                |
++---------------+------------------------------------------------------------------+
+
+11.3 Timing
+-----------
+
+A data and control, B data and the reset are registered at the input pins and
+forwarded from those registers to the output pins, one cycle a hop. The drain
+register sits at the north pins and loads either the tile's own words or
+``drain_in``, also one cycle a hop. Every output comes straight from a
+register.
+
+Tile row r inserts its four words in four consecutive cycles, starting 2r
+cycles after its own block-0 capture, in the order lane row 0 block 0, lane row
+0 block 1, lane row 1 block 0, lane row 1 block 1. Each column pair of tiles
+therefore delivers word w (0 to 15) of a pair as block row w div 2 of block
+w mod 2, in 16 consecutive cycles, and column pair c arrives c cycles after
+column pair 0.
+
+At the top, the outputs of the east tile column and of the south tile row are
+left open, except the south row's ``scan_out``, and the south row's drain
+inputs are tied to 0. In the RTL the tile's ``scan_out`` is tied low and its
+``scan_in`` is unread, because the chains are stitched in the layout.
+
+===============
+12. Scan chains
+===============
+
+The 20 scan chains of the engine are listed below. The ``shift`` mode runs at
+100 MHz with ``scan_en`` and ``test_mode`` at 1. The data inverts at every flop
+along a chain.
+
++----------------+----------------------------------+----------------------------------------+
+| Chains         | Path                             | Pins                                   |
++================+==================================+========================================+
+| 4c + i (0 to   | down tile column c through chain | ``scan_in`` on the north edge above    |
+| 15)            | i of every tile                  | tile column c, ``scan_out`` on the     |
+|                |                                  | south edge below it                    |
++----------------+----------------------------------+----------------------------------------+
+| 16 to 19       | the top's own flops              | ``scan_in`` and ``scan_out`` on the    |
+|                |                                  | west edge                              |
++----------------+----------------------------------+----------------------------------------+

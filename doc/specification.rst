@@ -1,0 +1,648 @@
+.. ============================================================================
+.. specification.rst -- engine specification, floorplan and clocking
+.. ============================================================================
+
+#############################
+FP8 GEMM engine specification
+#############################
+
+=========
+1. Design
+=========
+
+The engine multiplies FP8 matrices into FP32 and writes the results back as FP8
+with a delayed power-of-two output scale. Operands arrive on two 512-bit
+streams, configuration and jobs on a 64-bit command stream, and each result
+block leaves through eight 64-bit bank write ports twice, once row-major and
+once transposed. One engine sits between its operand buffers and its output
+scratchpad, and the die carries 1,024 of them.
+
+The engine contains a control top and a 4x4 array of one hardened partition.
+Each tile holds a 2x2 block of output lanes, so the array holds 8x8 lanes. A
+lane adds a K-wide FP8 dot product into an FP32 accumulator every cycle, which
+gives 64·K multiply-accumulates a cycle (256 at K = 4) for reduction lengths of
+8·K and more.
+
+1.1 Levels and names
+--------------------
+
+The two levels below are named the same way in every document, script and
+sign-off configuration. The cell counts are the plan's estimates until the first
+synthesis run.
+
++-----------+-----------------+----------------------+------------------+----------------------+
+| Level     | Module          | Instances            | Cells (estimate) | Macros               |
++===========+=================+======================+==================+======================+
+| partition | ``gemm_tile``   | 16, ``u_tile_R_C``   | 25,000 each      | none                 |
+|           |                 | (row R counted from  |                  |                      |
+|           |                 | the north, column C  |                  |                      |
+|           |                 | from the west)       |                  |                      |
++-----------+-----------------+----------------------+------------------+----------------------+
+| top       | ``gemm_engine`` | 1                    | 17,000, plus     | the 16 tiles and one |
+|           |                 |                      | about 5,000 for  | ``fakeram7_256x32``  |
+|           |                 |                      | the bank queues  | (history SRAM)       |
++-----------+-----------------+----------------------+------------------+----------------------+
+
+The engine totals about 422,000 cells (estimate). K is a parameter of the RTL
+package (``gemm_pkg::K``). Only 2, 4 and 8 are supported, so that a 512-bit
+beat holds whole slices. The planned value is 4, and section 7.8 gives the rule
+that fixes it.
+
+1.2 Clock and modes
+-------------------
+
+There is one clock, ``clk``, and no other clock domain. Two modes are signed
+off, as listed below.
+
+=========  =================  ===========  =============
+Mode       Clock period       ``scan_en``  ``test_mode``
+=========  =================  ===========  =============
+``func``   1.25 ns (800 MHz)  0            0
+``shift``  10 ns (100 MHz)    1            1
+=========  =================  ===========  =============
+
+1.3 Targets
+-----------
+
+The engine is signed off against the targets below. The port budgets are given
+with the ports in the interface specification, section 1.
+
++-------------------+--------------------------------------------------------------+
+| Item              | Target                                                       |
++===================+==============================================================+
+| corners           | 800 MHz at SS (0.63 V, 100 C), setup and hold at SS and FF   |
+|                   | in both modes, extracted parasitics, 5% OCV                  |
++-------------------+--------------------------------------------------------------+
+| clock uncertainty | setup 38 ps, hold 8 ps                                       |
++-------------------+--------------------------------------------------------------+
+| clock insertion   | at most 595 ps from ``clk`` to any flop                      |
++-------------------+--------------------------------------------------------------+
+| clock skew        | at most 100 ps across both levels                            |
++-------------------+--------------------------------------------------------------+
+| tile outline      | square, 58% starting utilization, M1 to M6, every instance   |
+|                   | in orientation R0                                            |
++-------------------+--------------------------------------------------------------+
+| top routing       | M1 to M7 for signals, M8 and M9 for power                    |
++-------------------+--------------------------------------------------------------+
+| channels          | at most 10 um wide, each tile-to-tile port pair on one layer |
+|                   | and one track                                                |
++-------------------+--------------------------------------------------------------+
+| threshold voltage | SLVT at most 28% of cells at each level and overall, LVT     |
+|                   | open                                                         |
++-------------------+--------------------------------------------------------------+
+| static IR drop    | at most 3% per rail, the history SRAM counted at 3 mW        |
++-------------------+--------------------------------------------------------------+
+| throughput        | 64·K MACs a cycle at reduction length 8·K, with no array     |
+|                   | stall                                                        |
++-------------------+--------------------------------------------------------------+
+
+============
+2. Data flow
+============
+
+2.1 Slices and pairs
+--------------------
+
+A slice is the work of one cycle: eight A rows and eight B columns of K
+elements each, for one of two interleaved output blocks. A reduction of length
+R = n·K takes n steps a block. The two blocks of a pair are interleaved slice by
+slice (block 0 step 0, block 1 step 0, block 0 step 1, and so on), and their 2n
+slices form a pair. A job is a sequence of P pairs. Interleaving gives each
+accumulator two cycles between updates, which the two-cycle recurrence of
+section 2.4 needs. Full rate therefore needs n of 8 or more (section 7.1).
+
+2.2 Feeders
+-----------
+
+The A feeder in the west arm unpacks each operand beat into its 8/K slices and
+delays tile row r by r cycles. The B feeder in the north arm unpacks B the same
+way and delays tile column c by c cycles. Six control bits travel with A: valid,
+block, first step, last step, A format and B format. The feeders issue slices
+under the rules of section 2.8. The beat and slice layouts are given in the
+interface specification, section 3.
+
+2.3 Tile hop
+------------
+
+A data and control, B data, the reset and the drain are registered at the
+tile's input pins and forwarded from those registers, so each hop between
+neighbouring tiles takes exactly one cycle. With the feeders' delays, tile
+(r, c) sees a slice r + c cycles after tile (0, 0), and every lane sees its A
+row and its B column in the same cycle.
+
+2.4 Lane
+--------
+
+Ahead of the accumulate loop, each lane decodes its K operand pairs, forms the
+exact products with their exponents ea + eb, and finds the largest product
+exponent. The loop has two register stages. It takes the accumulator and the K
+products, truncates each addend on the grid set by the largest exponent, sums
+them exactly, normalizes and rounds once, as the arithmetic specification
+defines. The truncation must be done per addend inside the loop, because a
+product sum formed first and truncated as one addend rounds differently (the
+arithmetic specification, section 7, examples 1 and 2). On a block's last step
+the result is loaded into that block's shadow register, and the accumulator
+restarts from the next pair's first step.
+
+2.5 Drain
+---------
+
+Each column pair of tiles drains north on 64 data bits and a valid bit. The
+drain register at a tile's north pins loads either the tile's own shadow values
+or the word at its south pins. Tile row r inserts its four words (lane row 0
+block 0, lane row 0 block 1, lane row 1 block 0, lane row 1 block 1) in four
+consecutive cycles, starting 2r cycles after its own block-0 capture. The input
+``tile_row``, tied at the top, gives r. Every column pair then delivers a pair's
+16 words to the top in 16 consecutive cycles, ordered by block row and block,
+and column pair c arrives c cycles after column pair 0.
+
+2.6 Output path
+---------------
+
+The output path sits in the north arm. Each value is dequantized by the job's
+input scales, counted in the job's amax, cast to the output format with the
+job's output scale and deskewed, so that the four column pairs line up. The
+max-abs reduction takes eight FP32 values a cycle. A job context index travels
+with each column pair's values and is delayed like them, so at a job boundary
+every value is dequantized, cast and counted with its own job's parameters. The
+amax unit keeps a partial maximum per column pair and context and merges them
+when the job's last value has passed.
+
+Each aligned output row becomes one 64-bit row-major word. Each block also has
+an 8x8-byte transpose buffer. When a block's last row is in, its eight column
+words move to the bank queues together, so no column word waits for a later
+pair or for the end of the job.
+
+2.7 Bank writes
+---------------
+
+The row word of block row i goes to bank i, and the column word of block
+column j goes to bank (j + 4) mod 8. Each bank has its own write queue of eight
+words in front of its port (section 7.5). A pair puts exactly four words on
+every bank, two row words and two column words. With every ``wr_ready`` high,
+the row words of a pair reach the banks one a cycle and the column words of a
+finished block reach all eight banks at once, so each bank writes at most once
+a cycle and no queue grows at full rate.
+
+2.8 Issue rules
+---------------
+
+The feeders issue slices in stream order, at most one a cycle, under four
+rules.
+
+1. A slice issues only when its A and B operands are both present.
+2. A pair's last two slices (the last steps of block 0 and block 1) issue in
+   consecutive cycles. Block 0's last slice is held until block 1's last slice
+   is also present and the room check passes.
+3. Block 0's last slice issues only when every bank has room for four words
+   beyond all words already reserved, and four words are reserved on every bank
+   in that cycle. A word frees its room when it is written.
+4. A pair's last slice issues at least 16 cycles after the previous pair's last
+   slice, counted between the cycles in which they actually issue.
+
+Rule 2 is needed because a tile drains block 0 and block 1 of a lane row in
+consecutive cycles, and a capture left behind would let stale values drain.
+Rule 3 reserves the room before any word of the pair exists, so once a pair's
+last slice has issued its 32 words reach the banks without any stall of the
+array. Back-pressure from the banks holds only a later pair's last slices at
+the feeders. Rule 4 follows from the drain (section 7.1). It counts from the
+last slices because the captures, not the pair starts, decide when a shadow is
+overwritten.
+
+===============================
+3. Scaling and the amax history
+===============================
+
+The output scale is delayed. A job is cast with a scale derived from earlier
+jobs on the same tensor, and its own amax is stored for later jobs. The
+arithmetic specification, sections 4 to 6, gives the exact rules for the amax,
+the window, the output scale so and the cast.
+
+The history SRAM holds 16 entries for each of 16 tensors at address
+tensor·16 + slot. Each tensor's slot pointer, count of valid entries and
+window length are held in its register ``HIST_STATE`` (the interface
+specification, section 6). A reset clears the pointer and the count and sets
+the window to 16, so the SRAM itself needs no clearing.
+
+The window maximum of each tensor is kept ready in a register, so a RUN needs
+no SRAM access. The history is kept current in three steps.
+
+1. At RUN, so is computed from the tensor's kept window maximum and the job's
+   output format, and it is fixed for the whole job.
+2. When the job's last word has been written, its amax is committed. The amax
+   is written into the tensor's slot at the pointer, the pointer advances by
+   one modulo 16, and the count grows by one up to 16.
+3. After a commit, and after a history command, the tensor's window maximum is
+   refreshed from the SRAM. A refresh after a commit takes at most 16 accesses
+   (the commit's write and up to 15 reads of the other entries still in the
+   window), because one-pair jobs can follow each other every 16 cycles.
+
+Three waits order every access, so a collision on the SRAM's single port never
+changes a result. A RUN waits until every earlier job on its tensor has
+committed and the tensor's refresh has finished. History commands wait until
+every earlier RUN has completed. The port itself gives the commit and refresh
+first priority and command accesses second. Jobs on different tensors overlap,
+but jobs on one tensor are serialized up to the commit, so short jobs that
+follow each other closely should use different tensors.
+
+====================
+4. Commands and jobs
+====================
+
+Commands are packets of 64-bit words on ``cmd_data``, each a header (opcode,
+index, length and tag) followed by its data words. The six opcodes write and
+read registers, write and read history entries, start a job (RUN) and ask for
+a completion response (SYNC). The configuration of a job is staged in
+registers, and RUN copies it into one of four job contexts, so a register write
+never affects a job that has started. Each pair carries its job's context index
+through the feeders and the output path.
+
+A job completes when its last bank word has been written and its amax
+committed. Its JOB_DONE response then reports its output scale, tensor, tag and
+amax, and the context is freed. A RUN with n = 0 or P = 0 is refused with an
+error response. ``cmd_ready`` is low while a command waits and while the
+four-entry response queue is full. The interface specification, sections 4 to
+7, gives the packet formats, the registers and every rule of order.
+
+========================
+5. Clock, reset and test
+========================
+
+5.1 Clock
+---------
+
+The whole engine runs on ``clk``. Clock gates are instances of the wrapper
+``gemm_clock_gate`` around the kit's ICG cell, with the test enable on
+``test_mode``, so every gate is open in the ``shift`` mode.
+
+5.2 Reset
+---------
+
+``rst_n`` is synchronous and active low. The top registers it and holds the
+engine in reset for 15 more cycles after ``rst_n`` returns high, so every pulse
+lasts at least 16 cycles. It forwards the reset to the array with the A
+control, so tile (r, 0) leaves reset one cycle per tile row after tile (0, 0),
+and each tile one cycle after its west neighbour. The array's reset therefore
+ends over a spread of seven cycles. The stretch is longer than that spread, so
+the top and every tile are in reset together. A shorter pulse would let tiles
+that are not yet in reset shift old drain words into a top that is already
+running. Until every tile has left reset, every ready and valid output stays
+low and the output path ignores the drain.
+
+There is one clock domain, so a reset always covers the whole engine. It
+discards all jobs, queued words, partial packets and responses, and returns
+every register to its reset value. The history SRAM keeps its contents, which
+the cleared counts make unused. No port accepts a transfer while the logic
+behind it is in reset. The interface specification, section 9, gives the exact
+cycles.
+
+5.3 Scan
+--------
+
+Every flop is a scan flop. The kit's scan flop (SDFH) has only an inverting
+output, so the data inverts at every flop along a chain, and patterns must
+allow for it. The engine has 20 chains, 16 of which run down the tile columns
+through four chains in each tile, and 4 of which hold the top's own flops. The
+interface specification, section 12, gives the chain map. Chains are stitched
+in the layout, so the tile's RTL leaves ``scan_out`` tied low and ``scan_in``
+unread. The history SRAM is a macro and is not on a chain. Shift runs at
+100 MHz in the ``shift`` mode.
+
+=========================
+6. Floorplan and clocking
+=========================
+
+The floorplan follows the data flow and the engine's edges. Every size in this
+section is an estimate until the first synthesis and placement runs.
+
+6.1 Regions
+-----------
+
+The regions are placed as listed below.
+
++------------------+--------------------------------------------+----------------------------+
+| Region           | Place and contents                         | Size (estimate)            |
++==================+============================================+============================+
+| tile             | square, 58% starting utilization, M1 to    | 71.28 x 71.28 um (264      |
+|                  | M6, every instance R0                      | rows, 1,320 sites)         |
++------------------+--------------------------------------------+----------------------------+
+| array            | south-east corner of the die, 8.64-um      | 311.04 x 311.04 um         |
+|                  | channels, tile pitch 79.92 um              |                            |
++------------------+--------------------------------------------+----------------------------+
+| north arm        | full width above the array: B feeder,      | about 40 um high           |
+|                  | drain deskew, output path, bank queues and |                            |
+|                  | bank write ports at its east end           |                            |
++------------------+--------------------------------------------+----------------------------+
+| west arm         | left of the array: command decoder,        | about 20 um wide           |
+|                  | registers, responses, A feeder, reset      |                            |
++------------------+--------------------------------------------+----------------------------+
+| north-west       | history SRAM, amax and scale logic         | SRAM 8.36 x 42.0 um        |
+| corner           |                                            |                            |
++------------------+--------------------------------------------+----------------------------+
+| south and east   | clock entry buffers, scan output buffers   | about 4 um                 |
+| margins          |                                            |                            |
++------------------+--------------------------------------------+----------------------------+
+| die              | the whole engine                           | about 335 x 355 um         |
++------------------+--------------------------------------------+----------------------------+
+
+The control logic thus forms an L along the north and west edges, facing the
+tiles that its feeders drive. The history SRAM is placed in orientation MY, so
+that its pins, which lie on its west edge in R0, face east toward the amax and
+scale logic and the output path. Its 42-um height reaches about 2 um below the
+north arm into the west arm. Each tile's lower-left corner lies on a multiple
+of 0.432 um in x and 2.16 um in y from the top's core origin, so that the
+tiles' rows and tracks line up with the top's.
+
+The arms are sized for the 512-bit streams and the bank ports rather than for
+their cells. They cover about 22,200 um², against about 2,600 um² of cells for
+the top's 22,000 cells (estimate).
+
+6.2 Pins and tracks
+-------------------
+
+The edges of the engine follow its neighbours: the command stream, the
+responses, the reset and the A stream on the west, the B stream on the north,
+and the bank write ports on the north part of the east edge. The A pins of
+row i face tile row i div 2, and the B pins of column j face tile column j div 2.
+
+Each tile-to-tile port pair faces across its channel on one layer and one
+track, at the same y on the west and east edges and at the same x on the north
+and south edges. Hop pins use M3 to M5. The tile's clock pin sits in the middle
+of its west edge (section 6.3), and its power pins are on M6.
+
+6.3 Clock tree
+--------------
+
+``clk`` enters on the south edge at the east corner, where the chip's spine
+taps the engine. A scripted trunk runs along the channels to the centre of the
+array, and an H-tree with buffers at the channel crossings reaches the 16 tile
+clock pins with equal wire length. Over a tile the top has only M7, which is
+vertical. With the tile's clock pin in the middle of its west edge, the
+H-tree's horizontal legs fall in the horizontal channels, where they run on M6,
+at 75.60, 155.52 and 235.44 um above the array's south edge. Its vertical legs
+run on M7.
+
+A second branch from the same root feeds the control L. It carries a matched
+delay equal to the tiles' internal insertion, so that the top's flops and the
+tiles' flops are clocked together. The matched delay is trimmed by the branch's
+own extra wire and leaf buffers, which would otherwise place the L about 80 to
+100 ps after the tiles. Neighbouring tiles' clock pins are kept within 20 ps of
+each other, so that the one-cycle hops hold at FF (section 7.3).
+
+6.4 Power grid
+--------------
+
+The tile's grid runs M1 and M2 rails with M5 and M6 straps, and its power pins
+are on M6. The top adds M7 stubs onto the tiles' M6 straps and an M8 and M9
+mesh over the whole die, fed at supply points on M9 at a pitch of 50 um for
+each rail. The static drop is shared between the levels (section 7.7).
+
+====================
+7. Sizes and margins
+====================
+
+7.1 Throughput and pair spacing
+-------------------------------
+
+The array does 64 lanes x K MACs a cycle when one slice issues every cycle.
+Each column pair of tiles drains a pair as 16 words (four tile rows, two lane
+rows, two blocks) on a drain that carries one word a cycle, so the drain
+accepts one pair every 16 cycles. A pair holds 2n slices, so full rate needs
+2n of 16 or more, which is n of 8 or more (R of 8·K or more). A shorter pair
+runs at n/8 of full rate.
+
+The 16-cycle spacing also protects the shadows. Tile row r reads its shadows in
+the four cycles from 2r to 2r + 3 after its capture, and the next capture comes
+16 cycles after the last. Tile row 3, the last to drain, empties its shadows 7
+cycles before its next capture at full rate.
+
+7.2 Accumulate recurrence
+-------------------------
+
+Each accumulator is updated every second cycle, and the loop holds two register
+stages. The time each stage leaves for logic at SS is derived below.
+
+================================================  =====
+Term                                              ps
+================================================  =====
+clock period                                      1,250
+setup uncertainty                                 -38
+clock-to-output of the stage register (estimate)  -67
+setup time of the next register (estimate)        -25
+logic per stage                                   1,120
+================================================  =====
+
+The loop thus has 2 x 1,120 = 2,240 ps, which is about 2,133 ps of logic after
+the 5% derate. This must hold the K + 1-addend alignment (largest exponent,
+shift of the smaller side, mask of the pre-aligned products), the exact sum,
+normalization and rounding. The tile placement run record gives the placed
+slack of this loop at SS, which must lie within 5% of the period before
+routing.
+
+7.3 Tile hop hold
+-----------------
+
+Each hop is bare wire across a channel between a tile's output register and
+its neighbour's input register, and the two sit on different branches of the
+clock tree. Hold must be met at FF on these nets without buffers in the
+channel. The minimum delay from the launching clock pin to the capturing
+register's data pin must exceed that register's hold time by the margin below.
+
++------------------------------------------+----------------------------+
+| Term                                     | Margin                     |
++==========================================+============================+
+| clock pins of neighbouring tiles         | 20 ps                      |
++------------------------------------------+----------------------------+
+| hold uncertainty                         | 8 ps                       |
++------------------------------------------+----------------------------+
+| 5% derate of both clock paths below      | from the top clock tree    |
+| their last common buffer                 | run                        |
++------------------------------------------+----------------------------+
+
+The tile's output minimum-delay budget is set from this margin, and the flat
+timing of the whole array at FF checks every hop.
+
+7.4 Clock insertion and skew
+----------------------------
+
+Insertion to every flop must stay within 595 ps, and the plan is about 500 ps at
+SS (estimate), which leaves about 95 ps. Skew across both levels must stay
+within 100 ps. The control L would otherwise be clocked 80 to 100 ps after the
+tiles, which is why its branch is matched and trimmed (section 6.3). The top
+clock tree run and the insertion and skew script will give these figures. Both
+are later stages of the flow.
+
+7.5 Latency to the banks and queue depth
+----------------------------------------
+
+The bank queues must hold every word whose room is reserved and not yet freed.
+Taking cycle 0 as the cycle in which block 0's last slice of a pair issues and
+the pair's room is reserved, the pair's words are written in the cycles derived
+below from the plan's figures.
+
+============================================================  ======
+Step                                                          Cycle
+============================================================  ======
+tile (0, 0) input registers hold the slice                    1
+tile (0, 3) input registers hold the slice                    4
+last accumulate of block 0 in tile (0, 3), three lane stages  7
+first write of block 0, its row 0 on bank 0 (W)               7 + F
+last write of the pair, on bank 7                             W + 17
+============================================================  ======
+
+F is the number of cycles from a block's last accumulate, in the last tile its
+first row needs, to its first bank write. The architecture limits F to 12
+cycles, and the plan sets it at about 6. The last write falls 17 cycles after W
+because bank 7 receives four words of the pair, the earliest being block 0's
+row 7 at W + 14, and writes one a cycle.
+
+At full rate a pair reserves its room every 16 cycles, and the queues hold 8
+words, which is the room of two pairs. The room of pair p is needed again by
+pair p + 2 in cycle 32. A word written in a cycle frees its room from the next
+cycle, so full rate with eight words needs W + 17 to be at most 31, which is W
+of at most 14 and F of at most 7. The planned F of 6 gives W = 13 and one cycle
+of margin. At the architecture's limit of 12, W would be 19 and each bank would
+need 12 words (three pairs). The depth is the package parameter
+``gemm_pkg::QUEUE_DEPTH``, and the workload run's stall figure (section 8.2)
+shows whether the RTL meets the first-write latency. A workload run of the RTL
+gave the same writes, with reservations every 16 cycles, each pair's first
+write in cycle 13, its last write on bank 7 in cycle 30, and no stall.
+
+The queues hold 64 words of 64 data bits and 12 address bits, which is 4,864
+flops, about 5,000 cells with their pointers (estimate). They are placed at the
+east end of the north arm, beside the bank ports. Had the column words waited
+for the next pair, full rate would have needed about 100 words.
+
+7.6 Stall rule and overflow
+---------------------------
+
+Every pair puts exactly four words on every bank, and the room check reserves
+those four words on every bank before the pair's first result exists. The
+reserved and unwritten words on a bank never exceed the queue depth, and every
+queued word is reserved, so no queue can overflow whatever the banks'
+``wr_ready`` do. The output path also holds at most four pairs between their
+reservation and their last write. When a bank is slow, block 0's last slice of
+the next pair waits at the feeders, and the slices before it continue to issue.
+A stall on one bank therefore slows the array without losing any word.
+
+7.7 IR drop split
+-----------------
+
+The static drops of the two levels add, so the 3% per rail is shared between
+them as listed below, at the nominal 0.63 V.
+
++-------+-------+----------+------------------------------------------------+
+| Level | Share | Drop     | Reason                                         |
++=======+=======+==========+================================================+
+| tile  | 0.5%  | 3.15 mV  | a small local grid under the top's M7 stubs    |
++-------+-------+----------+------------------------------------------------+
+| top   | 2.5%  | 15.75 mV | the M8 and M9 mesh carries the whole engine's  |
+|       |       |          | current from the supply points                 |
++-------+-------+----------+------------------------------------------------+
+| total | 3.0%  | 18.9 mV  | the limit per rail                             |
++-------+-------+----------+------------------------------------------------+
+
+The history SRAM is counted at 3 mW. Its timing model is typical only, so any
+figure that rests on it is an estimate. The power and IR run, a later stage,
+will give the drop of each level.
+
+7.8 K and tile size
+-------------------
+
+K is chosen once, at the first synthesis, as the value among 2, 4 and 8 whose
+tile cell count lies nearest 25,000. The tile outline then follows from that
+count at 58% utilization: its side is the square root of the cell area over
+0.58, rounded up to a multiple of 2.16 um, which also is a multiple of 0.432
+um. The tile pitch is that side plus one 8.64-um channel.
+
+A tile pitch must be a multiple of 2.16 um in y (eight 0.27-um rows and 45
+M4 tracks of 48 nm) and of 0.432 um in x (eight 54-nm sites, 12 M3 tracks of
+36 nm and nine M5 tracks of 48 nm), or three rows and columns of tiles fall off
+the tracks of their neighbours' pins. The channel of 8.64 um is the widest
+multiple of 2.16 um within the 10-um limit. The planned outline of 71.28 um
+(33 x 2.16) gives a pitch of 79.92 um, which is 37 x 2.16 and 185 x 0.432. The
+outline assumes about 2,950 um² of cells, 25,000 cells at about eight sites
+each.
+
+The cell counts and the value of K come from the first synthesis run record.
+Until that run, K = 4 and every size above rest on the plan's estimate. The
+outline is frozen with the RTL and then joins the sign-off limits as a die-area
+goal. The cell limits in the sign-off configuration are set at twice the plan,
+as a ceiling against synthesis settings. The K rule and the frozen outline
+hold the size itself.
+
+============================
+8. Verification and sign-off
+============================
+
+8.1 Model
+---------
+
+A Python reference model implements the arithmetic specification and the
+engine's behaviour at its ports, and the RTL is bit-exact against it. Its unit
+tests (``tests/test_model.py``) check the encodings, the lane step, the worked
+examples of the arithmetic specification, and the scale and cast rules.
+
+8.2 Testbench runs
+------------------
+
+The self-checking testbench of ``gemm_engine`` is written from this
+specification and the interface specification, not from the RTL. It compares
+every bank word and response with a reference of its own, whose lane
+arithmetic is checked against vectors generated by the model
+(``tests/cases``). The tile has its own bench for fast gate-level runs. Each run of the top-level bench is selected by a plusarg,
+as listed below.
+
++--------------------------+--------------------------------------------------------------+
+| Run                      | Checks                                                       |
++==========================+==============================================================+
+| ``+test=workload``       | sustained jobs at R = 8·K, measured at the ports over whole  |
+|                          | pairs in steady state. Prints ``FIGURE macs_per_cycle``,     |
+|                          | ``FIGURE k`` and ``FIGURE stall_cycles``, and gives the      |
+|                          | activity for power.                                          |
++--------------------------+--------------------------------------------------------------+
+| ``+test=arith``          | the lane, dequantization, amax and cast rules, the worked    |
+|                          | examples, special values and both NaN codes                  |
++--------------------------+--------------------------------------------------------------+
+| ``+test=short_pairs``    | n from 1 to 9, mixed within a sequence of jobs, with late    |
+|                          | operand beats                                                |
++--------------------------+--------------------------------------------------------------+
+| ``+test=commands``       | every opcode, every error, refused RUNs, register fields and |
+|                          | reset values                                                 |
++--------------------------+--------------------------------------------------------------+
+| ``+test=bank_stall``     | one bank held not ready for long stretches, then all banks,  |
+|                          | with no word lost                                            |
++--------------------------+--------------------------------------------------------------+
+| ``+test=rsp_stall``      | ``rsp_ready`` held low until the response queue fills and    |
+|                          | ``cmd_ready`` falls                                          |
++--------------------------+--------------------------------------------------------------+
+| ``+test=back_to_back``   | one-pair and two-pair jobs back to back on different         |
+|                          | tensors, scales and formats                                  |
++--------------------------+--------------------------------------------------------------+
+| ``+test=history``        | commits, windows, restored history state, JOB_DONE contents  |
++--------------------------+--------------------------------------------------------------+
+| ``+test=reset``          | reset pulses of 1 to 5 cycles and longer in mid-traffic, and |
+|                          | an access in the first cycle allowed after each              |
++--------------------------+--------------------------------------------------------------+
+| ``+test=random +seed=1`` | random jobs, commands and stalls                             |
++--------------------------+--------------------------------------------------------------+
+| ``+test=random +seed=2`` | the same with another seed                                   |
++--------------------------+--------------------------------------------------------------+
+
+Sign-off also runs the bench's mutants from the first landing whose testbench
+passes, and surviving mutants lead to better tests.
+
+8.3 Sign-off
+------------
+
+Sign-off is the ``signoff`` command, configured in ``signoff/`` for each level,
+``gemm_tile`` first and then ``gemm_engine``. It checks the testbench on RTL and
+netlists, coverage and mutants, equivalence, setup and hold in both modes at SS
+and FF, port budgets, electrical rules, placement, routing, the power grid and
+static IR drop, DRC and LVS. The project's own scripts cover the rest: scan
+shift through every chain, a four-state check that no control output is unknown
+after reset, flat timing of all 16 tiles with the top, insertion delay and skew
+across both levels, the floorplan check (utilization, channels, pin alignment,
+orientation, pin sides, macro orientation, scan chains, routing layers), the
+SLVT share and the stall figure. The design review lists which test or run
+covers each finding of the reviews.
