@@ -17,3 +17,13 @@ EQUIV      ?= eqcheck
 
 # Threads for every tool run, pinned so that runs repeat
 THREADS    ?= 4
+
+# Strict runs: a constraint that matches nothing, or any value that the
+# tool would guess or drop, ends the run with a failure
+SYNTH_RUN       ?= $(SYNTH) --no-guess
+PNR_RUN         ?= $(PNR) --no-guess -exit
+
+# Tile synthesis, equivalence and the checks that end the placed report
+SYNTH_TILE      ?= $(SYNTH_RUN) tools/synth_tile.tcl
+EQUIV_TILE      ?= tools/equiv_tile.sh
+PNR_REPORT_HOOK ?= tools/hooks/report_checks.tcl
