@@ -1,0 +1,41 @@
+# ============================================================================
+# settings.tcl -- tile layout settings by stage
+# ============================================================================
+
+# Floorplan
+set tile_utilization   0.58
+set tile_side_quantum  2.16
+set tile_channel       8.64
+set tile_core_margin   0.54
+set tile_site          asap7sc7p5t
+set tile_tap_distance  25
+
+# Pins
+set pin_layer_west_east   M4
+set pin_layer_operand_b   M5
+set pin_layer_drain       M3
+set pin_layer_scan        M5
+set pin_corner_keepout    2.16
+set pin_strap_clearance   0.10
+
+# Power grid
+set grid_rail_width       0.018
+set grid_rail_pitch       0.54
+set grid_m5_width         0.12
+set grid_m5_spacing       0.072
+set grid_m5_pitch         5.4
+set grid_m5_offset        0.3
+set grid_m6_width         0.288
+set grid_m6_spacing       0.096
+set grid_m6_pitch         5.4
+set grid_m6_offset        0.513
+
+# Placement
+set place_density         0.66
+set route_signal_layers   M2-M6
+set route_clock_layers    M4-M6
+set place_max_fanout      24
+
+# Scan
+set scan_chains           4
+set scan_band             2.16

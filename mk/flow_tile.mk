@@ -1,0 +1,148 @@
+# ============================================================================
+# flow_tile.mk -- tile synthesis, placement and CI checks
+# ============================================================================
+
+TILE_DIR      := $(BUILD)/tile
+TILE_SYNTH    := $(TILE_DIR)/synth
+TILE_FLOW     := $(TILE_DIR)/flow
+TILE_JSON     := designs/gemm_tile.json
+TILE_SOURCES      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TILE_JSON)"))["files"]))')
+TILE_SDC      := constraints/gemm_tile.sdc
+TILE_VT       ?= RVT LVT
+TILE_SIDE     ?=
+
+TILE_KIT       := $(FLOW_HOME)/platforms/asap7
+TILE_TRACKS    := $(TILE_KIT)/openRoad/make_tracks.tcl
+TILE_TAG_RVT    := R
+TILE_TAG_LVT    := L
+TILE_TAG_SLVT   := SL
+TILE_LEFS     := $(foreach vt,$(TILE_VT),$(TILE_KIT)/lef/asap7sc7p5t_28_$(TILE_TAG_$(vt))_1x_220121a.lef)
+
+TILE_COMMON   := flow/common/setup.tcl flow/tile/settings.tcl $(TILE_SDC)
+TILE_ENV      := FLOW_VT="$(TILE_VT)" FLOW_SDC=$(TILE_SDC) THREADS=$(THREADS) \
+                 TILE_OUT=$(TILE_FLOW) TILE_NETLIST=$(TILE_SYNTH)/gemm_tile.v \
+                 PNR_REPORT_HOOK=$(PNR_REPORT_HOOK)
+
+.PHONY: FORCE ci-tile tile-synth tile-place tile-report tile-check tile-equiv tile-early \
+        tile-vt tile-k-sweep tile-figures
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so stages are redone on content and never on dates.
+define tile_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define tile_logged
+	@echo "$(1)"
+	@$(1) > $(2) 2>&1 || { tail -25 $(2); echo "failed, see $(2)"; exit 1; }
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(TILE_SYNTH)/inputs.sha: FORCE
+	$(call tile_stamp,$(TILE_SOURCES) $(TILE_SDC) tools/synth_tile.tcl,$(TILE_VT))
+
+$(TILE_SYNTH)/gemm_tile.v: $(TILE_SYNTH)/inputs.sha
+	@rm -rf $(TILE_SYNTH)/stages
+	$(call tile_logged,THREADS=$(THREADS) $(SYNTH_TILE) $(TILE_SYNTH) "$(TILE_VT)" $(TILE_SDC) $(TILE_SOURCES),$(TILE_SYNTH)/synth.log)
+
+tile-synth: $(TILE_SYNTH)/gemm_tile.v
+	@$(PYTHON) scripts/vt_share.py $<
+
+# ============================================================================
+# Floorplan and pin plan
+# ============================================================================
+
+$(TILE_FLOW)/floorplan.sha: $(TILE_SYNTH)/gemm_tile.v FORCE
+	$(call tile_stamp,$(TILE_SYNTH)/inputs.sha flow/tile/settings.tcl scripts/tile_floorplan.py \
+	  scripts/tile_pins.py scripts/flowlib.py,$(TILE_SIDE))
+
+$(TILE_FLOW)/floorplan.json: $(TILE_FLOW)/floorplan.sha
+	$(PYTHON) scripts/tile_floorplan.py --netlist $(TILE_SYNTH)/gemm_tile.v --settings flow/tile/settings.tcl \
+	  $(addprefix --lef ,$(TILE_LEFS)) $(if $(TILE_SIDE),--side $(TILE_SIDE)) \
+	  --json $@ --tcl $(TILE_FLOW)/floorplan_size.tcl
+	$(PYTHON) scripts/tile_pins.py --netlist $(TILE_SYNTH)/gemm_tile.v --settings flow/tile/settings.tcl \
+	  --tracks $(TILE_TRACKS) --floorplan $@ --out $(TILE_FLOW)/pin_places.tcl
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+# $(call tile_stage,STAGE,SCRIPT,STAGE BEFORE). A stage's stamp is taken
+# once the stage before is up to date, and holds that stage's stamp.
+define tile_stage
+$(TILE_FLOW)/$(1).sha: $(TILE_FLOW)/$(3) FORCE
+	$$(call tile_stamp,flow/tile/$(2).tcl $(TILE_COMMON) $(TILE_FLOW)/$(basename $(3)).sha)
+
+$(TILE_FLOW)/$(1).odb: $(TILE_FLOW)/$(1).sha
+	$$(call tile_logged,$(TILE_ENV) $(PNR_RUN) flow/tile/$(2).tcl,$(TILE_FLOW)/$(1).log)
+endef
+
+$(eval $(call tile_stage,1_floorplan,floorplan,floorplan.json))
+$(eval $(call tile_stage,2_pins,pins,1_floorplan.odb))
+$(eval $(call tile_stage,3_pdn,pdn,2_pins.odb))
+$(eval $(call tile_stage,4_scan_swap,scan_swap,3_pdn.odb))
+$(eval $(call tile_stage,5_global_place,global_place,4_scan_swap.odb))
+$(eval $(call tile_stage,6_scan_stitch,scan_stitch,5_global_place.odb))
+$(eval $(call tile_stage,7_place,place,6_scan_stitch.odb))
+
+tile-place: $(TILE_FLOW)/7_place.odb
+
+# ============================================================================
+# Checks of the placed tile
+# ============================================================================
+
+tile-report: $(TILE_FLOW)/7_place.odb
+	$(call tile_logged,$(TILE_ENV) $(PNR_RUN) flow/tile/report.tcl,$(TILE_FLOW)/report.log)
+	@cat $(TILE_FLOW)/summary.txt
+
+tile-check: $(TILE_FLOW)/7_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(TILE_FLOW)/7_place.def --netlist $(TILE_SYNTH)/gemm_tile.v \
+	  --settings flow/tile/settings.tcl --tracks $(TILE_TRACKS) $(addprefix --lef ,$(TILE_LEFS))
+
+tile-vt: $(TILE_FLOW)/7_place.odb
+	$(PYTHON) scripts/vt_share.py $(TILE_FLOW)/7_place.v
+
+tile-equiv: $(TILE_FLOW)/7_place.odb
+	$(call tile_logged,SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) $(EQUIV_TILE) $(TILE_DIR)/equiv \
+	  $(TILE_FLOW)/7_place.v $(TILE_SYNTH)/stages "$(TILE_VT)" $(TILE_SOURCES),$(TILE_DIR)/equiv.log)
+	@tail -1 $(TILE_DIR)/equiv.log
+
+tile-early: $(TILE_FLOW)/7_place.odb
+	signoff run signoff/gemm_tile.toml --early $(TILE_FLOW)/7_place.def --out $(TILE_DIR)/signoff_early \
+	  -j $(THREADS)
+
+ci-tile: tile-report tile-check tile-vt tile-equiv tile-early
+
+# ============================================================================
+# Size at each K
+# ============================================================================
+
+# Synthesis of scratch copies of the RTL at K = 2, 4 and 8, for the choice
+# of K; the package in rtl/ is never edited.
+tile-k-sweep:
+	@for k in 2 4 8; do \
+	  dir=$(TILE_DIR)/k$$k; rm -rf $$dir; mkdir -p $$dir/rtl $$dir/synth; \
+	  cp $(TILE_SOURCES) $$dir/rtl/; \
+	  sed -i -E "s/(localparam int K +=) [0-9]+;/\1 $$k;/" $$dir/rtl/gemm_pkg.sv; \
+	  THREADS=$(THREADS) $(SYNTH_TILE) $$dir/synth "$(TILE_VT)" $(TILE_SDC) \
+	    $(addprefix $$dir/rtl/,$(notdir $(TILE_SOURCES))) > $$dir/synth.log 2>&1 || { tail $$dir/synth.log; exit 1; }; \
+	  echo "K = $$k: $$($(PYTHON) scripts/vt_share.py $$dir/synth/gemm_tile.v | head -1)"; \
+	done
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+tile-figures: $(TILE_FLOW)/7_place.odb
+	@mkdir -p doc/figures
+	$(call tile_logged,QT_QPA_PLATFORM=offscreen TILE_OUT=$(TILE_FLOW) FLOW_VT="$(TILE_VT)" FIGURES_DIR=doc/figures \
+	  openroad -exit -no_splash flow/tile/figures.tcl,$(TILE_FLOW)/figures.log)
