@@ -53,7 +53,7 @@ For alignment, the datapath gives every finite non-zero FP8 value an exponent:
 e - bias for a normal value and 1 - bias for a subnormal one (-6 for E4M3, -14
 for E5M2). A subnormal's leading one therefore lies below its exponent. An FP32
 value's exponent is its unbiased exponent. The engine never produces an FP32
-subnormal, and reads one as a zero of its sign.
+subnormal, so none reaches a lane or the output path.
 
 ============
 2. Lane step
@@ -100,6 +100,11 @@ The result acc' is formed from S in three steps.
    even, with an unbounded exponent range.
 3. A rounded magnitude below 2^-126 is flushed to zero with the sign of S, and
    a rounded magnitude of 2^128 or more becomes infinity with the sign of S.
+
+Step 3 cannot act in a lane. A non-zero sum is a multiple of 2^(E - 24) with
+E of at least -28, so it is at least 2^-52, and no sequence of finite products
+brings an accumulator near 2^128. Flush and overflow are therefore reached only
+in dequantization (section 3).
 
 =================
 3. Dequantization
@@ -163,8 +168,9 @@ format, E4M3 for forward outputs or E5M2 for gradients.
 7. Worked examples
 ==================
 
-The examples below use K = 4 and E4M3 operands unless stated. Each result was
-checked with the reference model.
+The examples below use K = 4 and E4M3 operands unless stated. At the engine's
+K = 8 the four further operand pairs are zero and every result is the same.
+Each result was checked with the reference model.
 
 7.1 Example 1, large accumulator and four small products
 --------------------------------------------------------

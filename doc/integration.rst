@@ -69,12 +69,13 @@ asynchronous input.
 ========
 
 ``rst_n`` is synchronous and active low, with an input budget of 625 ps. Any
-pulse of one cycle or more resets the whole engine, which stays in reset for
-15 cycles after ``rst_n`` returns high. The first command can be transferred
-24 cycles after the first edge that samples ``rst_n`` high (the interface
-specification, section 9). A reset discards all jobs, queued words and
-responses, so the operand buffers must restart at the beginning of a job after
-a reset, and the command master must resend the configuration.
+pulse of one cycle or more resets the whole engine for at least 16 cycles.
+Every port closes in the cycle after the first edge that samples ``rst_n``
+low, and the first command can be transferred 25 edges after the first edge
+that samples it high again (the interface specification, section 9). A reset
+discards all jobs, queued words and responses, so the operand buffers must
+restart at the beginning of a job after a reset, and the command master must
+resend the configuration.
 
 ================
 4. Scan and test
@@ -142,8 +143,9 @@ that name the slow library.
 The engine expects the following of its surroundings.
 
 1. The operand buffers deliver a job's beats in order, P·ceil(2n·K/8) beats on
-   each stream, with data valid 500 ps after the clock edge. At full rate each
-   stream must offer one beat every 8/K cycles.
+   each stream (2n a pair at K = 8), with data valid 500 ps after the clock
+   edge. At full rate each stream must offer one beat every 8/K cycles, which
+   is every cycle at K = 8.
 2. Each bank write port accepts a word when ``wr_ready`` is high, with the
    ready valid 560 ps after the clock edge. At full rate a bank receives four
    words every 16 cycles, sometimes in consecutive cycles. The bank queues

@@ -10,8 +10,9 @@ This document gives everything the engine shows at its ports, at both levels,
 fully enough to verify it. The arithmetic on the values is defined in the
 arithmetic specification, and the engine's structure in the specification.
 Bit ranges are written [high:low], ``[x +: w]`` is the w bits from bit x up, and
-all numbers in 0x are hexadecimal. K is the package parameter (planned 4) and
-SPB = 8/K is the number of slices in a beat.
+all numbers in 0x are hexadecimal. K is the package parameter, 8 in this
+design (2 and 4 are also legal), and SPB = 8/K is the number of slices in a
+beat. Edge numbers count rising edges of ``clk``.
 
 ==================
 1. Top-level ports
@@ -100,7 +101,7 @@ A beat carries SPB slices of one operand. Slice s of a beat (s from 0 to
 SPB - 1) lies at ``a_data[s*64*K +: 64*K]``. Within a slice, element k (0 to
 K - 1) of row i (0 to 7) is the byte at ``[(i*K + k)*8 +: 8]`` of the slice. B
 beats have the same layout, with column j of B in place of row i of A. The
-sizes for each legal K are listed below.
+sizes for each legal K are listed below. At K = 8 a beat is one slice.
 
 =  ===  ==========  ============
 K  SPB  Slice bits  Beats a pair
@@ -121,10 +122,13 @@ of the pair's last beat are ignored and may hold any value. A job of P pairs
 takes P·ceil(2n/SPB) beats on each stream, and the next job's beats follow
 directly.
 
-Beats are taken only for a job that has started. ``a_ready`` and ``b_ready``
-stay low while no started job needs more beats. The two streams are
-independent, and a beat of one stream may be taken ahead of the other's. A
-slice issues when both of its operands are present.
+Beats are taken only for a job that has started. ``a_ready`` is high while
+the array is out of reset, a started job still needs A beats and the A beat
+buffer has a free entry. ``b_ready`` follows the same rule for B. Each buffer
+holds two beats, or three at K = 8. Neither ready depends on ``a_valid`` or
+``b_valid``. The two streams are independent, and a beat of one stream may be
+taken ahead of the other's. A slice issues when both of its operands are
+present.
 
 3.3 Results
 -----------
@@ -140,9 +144,10 @@ column j mod 2.
 --------
 
 With n of 8 or more, and with the operand streams and the banks keeping up,
-one slice issues every cycle, so each stream takes one beat every SPB cycles.
-With n below 8 a pair issues every 16 cycles. The issue rules are given in the
-specification, section 2.8.
+one slice issues every cycle, so each stream takes one beat every SPB cycles
+(every cycle at K = 8). With n below 8 a pair issues every 16 cycles. The issue
+rules are given in the specification, section 2.8, and the latencies in
+section 7.
 
 ==================
 4. Command packets
@@ -160,8 +165,8 @@ Bits     Field
 [63:56]  opcode
 [55:48]  index: register index, or history address (tensor·16 + slot)
 [47:40]  length: the number of data words that follow, 0 to 255
-[39:24]  tag, copied into every response the packet causes
-[23:0]   ignored
+[39:32]  tag, 8 bits, copied into every response the packet causes
+[31:0]   ignored
 =======  ============================================================
 
 4.2 Opcodes
@@ -200,24 +205,28 @@ words after the header, whatever the opcode and whether the packet is valid,
 so the next header always follows. A packet is acted on when its last word (the
 header when the length is 0) has been transferred.
 
-Commands act strictly in order, and the engine takes no word of a later packet
-until the earlier command has been carried out. The commands below must wait
-for the stated event, and ``cmd_ready`` stays low while they do.
+Commands act strictly in order, and no command acts before the one ahead of it
+has been carried out. The commands below must wait for the stated event.
+``cmd_ready`` is a register, so it falls in the cycle after a command starts to
+wait. One more word can therefore be transferred, and it is held until the
+waiting command has been carried out.
 
 +--------------------------------+------------------------------------------------------------+
 | Command                        | Carried out when                                           |
 +================================+============================================================+
-| RUN                            | a job context is free, every earlier job on the same       |
-|                                | tensor has committed, and that tensor's window refresh has |
-|                                | finished                                                   |
+| RUN                            | a job context is free, the feeders have taken the previous |
+|                                | job, every earlier job on the same tensor has committed    |
+|                                | and queued its JOB_DONE, and that tensor's window refresh  |
+|                                | has finished                                               |
 +--------------------------------+------------------------------------------------------------+
-| history command: WRITE_HIST,   | every earlier RUN has completed (its last word written and |
-| READ_HIST, and a WRITE_REG or  | its amax committed)                                        |
-| READ_REG of a ``HIST_STATE``   |                                                            |
-| register                       |                                                            |
+| history command: WRITE_HIST,   | every earlier RUN has completed (its last word written,    |
+| READ_HIST, and a WRITE_REG or  | its amax committed and its JOB_DONE queued) and no window  |
+| READ_REG of a ``HIST_STATE``   | refresh is running. Each ``HIST_STATE`` word of a          |
+| register                       | WRITE_REG waits for the refresh started by the word before |
+|                                | it.                                                        |
 +--------------------------------+------------------------------------------------------------+
-| SYNC                           | every earlier RUN that started has sent its JOB_DONE, and  |
-|                                | SYNC_DONE has been queued                                  |
+| SYNC                           | every earlier RUN that started has queued its JOB_DONE,    |
+|                                | and SYNC_DONE has been queued                              |
 +--------------------------------+------------------------------------------------------------+
 
 ``cmd_ready`` is also low while the response queue is full, whatever the next
@@ -228,17 +237,18 @@ command, and during and after a reset (section 9).
 
 A packet that cannot be carried out is discarded, with all its data words, and
 causes exactly one error response. Nothing else changes. The checks are made in
-the order of the table below, and the first that fails decides the error code.
+the order of the table below, which is not the order of the codes, and the
+first that fails decides the error code.
 
 +------+--------------+--------------------------------------------------------------+
 | Code | Name         | Cause                                                        |
 +======+==============+==============================================================+
 | 1    | BAD_OPCODE   | the opcode is not one of section 4.2                         |
 +------+--------------+--------------------------------------------------------------+
-| 2    | BAD_LENGTH   | the length is wrong for the opcode: 0 for WRITE_REG, other   |
+| 3    | BAD_LENGTH   | the length is wrong for the opcode: 0 for WRITE_REG, other   |
 |      |              | than 1 for WRITE_HIST, other than 0 for the rest             |
 +------+--------------+--------------------------------------------------------------+
-| 3    | BAD_REGISTER | READ_REG of an index that is not a register, or WRITE_REG    |
+| 2    | BAD_REGISTER | READ_REG of an index that is not a register, or WRITE_REG    |
 |      |              | where any of the indices index to index + length - 1 is not  |
 |      |              | a writable register (nothing is then written)                |
 +------+--------------+--------------------------------------------------------------+
@@ -254,8 +264,7 @@ the order of the table below, and the first that fails decides the error code.
 -----------------
 
 Every response is one 64-bit word on ``rsp_data``, laid out as listed below.
-Unused bits are 0. The word has no room for the whole 16-bit tag beside a
-32-bit value, so a response carries the low eight bits of its packet's tag.
+Unused bits are 0.
 
 +---------+--------+------------------------------------------------------------------------+
 | Bits    | Field  | Contents                                                               |
@@ -269,8 +278,8 @@ Unused bits are 0. The word has no room for the whole 16-bit tag beside a
 | [47:40] | detail | JOB_DONE: the job's tensor in [43:40]. ERROR: the packet's opcode.     |
 |         |        | Otherwise 0.                                                           |
 +---------+--------+------------------------------------------------------------------------+
-| [39:32] | tag    | bits [7:0] of the tag of the packet that caused the response (for      |
-|         |        | JOB_DONE, the RUN's tag)                                               |
+| [39:32] | tag    | the tag of the packet that caused the response (for JOB_DONE, the      |
+|         |        | RUN's tag)                                                             |
 +---------+--------+------------------------------------------------------------------------+
 | [31:0]  | value  | REG_DATA: the register value. HIST_DATA: the entry. JOB_DONE: the      |
 |         |        | job's amax (FP32). Otherwise 0.                                        |
@@ -282,7 +291,12 @@ Unused bits are 0. The word has no room for the whole 16-bit tag beside a
 Responses to commands leave in command order, JOB_DONEs leave in RUN order, and
 a SYNC_DONE leaves after the JOB_DONE of every earlier RUN that started. The
 order between a JOB_DONE and the responses of commands that follow its RUN is
-free. The response queue holds four responses.
+free.
+
+Responses wait in a queue of four in front of ``rsp_data``. Ahead of the queue,
+one holding register takes a command's response and one a JOB_DONE. When both
+hold a response in the same cycle, the JOB_DONE enters the queue first, because
+it frees a context that a waiting RUN may need.
 
 ============
 6. Registers
@@ -346,9 +360,9 @@ tensor's window maximum.
 The register below is read-only, and a write to it is BAD_REGISTER.
 
 +-------+------+--------------------------------------------------+----------------+
-| Index | Name | Fields                                           | Value at K = 4 |
+| Index | Name | Fields                                           | Value at K = 8 |
 +=======+======+==================================================+================+
-| 0x20  | INFO | [7:0] K, [15:8] number of job contexts (4),      | 0x47450404     |
+| 0x20  | INFO | [7:0] K, [15:8] number of job contexts (4),      | 0x47450408     |
 |       |      | [31:16] 0x4745                                   |                |
 +-------+------+--------------------------------------------------+----------------+
 
@@ -370,6 +384,33 @@ amax (the arithmetic specification, section 4) has been committed to the
 history (the specification, section 3). JOB_DONE is then
 queued with the job's so, tensor, tag and amax, and the context is freed when
 its JOB_DONE enters the response queue. Jobs complete in RUN order.
+
+The shortest latencies at the ports are listed below, for a job that waits for
+nothing in section 4.3, with every ``wr_ready`` and ``rsp_ready`` high. They
+are derived from the RTL and from the unit testbenches of the control unit and
+the output path, and the engine's testbench has not yet measured them.
+
++--------------------------------------+----------------------------+----------------------+
+| From                                 | To                         | Edge                 |
++======================================+============================+======================+
+| RUN transferred at edge a            | ``a_ready`` and            | from edge a + 3, so  |
+|                                      | ``b_ready`` high           | the first beat is    |
+|                                      |                            | transferred at edge  |
+|                                      |                            | a + 4                |
++--------------------------------------+----------------------------+----------------------+
+| a pair's last beat transferred at    | the pair's first word, row | from edge t + 13     |
+| edge t, on the later of the two      | 0 of block 0, on           |                      |
+| streams, with every earlier slice    | ``wr_valid[0]``            |                      |
+| issued, room on every bank and the   |                            |                      |
+| 16-cycle spacing met (K = 8)         |                            |                      |
++--------------------------------------+----------------------------+----------------------+
+| the same                             | the pair's last word,      | from edge t + 30     |
+|                                      | column 3 of block 1, on    |                      |
+|                                      | ``wr_valid[7]``            |                      |
++--------------------------------------+----------------------------+----------------------+
+| a job's last bank word written at    | its JOB_DONE on            | from edge x + 5      |
+| edge x                               | ``rsp_valid``              |                      |
++--------------------------------------+----------------------------+----------------------+
 
 ==============
 8. Bank writes
@@ -411,30 +452,37 @@ across banks.
 9.1 Timing
 ----------
 
-``rst_n`` is sampled at every rising edge of ``clk``. Let edge s be the first
-edge that samples it low, and edge r the first edge after s that samples it
-high. The engine is held in reset for 15 cycles after edge r, so a pulse of one
-cycle holds it for 16. The array then leaves reset over a further seven
-cycles. The ports behave as follows.
+``rst_n`` is sampled at every rising edge of ``clk`` into one port register.
+Let edge s be the first edge that samples it low, and edge r the first edge
+after s that samples it high. Every ready output (``cmd_ready``, ``a_ready``,
+``b_ready``) and every valid output (``rsp_valid``, ``wr_valid``) is gated by
+that register, so the ports close in the cycle after edge s. The engine's own
+reset lasts until edge r + 16 and the array's until edge r + 24, so a pulse of
+one cycle holds the engine for 16. The ports behave as listed below.
 
 +--------------------------+--------------------------------------------------------------+
 | Edges                    | Ports                                                        |
 +==========================+==============================================================+
-| up to s + 1              | transfers may still take place. Their data is then lost to   |
-|                          | the reset, but a bank word written at these edges stays      |
-|                          | written.                                                     |
+| up to s                  | transfers take place as usual. A transfer at edge s belongs  |
+|                          | to the time before the reset. A command word or beat taken   |
+|                          | then is discarded with all other state, and a response or    |
+|                          | bank word transferred then has left the engine.              |
 +--------------------------+--------------------------------------------------------------+
-| s + 2 to r + 23          | no transfer takes place. ``cmd_ready``, ``a_ready``,         |
+| s + 1 to r + 24          | no transfer takes place. ``cmd_ready``, ``a_ready``,         |
 |                          | ``b_ready``, ``rsp_valid`` and every ``wr_valid`` are low.   |
 +--------------------------+--------------------------------------------------------------+
-| r + 24 (READY_DELAY =    | ``cmd_ready`` is high and a command word offered is          |
-| 24) and later            | transferred at edge r + 24. ``a_ready`` and ``b_ready`` rise |
-|                          | once a job has started. ``rsp_valid`` and ``wr_valid`` rise  |
-|                          | when a response or a word is due.                            |
+| r + READY_DELAY and      | ``cmd_ready`` is high after edge r + 24, so a command word   |
+| later, READY_DELAY = 25  | offered is transferred at edge r + 25. ``a_ready`` and       |
+|                          | ``b_ready`` rise once a job has started. ``rsp_valid`` and   |
+|                          | ``wr_valid`` rise when a response or a word is due.          |
 +--------------------------+--------------------------------------------------------------+
 
-A source that had raised valid before the reset may drop it at any time from
-edge s on. The engine drops ``rsp_valid`` and ``wr_valid`` without a transfer,
+READY_DELAY was measured by the control unit's testbench, which transfers its
+first command at edge r + 25 after pulses of 1 to 5 cycles. The engine's
+testbench checks the same at the engine's ports.
+
+A source that had raised valid before the reset may drop it at any time after
+edge s. The engine drops ``rsp_valid`` and ``wr_valid`` without a transfer,
 which is the one exception to section 2.
 
 9.2 Effect
@@ -527,8 +575,8 @@ in which two requests meet on one address or resource.
 |                                    | last slices wait at the feeders, the other banks keep  |
 |                                    | writing and no word is lost                            |
 +------------------------------------+--------------------------------------------------------+
-| a JOB_DONE and a command response  | the order between them is free. Each keeps its own     |
-| in one cycle                       | order (section 5.2).                                   |
+| a JOB_DONE and a command response  | the JOB_DONE enters the response queue first (section  |
+| ready in one cycle                 | 5.2). Across cycles their order is free.               |
 +------------------------------------+--------------------------------------------------------+
 | ``rsp_ready`` held low until the   | ``cmd_ready`` falls. Pairs already issued still write  |
 | response queue is full             | all their words. A completed job keeps its context     |
@@ -548,32 +596,35 @@ in which two requests meet on one address or resource.
 11.1 Ports
 ----------
 
-The ports of ``gemm_tile`` are listed below, with their widths at K = 4 in
+The ports of ``gemm_tile`` are listed below, with their widths at K = 8 in
 brackets. Each west and east port pair lies at the same y, and each north and
 south pair at the same x, so that neighbouring tiles connect across a channel
 on one track.
 
-==========================  ===  ==========  ===============================
-Port                        Dir  Width       Edge
-==========================  ===  ==========  ===============================
-``clk``                     in   1           west, middle
-``rst_in_n``                in   1           west
-``rst_out_n``               out  1           east
-``a_in_data``               in   2·8·K [64]  west
-``a_out_data``              out  2·8·K [64]  east
-``a_in_ctrl``               in   6           west
-``a_out_ctrl``              out  6           east
-``b_in_data``               in   2·8·K [64]  north
-``b_out_data``              out  2·8·K [64]  south
-``drain_in_data``           in   64          south
-``drain_in_valid``          in   1           south
-``drain_out_data``          out  64          north
-``drain_out_valid``         out  1           north
-``scan_in``                 in   4           north, at the x of ``scan_out``
-``scan_out``                out  4           south
-``scan_en``, ``test_mode``  in   1 each      any
-``tile_row``                in   2           any
-==========================  ===  ==========  ===============================
+==========================  ===  ===========  ===============================
+Port                        Dir  Width        Edge
+==========================  ===  ===========  ===============================
+``clk``                     in   1            west, middle
+``rst_in_n``                in   1            west
+``rst_out_n``               out  1            east
+``a_in_data``               in   2·8·K [128]  west
+``a_out_data``              out  2·8·K [128]  east
+``a_in_ctrl``               in   6            west
+``a_out_ctrl``              out  6            east
+``b_in_data``               in   2·8·K [128]  north
+``b_out_data``              out  2·8·K [128]  south
+``drain_in_data``           in   64           south
+``drain_in_valid``          in   1            south
+``drain_out_data``          out  64           north
+``drain_out_valid``         out  1            north
+``scan_in``                 in   4            north, at the x of ``scan_out``
+``scan_out``                out  4            south
+``scan_en``, ``test_mode``  in   1 each       west, below ``clk``
+``tile_row``                in   2            west, below ``clk``
+==========================  ===  ===========  ===============================
+
+The pins' layers and tracks, and the tile's port budgets, are given in the
+specification, section 6.3.
 
 11.2 Fields
 -----------
@@ -604,12 +655,33 @@ register sits at the north pins and loads either the tile's own words or
 ``drain_in``, also one cycle a hop. Every output comes straight from a
 register.
 
-Tile row r inserts its four words in four consecutive cycles, starting 2r
-cycles after its own block-0 capture, in the order lane row 0 block 0, lane row
-0 block 1, lane row 1 block 0, lane row 1 block 1. Each column pair of tiles
-therefore delivers word w (0 to 15) of a pair as block row w div 2 of block
-w mod 2, in 16 consecutive cycles, and column pair c arrives c cycles after
-column pair 0.
+The tile's cycles are listed below. E0 is the edge at which the tile's pin
+register captures block 0's last slice of a pair, and r is the tile's row.
+
++-------------------+----------------------------------------------------------------+
+| Edge              | Event                                                          |
++===================+================================================================+
+| E0                | the pin register holds the slice                               |
++-------------------+----------------------------------------------------------------+
+| E0 + 1            | products and their exponents registered                        |
++-------------------+----------------------------------------------------------------+
+| E0 + 2            | products aligned to the largest product exponent               |
++-------------------+----------------------------------------------------------------+
+| E0 + 3            | first stage of the accumulate loop                             |
++-------------------+----------------------------------------------------------------+
+| E0 + 4            | block 0's shadow registers load (block 1's at E0 + 5)          |
++-------------------+----------------------------------------------------------------+
+| E0 + 2r + 5 + i   | the drain register takes the tile's own word i (0 to 3): lane  |
+|                   | row 0 block 0, lane row 0 block 1, lane row 1 block 0, lane    |
+|                   | row 1 block 1                                                  |
++-------------------+----------------------------------------------------------------+
+
+Each column pair of tiles therefore delivers word w = 4r + i of a pair in 16
+consecutive cycles, as block row w div 2 of block w mod 2. At the north pins of
+tile row 0, word w is valid after edge T + 5 + w, where T is the edge at which
+tile (0, c) captured block 0's last slice, so column pair c arrives c cycles
+after column pair 0. A word from the south that met an insertion would be
+lost, which the 16-cycle pair spacing prevents.
 
 At the top, the outputs of the east tile column and of the south tile row are
 left open, except the south row's ``scan_out``, and the south row's drain

@@ -20,33 +20,40 @@ scratchpad, and the die carries 1,024 of them.
 The engine contains a control top and a 4x4 array of one hardened partition.
 Each tile holds a 2x2 block of output lanes, so the array holds 8x8 lanes. A
 lane adds a K-wide FP8 dot product into an FP32 accumulator every cycle, which
-gives 64·K multiply-accumulates a cycle (256 at K = 4) for reduction lengths of
-8·K and more.
+gives 64·K multiply-accumulates a cycle for reduction lengths of 8·K and more.
+The design uses K = 8, so the array does 512 multiply-accumulates a cycle.
 
 1.1 Levels and names
 --------------------
 
 The two levels below are named the same way in every document, script and
-sign-off configuration. The cell counts are the plan's estimates until the first
-synthesis run.
+sign-off configuration. The tile's counts are measured, and the top's count is
+the plan's estimate until the top has been synthesized and placed.
 
-+-----------+-----------------+----------------------+------------------+----------------------+
-| Level     | Module          | Instances            | Cells (estimate) | Macros               |
-+===========+=================+======================+==================+======================+
-| partition | ``gemm_tile``   | 16, ``u_tile_R_C``   | 25,000 each      | none                 |
-|           |                 | (row R counted from  |                  |                      |
-|           |                 | the north, column C  |                  |                      |
-|           |                 | from the west)       |                  |                      |
-+-----------+-----------------+----------------------+------------------+----------------------+
-| top       | ``gemm_engine`` | 1                    | 17,000, plus     | the 16 tiles and one |
-|           |                 |                      | about 5,000 for  | ``fakeram7_256x32``  |
-|           |                 |                      | the bank queues  | (history SRAM)       |
-+-----------+-----------------+----------------------+------------------+----------------------+
++-----------+-----------------+----------------------+----------------------+----------------------+
+| Level     | Module          | Instances            | Cells                | Macros               |
++===========+=================+======================+======================+======================+
+| partition | ``gemm_tile``   | 16, ``u_tile_R_C``   | 20,033 after         | none                 |
+|           |                 | (row R counted from  | synthesis, 21,693    |                      |
+|           |                 | the north, column C  | placed, besides 782  |                      |
+|           |                 | from the west)       | taps                 |                      |
++-----------+-----------------+----------------------+----------------------+----------------------+
+| top       | ``gemm_engine`` | 1                    | about 22,000         | the 16 tiles and one |
+|           |                 |                      | (estimate)           | ``fakeram7_256x32``  |
+|           |                 |                      |                      | (history SRAM)       |
++-----------+-----------------+----------------------+----------------------+----------------------+
 
-The engine totals about 422,000 cells (estimate). K is a parameter of the RTL
-package (``gemm_pkg::K``). Only 2, 4 and 8 are supported, so that a 512-bit
-beat holds whole slices. The planned value is 4, and section 7.8 gives the rule
-that fixes it.
+The tile's counts come from the run records *Tile synthesis at K = 2, 4 and 8*
+and *First placed tile at K = 8* in ``runs/``. The top's estimate is the plan's
+17,000 cells and about 5,000 for the bank queues. An exploratory synthesis of
+the output path alone, made outside the flow and not recorded in ``runs/``,
+came to about 17,700 cells, so this estimate is likely to be low. With the
+tiles as placed and the top as estimated, the engine holds about 369,000
+cells.
+
+K is a parameter of the RTL package (``gemm_pkg::K``). Only 2, 4 and 8 are
+supported, so that a 512-bit beat holds whole slices. The first synthesis set
+K = 8 by the rule of section 7.8, so a beat carries exactly one slice.
 
 1.2 Clock and modes
 -------------------
@@ -92,8 +99,8 @@ with the ports in the interface specification, section 1.
 +-------------------+--------------------------------------------------------------+
 | static IR drop    | at most 3% per rail, the history SRAM counted at 3 mW        |
 +-------------------+--------------------------------------------------------------+
-| throughput        | 64·K MACs a cycle at reduction length 8·K, with no array     |
-|                   | stall                                                        |
+| throughput        | 64·K MACs a cycle (512 at K = 8) at reduction length 8·K,    |
+|                   | with no array stall                                          |
 +-------------------+--------------------------------------------------------------+
 
 ============
@@ -117,9 +124,11 @@ section 2.4 needs. Full rate therefore needs n of 8 or more (section 7.1).
 The A feeder in the west arm unpacks each operand beat into its 8/K slices and
 delays tile row r by r cycles. The B feeder in the north arm unpacks B the same
 way and delays tile column c by c cycles. Six control bits travel with A: valid,
-block, first step, last step, A format and B format. The feeders issue slices
-under the rules of section 2.8. The beat and slice layouts are given in the
-interface specification, section 3.
+block, first step, last step, A format and B format. Each stream has a beat
+buffer of two beats, or three at K = 8, where a pair's last two slices lie in
+two beats and must both be held before the first of them issues. The feeders
+issue slices under the rules of section 2.8. The beat and slice layouts are
+given in the interface specification, section 3.
 
 2.3 Tile hop
 ------------
@@ -134,15 +143,16 @@ row and its B column in the same cycle.
 --------
 
 Ahead of the accumulate loop, each lane decodes its K operand pairs, forms the
-exact products with their exponents ea + eb, and finds the largest product
-exponent. The loop has two register stages. It takes the accumulator and the K
-products, truncates each addend on the grid set by the largest exponent, sums
-them exactly, normalizes and rounds once, as the arithmetic specification
-defines. The truncation must be done per addend inside the loop, because a
-product sum formed first and truncated as one addend rounds differently (the
-arithmetic specification, section 7, examples 1 and 2). On a block's last step
-the result is loaded into that block's shadow register, and the accumulator
-restarts from the next pair's first step.
+exact products with their exponents ea + eb, and aligns them to the largest
+product exponent. The loop has two register stages. It takes the accumulator
+and the K products, truncates each addend on the grid set by the largest
+exponent, sums them exactly, normalizes and rounds once, as the arithmetic
+specification defines. The truncation must be done per addend inside the loop,
+because a product sum formed first and truncated as one addend rounds
+differently (the arithmetic specification, section 7, examples 1 and 2). On a
+block's last step the result is loaded into that block's shadow register, and
+the accumulator restarts from the next pair's first step. The cycle of each
+stage is given in the interface specification, section 11.3.
 
 2.5 Drain
 ---------
@@ -151,10 +161,10 @@ Each column pair of tiles drains north on 64 data bits and a valid bit. The
 drain register at a tile's north pins loads either the tile's own shadow values
 or the word at its south pins. Tile row r inserts its four words (lane row 0
 block 0, lane row 0 block 1, lane row 1 block 0, lane row 1 block 1) in four
-consecutive cycles, starting 2r cycles after its own block-0 capture. The input
-``tile_row``, tied at the top, gives r. Every column pair then delivers a pair's
-16 words to the top in 16 consecutive cycles, ordered by block row and block,
-and column pair c arrives c cycles after column pair 0.
+consecutive cycles, starting 2r + 5 cycles after its own capture of block 0's
+last slice. The input ``tile_row``, tied at the top, gives r. Every column pair
+then delivers a pair's 16 words to the top in 16 consecutive cycles, ordered by
+block row and block, and column pair c arrives c cycles after column pair 0.
 
 2.6 Output path
 ---------------
@@ -181,8 +191,9 @@ column j goes to bank (j + 4) mod 8. Each bank has its own write queue of eight
 words in front of its port (section 7.5). A pair puts exactly four words on
 every bank, two row words and two column words. With every ``wr_ready`` high,
 the row words of a pair reach the banks one a cycle and the column words of a
-finished block reach all eight banks at once, so each bank writes at most once
-a cycle and no queue grows at full rate.
+finished block reach all eight banks at once. Bank 7 receives block row 7 and
+block column 3 in the same cycles, so its queue alone takes two words a cycle.
+Every bank writes at most one word a cycle, and no queue grows at full rate.
 
 2.8 Issue rules
 ---------------
@@ -195,10 +206,13 @@ rules.
    consecutive cycles. Block 0's last slice is held until block 1's last slice
    is also present and the room check passes.
 3. Block 0's last slice issues only when every bank has room for four words
-   beyond all words already reserved, and four words are reserved on every bank
-   in that cycle. A word frees its room when it is written.
+   beyond all words already reserved and the output path has a free pair
+   descriptor (four are held, each from the reservation until its pair's last
+   word is written). Four words are reserved on every bank in that cycle, and
+   a word frees its room when it is written.
 4. A pair's last slice issues at least 16 cycles after the previous pair's last
-   slice, counted between the cycles in which they actually issue.
+   slice, counted between the cycles in which they actually issue. The first
+   pair after a reset does not wait.
 
 Rule 2 is needed because a tile drains block 0 and block 1 of a lane row in
 consecutive cycles, and a capture left behind would let stale values drain.
@@ -233,36 +247,41 @@ no SRAM access. The history is kept current in three steps.
    is written into the tensor's slot at the pointer, the pointer advances by
    one modulo 16, and the count grows by one up to 16.
 3. After a commit, and after a history command, the tensor's window maximum is
-   refreshed from the SRAM. A refresh after a commit takes at most 16 accesses
-   (the commit's write and up to 15 reads of the other entries still in the
-   window), because one-pair jobs can follow each other every 16 cycles.
+   refreshed from the SRAM, one access a cycle. A commit to a window of W
+   entries takes W accesses (its write and the W - 1 other entries), so one-pair
+   jobs can commit every 16 cycles. A ``WRITE_HIST`` takes its write and up to
+   16 reads, and a ``HIST_STATE`` write up to 16 reads. The window maximum is
+   ready 3 cycles after the last access, which is 18 cycles after a full-window
+   commit starts.
 
 Three waits order every access, so a collision on the SRAM's single port never
 changes a result. A RUN waits until every earlier job on its tensor has
-committed and the tensor's refresh has finished. History commands wait until
-every earlier RUN has completed. The port itself gives the commit and refresh
-first priority and command accesses second. Jobs on different tensors overlap,
-but jobs on one tensor are serialized up to the commit, so short jobs that
-follow each other closely should use different tensors.
+committed and queued its JOB_DONE, and until the tensor's refresh has finished.
+History commands wait until every earlier RUN has completed and no refresh is
+running. The port itself gives the commit and refresh first priority and
+command accesses second. Jobs on different tensors overlap, but jobs on one
+tensor are serialized up to the commit, so short jobs that follow each other
+closely should use different tensors.
 
 ====================
 4. Commands and jobs
 ====================
 
 Commands are packets of 64-bit words on ``cmd_data``, each a header (opcode,
-index, length and tag) followed by its data words. The six opcodes write and
-read registers, write and read history entries, start a job (RUN) and ask for
-a completion response (SYNC). The configuration of a job is staged in
+index, length and an 8-bit tag) followed by its data words. The six opcodes
+write and read registers, write and read history entries, start a job (RUN) and
+ask for a completion response (SYNC). The configuration of a job is staged in
 registers, and RUN copies it into one of four job contexts, so a register write
 never affects a job that has started. Each pair carries its job's context index
 through the feeders and the output path.
 
 A job completes when its last bank word has been written and its amax
 committed. Its JOB_DONE response then reports its output scale, tensor, tag and
-amax, and the context is freed. A RUN with n = 0 or P = 0 is refused with an
-error response. ``cmd_ready`` is low while a command waits and while the
-four-entry response queue is full. The interface specification, sections 4 to
-7, gives the packet formats, the registers and every rule of order.
+amax, and the context is freed when the JOB_DONE enters the response queue. A
+RUN with n = 0 or P = 0 is refused with an error response. ``cmd_ready`` is low
+while a command waits and while the response queue is full. The interface
+specification, sections 4 to 7, gives the packet formats, the registers and
+every rule of order.
 
 ========================
 5. Clock, reset and test
@@ -273,28 +292,31 @@ four-entry response queue is full. The interface specification, sections 4 to
 
 The whole engine runs on ``clk``. Clock gates are instances of the wrapper
 ``gemm_clock_gate`` around the kit's ICG cell, with the test enable on
-``test_mode``, so every gate is open in the ``shift`` mode.
+``test_mode``, so every gate is open in the ``shift`` mode. A tile has 26 clock
+gates (operand pin registers, drain data and six in each lane).
 
 5.2 Reset
 ---------
 
-``rst_n`` is synchronous and active low. The top registers it and holds the
-engine in reset for 15 more cycles after ``rst_n`` returns high, so every pulse
-lasts at least 16 cycles. It forwards the reset to the array with the A
-control, so tile (r, 0) leaves reset one cycle per tile row after tile (0, 0),
-and each tile one cycle after its west neighbour. The array's reset therefore
-ends over a spread of seven cycles. The stretch is longer than that spread, so
-the top and every tile are in reset together. A shorter pulse would let tiles
-that are not yet in reset shift old drain words into a top that is already
-running. Until every tile has left reset, every ready and valid output stays
-low and the output path ignores the drain.
+``rst_n`` is synchronous and active low. It is sampled at every edge into one
+port register, which closes every port in the cycle after ``rst_n`` is first
+sampled low. The engine's own reset is stretched 15 cycles beyond the pulse,
+so a pulse of L cycles holds it for L + 15 cycles and at least 16. The A feeder
+forwards the stretched reset to tile row r through r + 1 registers, and each
+tile registers it at its pins and passes it east. Tile (r, c) therefore leaves
+reset r + c + 2 cycles after the top's units, and tile (3, 3) 8 cycles after.
+The stretch is longer than this spread, so the top and every tile are in reset
+together. A shorter pulse would let tiles that are not yet in reset shift old
+drain words into a top that is already running. Until tile (3, 3) has left
+reset, every ready and valid output stays low and the output path ignores the
+drain.
 
 There is one clock domain, so a reset always covers the whole engine. It
 discards all jobs, queued words, partial packets and responses, and returns
-every register to its reset value. The history SRAM keeps its contents, which
-the cleared counts make unused. No port accepts a transfer while the logic
-behind it is in reset. The interface specification, section 9, gives the exact
-cycles.
+the configuration and history registers to their reset values. The history
+SRAM keeps its contents, which the cleared counts make unused. No port accepts
+a transfer while the logic behind it is in reset. The interface specification,
+section 9, gives the exact cycles.
 
 5.3 Scan
 --------
@@ -312,8 +334,9 @@ unread. The history SRAM is a macro and is not on a chain. Shift runs at
 6. Floorplan and clocking
 =========================
 
-The floorplan follows the data flow and the engine's edges. Every size in this
-section is an estimate until the first synthesis and placement runs.
+The floorplan follows the data flow and the engine's edges. The tile's figures
+are measured on the placed tile (run record *First placed tile at K = 8*). The
+top's figures are estimates until the top has been placed.
 
 6.1 Regions
 -----------
@@ -321,28 +344,29 @@ section is an estimate until the first synthesis and placement runs.
 The regions are placed as listed below.
 
 +------------------+--------------------------------------------+----------------------------+
-| Region           | Place and contents                         | Size (estimate)            |
+| Region           | Place and contents                         | Size                       |
 +==================+============================================+============================+
-| tile             | square, 58% starting utilization, M1 to    | 71.28 x 71.28 um (264      |
-|                  | M6, every instance R0                      | rows, 1,320 sites)         |
+| tile             | square, 58% starting utilization, M1 to    | 71.28 x 71.28 um           |
+|                  | M6, every instance R0                      | (measured)                 |
 +------------------+--------------------------------------------+----------------------------+
 | array            | south-east corner of the die, 8.64-um      | 311.04 x 311.04 um         |
 |                  | channels, tile pitch 79.92 um              |                            |
 +------------------+--------------------------------------------+----------------------------+
 | north arm        | full width above the array: B feeder,      | about 40 um high           |
-|                  | drain deskew, output path, bank queues and |                            |
+|                  | drain deskew, output path, bank queues and | (estimate)                 |
 |                  | bank write ports at its east end           |                            |
 +------------------+--------------------------------------------+----------------------------+
 | west arm         | left of the array: command decoder,        | about 20 um wide           |
-|                  | registers, responses, A feeder, reset      |                            |
+|                  | registers, responses, A feeder, reset      | (estimate)                 |
 +------------------+--------------------------------------------+----------------------------+
 | north-west       | history SRAM, amax and scale logic         | SRAM 8.36 x 42.0 um        |
 | corner           |                                            |                            |
 +------------------+--------------------------------------------+----------------------------+
-| south and east   | clock entry buffers, scan output buffers   | about 4 um                 |
+| south and east   | clock entry buffers, scan output buffers   | about 4 um (estimate)      |
 | margins          |                                            |                            |
 +------------------+--------------------------------------------+----------------------------+
 | die              | the whole engine                           | about 335 x 355 um         |
+|                  |                                            | (estimate)                 |
 +------------------+--------------------------------------------+----------------------------+
 
 The control logic thus forms an L along the north and west edges, facing the
@@ -357,20 +381,91 @@ The arms are sized for the 512-bit streams and the bank ports rather than for
 their cells. They cover about 22,200 um², against about 2,600 um² of cells for
 the top's 22,000 cells (estimate).
 
-6.2 Pins and tracks
+6.2 Tile
+--------
+
+The placed tile has the figures below. Section 7.8 derives the outline.
+
++----------------------+--------------------------------------------------------------+
+| Item                 | Value                                                        |
++======================+==============================================================+
+| outline              | 71.28 x 71.28 um (33 x 2.16 um)                              |
++----------------------+--------------------------------------------------------------+
+| core                 | 70.20 x 70.20 um, 0.54-um margins, 260 rows of 1,300 sites   |
++----------------------+--------------------------------------------------------------+
+| utilization          | 57.8% at the start, 60.0% after placement                    |
++----------------------+--------------------------------------------------------------+
+| threshold voltage    | RVT 59.3%, LVT 40.7%, SLVT 0%                                |
++----------------------+--------------------------------------------------------------+
+| routing layers       | signals M2 to M6, clocks M4 to M6                            |
++----------------------+--------------------------------------------------------------+
+
+The tile's power grid is listed below. The M6 straps are its supply pins, and
+the top's M7 stubs land on them.
+
+======  ======================  ========  =======
+Layer   Use                     Width     Pitch
+======  ======================  ========  =======
+M1, M2  rails                   0.018 um  0.54 um
+M5      straps                  0.12 um   5.4 um
+M6      straps and supply pins  0.288 um  5.4 um
+======  ======================  ========  =======
+
+6.3 Pins and tracks
 -------------------
 
 The edges of the engine follow its neighbours: the command stream, the
 responses, the reset and the A stream on the west, the B stream on the north,
 and the bank write ports on the north part of the east edge. The A pins of
-row i face tile row i div 2, and the B pins of column j face tile column j div 2.
+row i face tile row i div 2, and the B pins of column j face tile column
+j div 2.
 
 Each tile-to-tile port pair faces across its channel on one layer and one
 track, at the same y on the west and east edges and at the same x on the north
-and south edges. Hop pins use M3 to M5. The tile's clock pin sits in the middle
-of its west edge (section 6.3), and its power pins are on M6.
+and south edges. The tile's pins are placed as listed below, with n counting
+tracks. No pin lies within 2.16 um of a corner.
 
-6.3 Clock tree
++--------------------------+---------------+-------+------------------------------------------+
+| Pins                     | Edges         | Layer | Position                                 |
++==========================+===============+=======+==========================================+
+| ``a_in_*``, ``rst_in_n`` | west / east   | M4    | y = 0.012 + n·0.048 um. Lane row 0 in    |
+| / ``a_out_*``,           |               |       | the north half, lane row 1 in the south  |
+| ``rst_out_n``            |               |       | half, control and reset just above the   |
+|                          |               |       | middle.                                  |
++--------------------------+---------------+-------+------------------------------------------+
+| ``clk``                  | west          | M4    | y = 35.628 um                            |
++--------------------------+---------------+-------+------------------------------------------+
+| ``scan_en``,             | west          | M4    | just below ``clk``                       |
+| ``test_mode``,           |               |       |                                          |
+| ``tile_row``             |               |       |                                          |
++--------------------------+---------------+-------+------------------------------------------+
+| ``b_in_data`` /          | north / south | M5    | x = 0.012 + n·0.048 um, 0.1 um clear of  |
+| ``b_out_data``           |               |       | the M5 straps. Lane column 0 in the west |
+|                          |               |       | half.                                    |
++--------------------------+---------------+-------+------------------------------------------+
+| ``drain_out_data`` /     | north / south | M3    | x = 0.009 + n·0.036 um. Lane column 0 in |
+| ``drain_in_data``        |               |       | the west half.                           |
++--------------------------+---------------+-------+------------------------------------------+
+| ``drain_out_valid`` /    | north / south | M3    | x = 35.649 um                            |
+| ``drain_in_valid``       |               |       |                                          |
++--------------------------+---------------+-------+------------------------------------------+
+| ``scan_in`` /            | north / south | M5    | x = 8.892, 26.748, 44.556 and 62.364 um  |
+| ``scan_out``             |               |       |                                          |
++--------------------------+---------------+-------+------------------------------------------+
+
+The tile's port budgets are listed below. They count from the mean clock
+arrival at the tile's registers, inputs are driven by ``BUFx2_ASAP7_75t_R``
+(``BUFx4_ASAP7_75t_R`` on ``clk``), and outputs load 5 fF. Section 7.3 derives
+them.
+
+=========  ======================  =======================
+Mode       Input delay, min / max  Output delay, min / max
+=========  ======================  =======================
+``func``   20 / 700 ps             -50 / 700 ps
+``shift``  20 / 5,000 ps           -50 / 5,000 ps
+=========  ======================  =======================
+
+6.4 Clock tree
 --------------
 
 ``clk`` enters on the south edge at the east corner, where the chip's spine
@@ -389,13 +484,12 @@ own extra wire and leaf buffers, which would otherwise place the L about 80 to
 100 ps after the tiles. Neighbouring tiles' clock pins are kept within 20 ps of
 each other, so that the one-cycle hops hold at FF (section 7.3).
 
-6.4 Power grid
+6.5 Power grid
 --------------
 
-The tile's grid runs M1 and M2 rails with M5 and M6 straps, and its power pins
-are on M6. The top adds M7 stubs onto the tiles' M6 straps and an M8 and M9
-mesh over the whole die, fed at supply points on M9 at a pitch of 50 um for
-each rail. The static drop is shared between the levels (section 7.7).
+The top adds M7 stubs onto the tiles' M6 straps and an M8 and M9 mesh over the
+whole die, fed at supply points on M9 at a pitch of 50 um for each rail. The
+static drop is shared between the levels (section 7.7).
 
 ====================
 7. Sizes and margins
@@ -404,17 +498,17 @@ each rail. The static drop is shared between the levels (section 7.7).
 7.1 Throughput and pair spacing
 -------------------------------
 
-The array does 64 lanes x K MACs a cycle when one slice issues every cycle.
-Each column pair of tiles drains a pair as 16 words (four tile rows, two lane
-rows, two blocks) on a drain that carries one word a cycle, so the drain
-accepts one pair every 16 cycles. A pair holds 2n slices, so full rate needs
-2n of 16 or more, which is n of 8 or more (R of 8·K or more). A shorter pair
-runs at n/8 of full rate.
+The array does 64 lanes x K MACs a cycle (512 at K = 8) when one slice issues
+every cycle. Each column pair of tiles drains a pair as 16 words (four tile
+rows, two lane rows, two blocks) on a drain that carries one word a cycle, so
+the drain accepts one pair every 16 cycles. A pair holds 2n slices, so full
+rate needs 2n of 16 or more, which is n of 8 or more (R of 8·K or more). A
+shorter pair runs at n/8 of full rate.
 
-The 16-cycle spacing also protects the shadows. Tile row r reads its shadows in
-the four cycles from 2r to 2r + 3 after its capture, and the next capture comes
-16 cycles after the last. Tile row 3, the last to drain, empties its shadows 7
-cycles before its next capture at full rate.
+The 16-cycle spacing also protects the shadows. Tile row r's drain register
+takes its four own words at the edges 2r + 1 to 2r + 4 after its block-0
+shadows load. Tile row 3 therefore reads its last shadow word 10 cycles after
+the load, and at full rate the next pair's shadows load 6 cycles later.
 
 7.2 Accumulate recurrence
 -------------------------
@@ -435,32 +529,36 @@ logic per stage                                   1,120
 The loop thus has 2 x 1,120 = 2,240 ps, which is about 2,133 ps of logic after
 the 5% derate. This must hold the K + 1-addend alignment (largest exponent,
 shift of the smaller side, mask of the pre-aligned products), the exact sum,
-normalization and rounding. The tile placement run record gives the placed
-slack of this loop at SS, which must lie within 5% of the period before
-routing.
+normalization and rounding. Its placed slack at SS must lie within 5% of the
+period before routing. The first stage of the loop is the tile's critical path.
+The placed tile missed by 105.5 ps until timing repair ran in placement, and
+then met with 23.2 ps to spare (run record *First placed tile at K = 8*). The
+clock tree, hold repair and routing have not yet been run on it.
 
-7.3 Tile hop hold
------------------
+7.3 Tile hop
+------------
 
 Each hop is bare wire across a channel between a tile's output register and
-its neighbour's input register, and the two sit on different branches of the
-clock tree. Hold must be met at FF on these nets without buffers in the
-channel. The minimum delay from the launching clock pin to the capturing
-register's data pin must exceed that register's hold time by the margin below.
+its neighbour's pin register, and the two sit on different branches of the
+clock tree. The tile's budgets (section 6.3) split the setup path of a hop as
+derived below.
 
-+------------------------------------------+----------------------------+
-| Term                                     | Margin                     |
-+==========================================+============================+
-| clock pins of neighbouring tiles         | 20 ps                      |
-+------------------------------------------+----------------------------+
-| hold uncertainty                         | 8 ps                       |
-+------------------------------------------+----------------------------+
-| 5% derate of both clock paths below      | from the top clock tree    |
-| their last common buffer                 | run                        |
-+------------------------------------------+----------------------------+
+===========================================  =====
+Term                                         ps
+===========================================  =====
+clock period                                 1,250
+setup uncertainty                            -38
+inside the launching tile, 1,250 - 38 - 700  -512
+inside the capturing tile, 1,250 - 38 - 700  -512
+channel wire and skew between neighbours     188
+===========================================  =====
 
-The tile's output minimum-delay budget is set from this margin, and the flat
-timing of the whole array at FF checks every hop.
+Hold must be met at FF on these nets without buffers in the channel. The output
+minimum budget of -50 ps covers the capturing tile's input minimum of 20 ps,
+20 ps of skew between neighbouring clock pins and 10 ps of variation, and the
+8-ps hold uncertainty applies on top. The placed tile holds with 34.8 ps to
+spare on ideal clocks. The flat timing of the whole array at FF checks every
+hop once the top has been placed.
 
 7.4 Clock insertion and skew
 ----------------------------
@@ -468,45 +566,59 @@ timing of the whole array at FF checks every hop.
 Insertion to every flop must stay within 595 ps, and the plan is about 500 ps at
 SS (estimate), which leaves about 95 ps. Skew across both levels must stay
 within 100 ps. The control L would otherwise be clocked 80 to 100 ps after the
-tiles, which is why its branch is matched and trimmed (section 6.3). The top
+tiles, which is why its branch is matched and trimmed (section 6.4). The top
 clock tree run and the insertion and skew script will give these figures. Both
 are later stages of the flow.
 
 7.5 Latency to the banks and queue depth
 ----------------------------------------
 
-The bank queues must hold every word whose room is reserved and not yet freed.
-Taking cycle 0 as the cycle in which block 0's last slice of a pair issues and
-the pair's room is reserved, the pair's words are written in the cycles derived
-below from the plan's figures.
+The bank queues must hold every word whose room is reserved and not yet
+written. The words of a pair reach the banks in the cycles listed below, with
+every ``wr_ready`` high. Cycle c is the cycle that follows edge c, and cycle 0
+is the one in which block 0's last slice issues and the pair's room is
+reserved. The array's part follows from the tile's registers (the interface
+specification, section 11.3). The output path's part was measured by its unit
+testbench (latency run).
 
-============================================================  ======
-Step                                                          Cycle
-============================================================  ======
-tile (0, 0) input registers hold the slice                    1
-tile (0, 3) input registers hold the slice                    4
-last accumulate of block 0 in tile (0, 3), three lane stages  7
-first write of block 0, its row 0 on bank 0 (W)               7 + F
-last write of the pair, on bank 7                             W + 17
-============================================================  ======
++----------------------------------------------------------+--------------------------+
+| Step                                                     | Cycle                    |
++==========================================================+==========================+
+| block 0's last slice issues, four words reserved on      | 0                        |
+| every bank                                               |                          |
++----------------------------------------------------------+--------------------------+
+| tile (0, 0) pin register holds the slice                 | 2                        |
++----------------------------------------------------------+--------------------------+
+| tile (0, 0) block-0 shadows hold their results           | 6                        |
++----------------------------------------------------------+--------------------------+
+| column pair 0 delivers word 0 (drain latency D)          | 7                        |
++----------------------------------------------------------+--------------------------+
+| column pair 3 delivers word 0                            | 10                       |
++----------------------------------------------------------+--------------------------+
+| row word w written (block row w div 2 of block w mod 2,  | 13 + w, and 29 for row 7 |
+| on bank w div 2), 6 cycles after column pair 0 delivers  | of block 1               |
+| it and 3 after column pair 3                             |                          |
++----------------------------------------------------------+--------------------------+
+| block 0's column words written, 3 cycles after its last  | 27, and 28 for column    |
+| word leaves column pair 3                                | word 3 on bank 7         |
++----------------------------------------------------------+--------------------------+
+| block 1's column words written                           | 28, and 30 for column    |
+|                                                          | word 3 on bank 7         |
++----------------------------------------------------------+--------------------------+
 
-F is the number of cycles from a block's last accumulate, in the last tile its
-first row needs, to its first bank write. The architecture limits F to 12
-cycles, and the plan sets it at about 6. The last write falls 17 cycles after W
-because bank 7 receives four words of the pair, the earliest being block 0's
-row 7 at W + 14, and writes one a cycle.
+Bank 7 takes four words in two cycles and writes one a cycle, which is why its
+words of block 1 lag. The pair's last write falls in cycle D + 23, which is 30.
 
-At full rate a pair reserves its room every 16 cycles, and the queues hold 8
-words, which is the room of two pairs. The room of pair p is needed again by
-pair p + 2 in cycle 32. A word written in a cycle frees its room from the next
-cycle, so full rate with eight words needs W + 17 to be at most 31, which is W
-of at most 14 and F of at most 7. The planned F of 6 gives W = 13 and one cycle
-of margin. At the architecture's limit of 12, W would be 19 and each bank would
-need 12 words (three pairs). The depth is the package parameter
-``gemm_pkg::QUEUE_DEPTH``, and the workload run's stall figure (section 8.2)
-shows whether the RTL meets the first-write latency. A workload run of the RTL
-gave the same writes, with reservations every 16 cycles, each pair's first
-write in cycle 13, its last write on bank 7 in cycle 30, and no stall.
+At full rate a pair reserves its room every 16 cycles, and eight words a bank
+are the room of two pairs, so pair p + 2 reserves in cycle 32 the room that
+pair p frees. A word written in cycle c frees its room for a check in cycle
+c + 1. Full rate with a depth of 8 therefore holds while the last write falls
+in cycle 31 or earlier, which is a drain latency D of at most 8 cycles. The RTL
+gives D = 7, one cycle of margin, and the workload run (section 8.2) measures
+the stall count that would show a miss. The output path's unit testbench runs
+its pairs at D = 8, and its latency run counted no stall. A longer drain latency
+would need 12 words a bank, the room of three pairs. The depth is the package
+parameter ``gemm_pkg::QUEUE_DEPTH``.
 
 The queues hold 64 words of 64 data bits and 12 address bits, which is 4,864
 flops, about 5,000 cells with their pointers (estimate). They are placed at the
@@ -550,26 +662,38 @@ will give the drop of each level.
 -------------------
 
 K is chosen once, at the first synthesis, as the value among 2, 4 and 8 whose
-tile cell count lies nearest 25,000. The tile outline then follows from that
-count at 58% utilization: its side is the square root of the cell area over
-0.58, rounded up to a multiple of 2.16 um, which also is a multiple of 0.432
-um. The tile pitch is that side plus one 8.64-um channel.
+tile cell count lies nearest 25,000. The run record *Tile synthesis at K = 2, 4
+and 8* gives the counts below, from one RTL synthesized at SS with RVT and LVT
+cells and every register kept.
+
+=  ======  ==================
+K  Cells   Distance to 25,000
+=  ======  ==================
+2  9,098   15,902
+4  12,816  12,184
+8  20,033  4,967
+=  ======  ==================
+
+K = 8 lies nearest, so the design uses K = 8. The outline then follows from the
+cell area at 58% utilization. Its side is the smallest multiple of 2.16 um
+whose core, inside two 0.54-um margins, holds the cells and taps at no more
+than 58%. A multiple of 2.16 um is also a multiple of 0.432 um. At K = 8 the
+cells take 2,811.2 um² once every flop counts as its scan twin, and the taps
+37.9 um². A 71.28-um tile (33 x 2.16 um) holds them at 57.8%, while the next
+smaller side would start at 61.5%. The tile pitch is the side plus one 8.64-um
+channel.
 
 A tile pitch must be a multiple of 2.16 um in y (eight 0.27-um rows and 45
 M4 tracks of 48 nm) and of 0.432 um in x (eight 54-nm sites, 12 M3 tracks of
 36 nm and nine M5 tracks of 48 nm), or three rows and columns of tiles fall off
 the tracks of their neighbours' pins. The channel of 8.64 um is the widest
-multiple of 2.16 um within the 10-um limit. The planned outline of 71.28 um
-(33 x 2.16) gives a pitch of 79.92 um, which is 37 x 2.16 and 185 x 0.432. The
-outline assumes about 2,950 um² of cells, 25,000 cells at about eight sites
-each.
+multiple of 2.16 um within the 10-um limit. The pitch of 79.92 um is 37 x 2.16
+and 185 x 0.432.
 
-The cell counts and the value of K come from the first synthesis run record.
-Until that run, K = 4 and every size above rest on the plan's estimate. The
-outline is frozen with the RTL and then joins the sign-off limits as a die-area
-goal. The cell limits in the sign-off configuration are set at twice the plan,
-as a ceiling against synthesis settings. The K rule and the frozen outline
-hold the size itself.
+The outline is frozen with the RTL and then joins the sign-off limits as a
+die-area goal. The cell limits in the sign-off configuration are set at twice
+the plan, as a ceiling against synthesis settings. The K rule and the frozen
+outline hold the size itself.
 
 ============================
 8. Verification and sign-off
@@ -590,8 +714,9 @@ The self-checking testbench of ``gemm_engine`` is written from this
 specification and the interface specification, not from the RTL. It compares
 every bank word and response with a reference of its own, whose lane
 arithmetic is checked against vectors generated by the model
-(``tests/cases``). The tile has its own bench for fast gate-level runs. Each run of the top-level bench is selected by a plusarg,
-as listed below.
+(``tests/cases``). The tile, the feeders, the control unit and the output path
+also have unit testbenches. Each run of the top-level bench is selected by a
+plusarg, as listed below.
 
 +--------------------------+--------------------------------------------------------------+
 | Run                      | Checks                                                       |
@@ -645,4 +770,5 @@ after reset, flat timing of all 16 tiles with the top, insertion delay and skew
 across both levels, the floorplan check (utilization, channels, pin alignment,
 orientation, pin sides, macro orientation, scan chains, routing layers), the
 SLVT share and the stall figure. The design review lists which test or run
-covers each finding of the reviews.
+covers each finding of the reviews. Run records in ``runs/`` are cited by their
+titles.
