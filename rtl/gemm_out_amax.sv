@@ -107,7 +107,7 @@ module gemm_out_amax
     end
   end
 
-  no_merge_overrun : assert property (@(posedge clk) disable iff (!rst_n)
+  no_merge_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (merge_start |-> merge_idle));
 
 endmodule

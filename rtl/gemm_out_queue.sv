@@ -112,7 +112,7 @@ module gemm_out_queue
       assign entry_data[entry] = data_held;
     end
 
-    one_word : assert property (@(posedge clk) disable iff (!rst_n)
+    one_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(row_push && column_push));
   end
 
@@ -175,10 +175,10 @@ module gemm_out_queue
   // Checks
   // --------------------------------------------------------------------------
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (32'(count) + 32'(row_push) + 32'(column_push) <= 32'(QUEUE_DEPTH) + 32'(pop)));
 
-  no_unreserved_word : assert property (@(posedge clk) disable iff (!rst_n)
+  no_unreserved_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (count <= reserved));
 
 endmodule

@@ -281,10 +281,10 @@ module gemm_output
   // Checks
   // --------------------------------------------------------------------------
 
-  take_with_room : assert property (@(posedge clk) disable iff (!rst_n)
+  take_with_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (room_take |-> room_ok));
 
-  deskew_aligned : assert property (@(posedge clk) disable iff (!rst_n)
+  deskew_aligned : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (aligned_valid == {4{row_valid}}));
 
 endmodule

@@ -1,0 +1,98 @@
+# ============================================================================
+# bench.mk -- testbench runs in the simulator and in Verilator
+# ============================================================================
+
+BENCH_BUILD     := $(BUILD)/bench
+VERILATOR       ?= verilator
+BENCH_PERIOD    ?= 1.25
+BENCH_TIMESCALE := 1ns/1ps
+BENCH_K         := $(shell sed -n "s/^ *localparam int K *= *\([0-9]*\);.*/\1/p" rtl/gemm_pkg.sv)
+
+# Sources
+BENCH_RTL   := rtl/gemm_pkg.sv $(filter-out rtl/gemm_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+               sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x32.sv
+BENCH_REF   := tb/gemm_tb_ref_pkg.sv
+BENCH_TOP   := $(BENCH_RTL) $(BENCH_REF) tb/gemm_tb_model_pkg.sv tb/gemm_engine_tb.sv
+BENCH_TILE  := $(BENCH_RTL) $(BENCH_REF) tb/gemm_tb_model_pkg.sv tb/gemm_tile_tb.sv
+BENCH_LANE  := rtl/gemm_pkg.sv $(BENCH_REF) tb/gemm_tb_lane_check.sv
+
+# Runs, as the sign-off configuration lists them; randomN is +test=random +seed=N
+BENCH_RUNS  := workload arith short_pairs commands bank_stall rsp_stall back_to_back \
+               history reset random1 random2
+bench_args   = $(if $(filter random%,$(1)),+test=random +seed=$(patsubst random%,%,$(1)),+test=$(1)) \
+               +period_ns=$(BENCH_PERIOD)
+
+# A run passes when its last line, Verilator's own lines aside, is BENCH PASS
+# and nothing reports an error
+define bench_summary
+@status=0; for log in $(1); do \
+  last=$$(grep -v -e '^- ' -e '^run time' $$log | tail -1); \
+  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '^ERROR' $$log; then \
+    echo "PASS  $$(basename $$log .log)  $$(grep -h '^run time' $$log)"; \
+  else \
+    echo "FAIL  $$(basename $$log .log)  $$(grep -h -m1 -e 'BENCH FAIL' -e '^ERROR' $$log || echo $$last)"; \
+    status=1; \
+  fi; \
+done; exit $$status
+endef
+
+.PHONY: bench bench-verilator bench-tile bench-tile-verilator bench-lane bench-one
+
+# ----------------------------------------------------------------------------
+# Simulator, four-state
+# ----------------------------------------------------------------------------
+
+bench: $(addprefix $(BENCH_BUILD)/sim/,$(addsuffix .log,$(BENCH_RUNS)))
+	$(call bench_summary,$^)
+
+$(BENCH_BUILD)/sim/%.log: $(BENCH_TOP)
+	@mkdir -p $(@D)
+	$(SIM) $(BENCH_TOP) --top gemm_engine_tb --timescale $(BENCH_TIMESCALE) \
+		--threads 1 --build-threads $(THREADS) --cache $(BENCH_BUILD)/sim/cache \
+		$(call bench_args,$*) > $@ 2>&1 || true
+
+# ----------------------------------------------------------------------------
+# Verilator, two-state, as the sign-off command builds the bench
+# ----------------------------------------------------------------------------
+
+BENCH_EXE := $(BENCH_BUILD)/verilator/gemm_engine_tb
+
+$(BENCH_EXE): $(BENCH_TOP)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale $(BENCH_TIMESCALE) \
+		-j $(THREADS) --top-module gemm_engine_tb --Mdir $(@D)/obj -o $(abspath $@) \
+		$(BENCH_TOP) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+bench-verilator: $(addprefix $(BENCH_BUILD)/verilator/,$(addsuffix .log,$(BENCH_RUNS)))
+	$(call bench_summary,$^)
+
+$(BENCH_BUILD)/verilator/%.log: $(BENCH_EXE)
+	@( /usr/bin/time -f "run time %e s" $(BENCH_EXE) $(call bench_args,$*) ) > $@ 2>&1 || true
+
+# One run by name, for example make bench-one RUN=arith
+bench-one: $(BENCH_EXE)
+	$(BENCH_EXE) $(call bench_args,$(RUN))
+
+# ----------------------------------------------------------------------------
+# Tile bench and lane reference
+# ----------------------------------------------------------------------------
+
+bench-tile:
+	@mkdir -p $(BENCH_BUILD)/tile
+	$(SIM) $(BENCH_TILE) --top gemm_tile_tb --timescale $(BENCH_TIMESCALE) --threads 1 \
+		--build-threads $(THREADS) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/tile/tile_sim.log 2>&1 || true
+	$(call bench_summary,$(BENCH_BUILD)/tile/tile_sim.log)
+
+bench-tile-verilator:
+	@mkdir -p $(BENCH_BUILD)/tile
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale $(BENCH_TIMESCALE) \
+		-j $(THREADS) --top-module gemm_tile_tb --Mdir $(BENCH_BUILD)/tile/obj \
+		-o $(abspath $(BENCH_BUILD))/tile/gemm_tile_tb $(BENCH_TILE) > $(BENCH_BUILD)/tile/build.log 2>&1
+	$(BENCH_BUILD)/tile/gemm_tile_tb +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/tile/tile_verilator.log 2>&1 || true
+	$(call bench_summary,$(BENCH_BUILD)/tile/tile_verilator.log)
+
+bench-lane:
+	@mkdir -p $(BENCH_BUILD)/lane
+	$(SIM) $(BENCH_LANE) --top gemm_tb_lane_check +vectors=$(ROOT)/tests/cases/lane_k$(BENCH_K).hex \
+		> $(BENCH_BUILD)/lane/lane.log 2>&1 || true
+	$(call bench_summary,$(BENCH_BUILD)/lane/lane.log)
