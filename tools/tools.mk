@@ -27,3 +27,7 @@ PNR_RUN         ?= $(PNR) --no-guess -exit
 SYNTH_TILE      ?= $(SYNTH_RUN) tools/synth_tile.tcl
 EQUIV_TILE      ?= tools/equiv_tile.sh
 PNR_REPORT_HOOK ?= tools/hooks/report_checks.tcl
+
+# Four-state bench runs, on RTL or on netlists (-n) with the kit's cell
+# models and no timing
+SIM_NETLIST     ?= tools/sim_netlist.sh
