@@ -1,0 +1,126 @@
+# ============================================================================
+# gemm_engine.sdc -- engine top constraints, all modes (ps, fF)
+# ============================================================================
+
+# Mode
+# SIGNOFF_MODE selects func or shift. The layout reads this file in mode
+# flow, which times the functional clock with scan_en and test_mode left
+# free, so that placement and repair also see the scan and gating paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} else {
+  set mode flow
+}
+if {$mode ni {func shift flow}} {
+  error "gemm_engine.sdc: unknown mode $mode"
+}
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+set period [expr {$mode eq "shift" ? 10000.0 : 1250.0}]
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 38 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The history SRAM has only a typical view, so it takes twice the derate of
+# the cells that are timed at the slow and fast corners.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# ============================================================================
+# Test controls
+# ============================================================================
+
+# Case analysis: functional capture has the scan muxes on D and the clock
+# gates under their enables, while shift runs every chain through SI with
+# every clock gate open.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# The layout's own mode leaves scan_en and test_mode free, but they only
+# change between shift and capture, on the 10 ns shift clock. Their trees
+# to every flop, clock gate and tile get eight functional cycles here, as
+# one shift cycle in shift mode, which sign-off times.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold  7 -from [get_ports {scan_en test_mode}]
+}
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+# Every input comes from a neighbouring block's output buffer, and the clock
+# from the spine tap. The second line replaces the first on clk.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_load 5 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan shift gives every port half of its period
+if {$mode eq "shift"} {
+  set operand_max  5000
+  set command_max  5000
+  set bank_max     5000
+  set control_max  5000
+} else {
+  set operand_max  500
+  set command_max  680
+  set bank_max     560
+  set control_max  625
+}
+set hold_min 0
+
+# Operand streams (A west, B north)
+set operand_in  [get_ports {a_valid a_data[*] b_valid b_data[*]}]
+set operand_out [get_ports {a_ready b_ready}]
+set_input_delay  {*}$outside -max $operand_max $operand_in
+set_input_delay  {*}$outside -min $hold_min    $operand_in
+set_output_delay {*}$outside -max $operand_max $operand_out
+set_output_delay {*}$outside -min $hold_min    $operand_out
+
+# Command stream and responses (west)
+set command_in  [get_ports {cmd_valid cmd_data[*] rsp_ready}]
+set command_out [get_ports {cmd_ready rsp_valid rsp_data[*]}]
+set_input_delay  {*}$outside -max $command_max $command_in
+set_input_delay  {*}$outside -min $hold_min    $command_in
+set_output_delay {*}$outside -max $command_max $command_out
+set_output_delay {*}$outside -min $hold_min    $command_out
+
+# Bank write ports (east)
+set bank_in  [get_ports {wr_ready[*]}]
+set bank_out [get_ports {wr_valid[*] wr_addr[*] wr_data[*]}]
+set_input_delay  {*}$outside -max $bank_max $bank_in
+set_input_delay  {*}$outside -min $hold_min $bank_in
+set_output_delay {*}$outside -max $bank_max $bank_out
+set_output_delay {*}$outside -min $hold_min $bank_out
+
+# Reset and test ports
+set control_in  [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set control_out [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max $control_max $control_in
+set_input_delay  {*}$outside -min $hold_min    $control_in
+set_output_delay {*}$outside -max $control_max $control_out
+set_output_delay {*}$outside -min $hold_min    $control_out

@@ -1,0 +1,73 @@
+# ============================================================================
+# settings.tcl -- engine layout settings by stage
+# ============================================================================
+
+# Floorplan
+set engine_tile_rows       4
+set engine_tile_columns    4
+set engine_channel         8.64
+set engine_west_arm        19.872
+set engine_north_arm       43.2
+set engine_south_margin    4.32
+set engine_east_margin     4.32
+set engine_core_margin     0.54
+set engine_pitch_x         0.432
+set engine_pitch_y         2.16
+set engine_site            asap7sc7p5t
+set engine_tap_distance    25
+set engine_tile_halo_x     4.32
+set engine_tile_halo_y     0.54
+set engine_island_rows     20
+set engine_island_halo     0.54
+set engine_sram_x          18.9
+set engine_sram_orient     MY
+set engine_sram_halo       1.08
+
+# Pins
+set pin_layer_west         M4
+set pin_layer_north        M5
+set pin_layer_south        M5
+set pin_layer_east         M4
+set pin_layer_east_extra   M6
+set pin_layer_clock        M5
+set pin_corner_keepout     2.16
+set pin_strap_clearance    0.10
+
+# Power grid
+set grid_rail_width        0.018
+set grid_rail_pitch        0.54
+set grid_m5_width          0.12
+set grid_m5_spacing        0.072
+set grid_m5_pitch          5.4
+set grid_m5_offset         0.3
+set grid_sram_m5_pitch     2.7
+set grid_sram_m5_offset    1.0
+set grid_m6_width          0.288
+set grid_m6_spacing        0.096
+set grid_m6_pitch          5.4
+set grid_m6_offset         0.513
+set grid_m7_width          0.544
+set grid_m7_spacing        0.48
+set grid_m7_pitch          5.4
+set grid_m7_offset         2.0
+set grid_m8_width          2.0
+set grid_m8_spacing        3.0
+set grid_m8_pitch          10.0
+set grid_m8_offset         5.0
+set grid_m9_width          8.0
+set grid_m9_spacing        17.0
+set grid_m9_pitch          50.0
+set grid_m9_offset         10.0
+set grid_cut_pitch_m6_m7   0.078
+set grid_cut_pitch_m8_m9   0.114
+
+# Placement
+set place_density          0.60
+set route_signal_layers    M2-M7
+set route_clock_layers     M4-M7
+set place_max_fanout       24
+
+# Scan
+set scan_first_chain       16
+set scan_chains            4
+set scan_band              2.16

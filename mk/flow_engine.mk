@@ -1,0 +1,175 @@
+# ============================================================================
+# flow_engine.mk -- engine top synthesis, floorplan, placement and CI checks
+# ============================================================================
+
+ENGINE_DIR      := $(BUILD)/engine
+ENGINE_VIEWS    := $(ENGINE_DIR)/views
+ENGINE_SYNTH    := $(ENGINE_DIR)/synth
+ENGINE_FLOW     := $(ENGINE_DIR)/flow
+ENGINE_SDC      := constraints/gemm_engine.sdc
+ENGINE_VT       ?= RVT LVT
+ENGINE_KIT      := $(FLOW_HOME)/platforms/asap7
+ENGINE_TRACKS   := $(ENGINE_KIT)/openRoad/make_tracks.tcl
+ENGINE_SRAM     := $(ENGINE_KIT)/lef/fakeram7_256x32.lef
+ENGINE_TILE_DB  := $(BUILD)/tile/flow/7_place.odb
+ENGINE_TILE_SDC := constraints/gemm_tile.sdc
+
+# Synthesis, stage settings and checks of the router named by tools/
+SYNTH_ENGINE    ?= $(SYNTH_RUN) tools/synth_engine.tcl
+ENGINE_PNR_HOOK ?= tools/engine_hooks.tcl
+
+# The top's own sources: the tile stands as its timing view, so its lanes
+# are left out, and only the package and the clock gate wrapper are shared
+ENGINE_SOURCES := $(shell $(PYTHON) -c 'import json; \
+  tile = set(json.load(open("designs/gemm_tile.json"))["files"]) - {"rtl/gemm_pkg.sv", "rtl/gemm_clock_gate.sv"}; \
+  print(" ".join(f for f in json.load(open("design.json"))["files"] if f not in tile))')
+
+ENGINE_COMMON  := flow/common/setup.tcl flow/engine/setup.tcl flow/engine/settings.tcl \
+                  $(ENGINE_SDC) $(ENGINE_PNR_HOOK)
+ENGINE_ENV     := FLOW_VT="$(ENGINE_VT)" FLOW_SDC=$(ENGINE_SDC) THREADS=$(THREADS) \
+                  ENGINE_OUT=$(ENGINE_FLOW) ENGINE_NETLIST=$(ENGINE_SYNTH)/gemm_engine.v \
+                  TILE_VIEWS=$(ENGINE_VIEWS) ENGINE_HOOK=$(ENGINE_PNR_HOOK) \
+                  PNR_REPORT_HOOK=$(PNR_REPORT_HOOK)
+
+.PHONY: engine-views synth-engine floorplan-engine place-engine engine-report engine-check early-engine \
+        engine-vt engine-figures ci-engine
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# Same rule as the tile's: a stamp holds the hashes of a stage's inputs and
+# is rewritten only when they change.
+define engine_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define engine_logged
+	@echo "$(1)"
+	@$(1) > $(2) 2>&1 || { tail -25 $(2); echo "failed, see $(2)"; exit 1; }
+endef
+
+# ============================================================================
+# Tile views
+# ============================================================================
+
+# Abstract and timing views of the placed tile, one corner a session. The
+# tile's constraints are copied without their drivers, which would add the
+# clock port's driving cell to every arc.
+$(ENGINE_VIEWS)/inputs.sha: FORCE
+	$(call engine_stamp,$(ENGINE_TILE_DB) $(ENGINE_TILE_SDC) flow/engine/tile_views.tcl,$(ENGINE_VT))
+
+$(ENGINE_VIEWS)/gemm_tile_ss.lib: $(ENGINE_VIEWS)/inputs.sha $(ENGINE_TILE_DB)
+	grep -v set_driving_cell $(ENGINE_TILE_SDC) > $(ENGINE_VIEWS)/gemm_tile_views.sdc
+	@for corner in SS TT FF; do \
+	  echo "tile views, $$corner"; \
+	  VIEW_CORNER=$$corner TILE_VIEWS=$(ENGINE_VIEWS) TILE_DATABASE=$(ENGINE_TILE_DB) \
+	    FLOW_VT="$(ENGINE_VT)" THREADS=$(THREADS) \
+	    $(PNR_RUN) flow/engine/tile_views.tcl > $(ENGINE_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(ENGINE_VIEWS)/$$corner.log; exit 1; }; \
+	done
+
+engine-views: $(ENGINE_VIEWS)/gemm_tile_ss.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(ENGINE_SYNTH)/inputs.sha: FORCE $(ENGINE_VIEWS)/gemm_tile_ss.lib
+	$(call engine_stamp,$(ENGINE_SOURCES) $(ENGINE_SDC) tools/synth_engine.tcl $(ENGINE_VIEWS)/gemm_tile_ss.lib,$(ENGINE_VT))
+
+$(ENGINE_SYNTH)/gemm_engine.v: $(ENGINE_SYNTH)/inputs.sha $(ENGINE_VIEWS)/gemm_tile_ss.lib
+	@rm -rf $(ENGINE_SYNTH)/stages
+	$(call engine_logged,THREADS=$(THREADS) $(SYNTH_ENGINE) $(ENGINE_SYNTH) "$(ENGINE_VT)" $(ENGINE_SDC) \
+	  $(ENGINE_VIEWS)/gemm_tile_ss.lib $(ENGINE_SOURCES),$(ENGINE_SYNTH)/synth.log)
+
+synth-engine: $(ENGINE_SYNTH)/gemm_engine.v
+	@grep -E '^(cells|registers|area|worst slack)' $(ENGINE_SYNTH)/results.rpt
+
+# ============================================================================
+# Floorplan and pin plan
+# ============================================================================
+
+$(ENGINE_FLOW)/plan.sha: FORCE $(ENGINE_SYNTH)/gemm_engine.v
+	$(call engine_stamp,$(ENGINE_SYNTH)/inputs.sha flow/engine/settings.tcl scripts/engine_floorplan.py \
+	  scripts/engine_pins.py scripts/flowlib.py)
+
+$(ENGINE_FLOW)/floorplan.json: $(ENGINE_FLOW)/plan.sha $(ENGINE_SYNTH)/gemm_engine.v
+	$(PYTHON) scripts/engine_floorplan.py --netlist $(ENGINE_SYNTH)/gemm_engine.v \
+	  --settings flow/engine/settings.tcl --lef $(ENGINE_VIEWS)/gemm_tile.lef --lef $(ENGINE_SRAM) \
+	  --json $@ --tcl $(ENGINE_FLOW)/floorplan_places.tcl
+	$(PYTHON) scripts/engine_pins.py --netlist $(ENGINE_SYNTH)/gemm_engine.v \
+	  --settings flow/engine/settings.tcl --tracks $(ENGINE_TRACKS) --floorplan $@ \
+	  --tile-lef $(ENGINE_VIEWS)/gemm_tile.lef --out $(ENGINE_FLOW)/pin_places.tcl
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+# $(call engine_stage,STAGE,SCRIPT,INPUT STAMP,INPUT). A stamp is written
+# only once its input stage is up to date, so that one run settles it.
+define engine_stage
+$(ENGINE_FLOW)/$(1).sha: FORCE $(4)
+	$$(call engine_stamp,flow/engine/$(2).tcl $(ENGINE_COMMON) $(3))
+
+$(ENGINE_FLOW)/$(1).odb: $(ENGINE_FLOW)/$(1).sha $(ENGINE_FLOW)/floorplan.json
+	$$(call engine_logged,$(ENGINE_ENV) $(PNR_RUN) flow/engine/$(2).tcl,$(ENGINE_FLOW)/$(1).log)
+endef
+
+$(eval $(call engine_stage,1_floorplan,floorplan,$(ENGINE_FLOW)/plan.sha,$(ENGINE_FLOW)/floorplan.json))
+$(eval $(call engine_stage,2_pins,pins,$(ENGINE_FLOW)/1_floorplan.sha,$(ENGINE_FLOW)/1_floorplan.odb))
+$(eval $(call engine_stage,3_pdn,pdn,$(ENGINE_FLOW)/2_pins.sha,$(ENGINE_FLOW)/2_pins.odb))
+$(eval $(call engine_stage,4_scan_swap,scan_swap,$(ENGINE_FLOW)/3_pdn.sha,$(ENGINE_FLOW)/3_pdn.odb))
+$(eval $(call engine_stage,5_global_place,global_place,$(ENGINE_FLOW)/4_scan_swap.sha,$(ENGINE_FLOW)/4_scan_swap.odb))
+$(eval $(call engine_stage,6_scan_stitch,scan_stitch,$(ENGINE_FLOW)/5_global_place.sha,$(ENGINE_FLOW)/5_global_place.odb))
+$(eval $(call engine_stage,7_place,place,$(ENGINE_FLOW)/6_scan_stitch.sha,$(ENGINE_FLOW)/6_scan_stitch.odb))
+
+$(ENGINE_FLOW)/1_floorplan.odb: $(ENGINE_SYNTH)/gemm_engine.v
+$(ENGINE_FLOW)/2_pins.odb: $(ENGINE_FLOW)/1_floorplan.odb
+$(ENGINE_FLOW)/3_pdn.odb: $(ENGINE_FLOW)/2_pins.odb
+$(ENGINE_FLOW)/4_scan_swap.odb: $(ENGINE_FLOW)/3_pdn.odb
+$(ENGINE_FLOW)/5_global_place.odb: $(ENGINE_FLOW)/4_scan_swap.odb
+$(ENGINE_FLOW)/6_scan_stitch.odb: $(ENGINE_FLOW)/5_global_place.odb
+$(ENGINE_FLOW)/7_place.odb: $(ENGINE_FLOW)/6_scan_stitch.odb
+
+floorplan-engine: $(ENGINE_FLOW)/3_pdn.odb
+
+place-engine: $(ENGINE_FLOW)/7_place.odb
+
+# ============================================================================
+# Checks of the placed top
+# ============================================================================
+
+engine-report: $(ENGINE_FLOW)/7_place.odb
+	$(call engine_logged,$(ENGINE_ENV) $(PNR_RUN) flow/engine/report.tcl,$(ENGINE_FLOW)/report.log)
+	@cat $(ENGINE_FLOW)/summary.txt
+
+engine-check: $(ENGINE_FLOW)/7_place.odb
+	$(PYTHON) scripts/engine_check.py --def $(ENGINE_FLOW)/7_place.def --floorplan $(ENGINE_FLOW)/floorplan.json \
+	  --settings flow/engine/settings.tcl --tracks $(ENGINE_TRACKS) --tile-lef $(ENGINE_VIEWS)/gemm_tile.lef \
+	  --lef $(ENGINE_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(ENGINE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(ENGINE_SRAM)
+
+engine-vt: $(ENGINE_FLOW)/7_place.odb
+	$(PYTHON) scripts/vt_share.py $(ENGINE_FLOW)/7_place.v --exclude "TAPCELL_.*|gemm_tile|fakeram7_256x32"
+
+early-engine: $(ENGINE_FLOW)/7_place.odb
+	signoff run signoff/gemm_engine.toml --early $(ENGINE_FLOW)/7_place.def --out $(ENGINE_DIR)/signoff_early \
+	  -j $(THREADS)
+
+ci-engine: engine-report engine-check engine-vt early-engine
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+engine-figures: $(ENGINE_FLOW)/7_place.odb
+	@for figure in 3_pdn:floorplan:1 7_place:placement:0; do \
+	  IFS=: read -r stage name straps <<< "$$figure"; \
+	  QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(ENGINE_VIEWS) FIGURE_DEF=$(ENGINE_FLOW)/$$stage.def \
+	    FIGURE_PNG=doc/figures/engine_$$name.png FIGURE_STRAPS=$$straps \
+	    openroad -exit -no_splash flow/engine/figures.tcl > $(ENGINE_FLOW)/figures.log 2>&1 \
+	    || { tail $(ENGINE_FLOW)/figures.log; exit 1; }; \
+	done
