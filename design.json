@@ -73,7 +73,8 @@
   "spec": null,
   "model": null,
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "gemm_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -13,21 +13,49 @@
     "rtl/gemm_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_in_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_in_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "gemm_tile_tb",
-    "files": ["tb/gemm_tile_tb.sv"],
+    "files": [
+      "tb/gemm_tb_ref_pkg.sv",
+      "tb/gemm_tb_model_pkg.sv",
+      "tb/gemm_tile_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 20,
-    "plusargs": ["+test=smoke"]
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=tile"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/gemm_model/engine.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "mk/flow_tile.mk", "sdc": ["constraints/gemm_tile.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "mk/flow_tile.mk",
+    "sdc": [
+      "constraints/gemm_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
