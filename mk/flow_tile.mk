@@ -24,7 +24,8 @@ TILE_ENV      := FLOW_VT="$(TILE_VT)" FLOW_SDC=$(TILE_SDC) THREADS=$(THREADS) \
                  PNR_REPORT_HOOK=$(PNR_REPORT_HOOK)
 
 .PHONY: FORCE ci-tile tile-synth tile-place tile-report tile-check tile-equiv tile-early \
-        tile-vt tile-k-sweep tile-figures
+        tile-vt tile-k-sweep tile-figures tile-cts tile-route tile-final tile-gds tile-views \
+        tile-signoff
 
 # ============================================================================
 # Content stamps
@@ -95,6 +96,89 @@ $(eval $(call tile_stage,6_scan_stitch,scan_stitch,5_global_place.odb))
 $(eval $(call tile_stage,7_place,place,6_scan_stitch.odb))
 
 tile-place: $(TILE_FLOW)/7_place.odb
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+# Stages behind placement time SS and FF in one session, and their hook
+# names the router's messages that may pass.
+TILE_PNR_HOOK   ?= tools/hooks/tile_layout.tcl
+TILE_LATE       := flow/tile/corners.tcl flow/tile/settings.tcl $(TILE_SDC) $(TILE_PNR_HOOK)
+TILE_LATE_ENV   := $(TILE_ENV) PNR_TILE_HOOK=$(TILE_PNR_HOOK)
+
+# $(call tile_late_stage,STAGE,SCRIPT,STAGE BEFORE,DATABASE)
+define tile_late_stage
+$(TILE_FLOW)/$(1).sha: $(TILE_FLOW)/$(3).odb FORCE
+	$$(call tile_stamp,flow/tile/$(2).tcl $(TILE_LATE) $(TILE_FLOW)/$(3).sha)
+
+$(TILE_FLOW)/$(4).odb: $(TILE_FLOW)/$(1).sha
+	$$(call tile_logged,$(TILE_LATE_ENV) $(PNR_RUN) flow/tile/$(2).tcl,$(TILE_FLOW)/$(1).log)
+endef
+
+$(eval $(call tile_late_stage,8_cts,cts,7_place,8_cts))
+$(eval $(call tile_late_stage,9_route,route,8_cts,9_route))
+$(eval $(call tile_late_stage,10_final,finish,9_route,final))
+
+tile-cts: $(TILE_FLOW)/8_cts.odb
+	@cat $(TILE_FLOW)/8_cts.txt
+
+tile-route: $(TILE_FLOW)/9_route.odb
+	@cat $(TILE_FLOW)/9_global_route.txt
+
+tile-final: $(TILE_FLOW)/final.odb
+	@cat $(TILE_FLOW)/10_routed.txt
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The cells' GDS is merged under the routed DEF. KLayout reads the LEF
+# paths of its technology file from the DEF's folder, so the file is made
+# there; from elsewhere the vias would be lost with only a warning.
+TILE_GDS_CELLS := $(foreach vt,$(TILE_VT),$(TILE_KIT)/gds/asap7sc7p5t_28_$(TILE_TAG_$(vt))_220121a.gds)
+
+$(TILE_FLOW)/klayout.lyt: $(TILE_KIT)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_KIT)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TILE_KIT)/lef/asap7_tech_1x_201209.lef $(TILE_LEFS) \
+	  --reference-dir $(TILE_FLOW)
+
+$(TILE_FLOW)/final.gds: $(TILE_FLOW)/final.odb $(TILE_FLOW)/klayout.lyt
+	$(call tile_logged,klayout -zz -rd design_name=gemm_tile -rd in_def=$(TILE_FLOW)/final.def \
+	  -rd in_files="$(TILE_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(TILE_FLOW)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(TILE_FLOW)/gds.log)
+
+tile-gds: $(TILE_FLOW)/final.gds
+
+# ============================================================================
+# Views for the top
+# ============================================================================
+
+# Liberty at SS and FF, each written in a session of its own, from a copy
+# of the constraints without drivers, with the abstract, netlist,
+# parasitics, constraints and GDS beside them
+TILE_VIEWS := $(TILE_DIR)/views
+
+$(TILE_VIEWS)/gemm_tile_ss.lib: $(TILE_FLOW)/final.odb $(TILE_FLOW)/final.gds flow/tile/views.tcl $(TILE_SDC)
+	@mkdir -p $(TILE_VIEWS)
+	grep -v set_driving_cell $(TILE_SDC) > $(TILE_VIEWS)/gemm_tile_views.sdc
+	$(call tile_logged,$(TILE_LATE_ENV) TILE_VIEWS=$(TILE_VIEWS) VIEW_CORNER=FF $(PNR_RUN) flow/tile/views.tcl,$(TILE_VIEWS)/ff.log)
+	$(call tile_logged,$(TILE_LATE_ENV) TILE_VIEWS=$(TILE_VIEWS) VIEW_CORNER=SS $(PNR_RUN) flow/tile/views.tcl,$(TILE_VIEWS)/ss.log)
+	cp $(TILE_FLOW)/final.v    $(TILE_VIEWS)/gemm_tile.v
+	cp $(TILE_FLOW)/final.spef $(TILE_VIEWS)/gemm_tile.spef
+	cp $(TILE_FLOW)/final.gds  $(TILE_VIEWS)/gemm_tile.gds
+	cp $(TILE_SDC)             $(TILE_VIEWS)/gemm_tile.sdc
+
+tile-views: $(TILE_VIEWS)/gemm_tile_ss.lib
+	@ls $(TILE_VIEWS)
+
+# ============================================================================
+# Sign-off of the routed tile
+# ============================================================================
+
+tile-signoff: $(TILE_FLOW)/final.gds
+	signoff run signoff/gemm_tile.toml -j $(THREADS) --out $(TILE_DIR)/signoff
 
 # ============================================================================
 # Checks of the placed tile

@@ -5,3 +5,12 @@ tile-synth-k8,ed4f911,gemm_tile,synthesis,,,,,,2631.9,20033
 tile-place-k4,4b31472+wt,gemm_tile,placement,-91.7,-1754.1,27.4,,,1885.7,14415
 tile-place-k8,ed4f911,gemm_tile,placement,-105.5,-2541.6,27.2,,,2960.0,22485
 tile-place-k8-repair,ed4f911,gemm_tile,placement,23.2,0.0,34.8,,,2954.6,22475
+engine-synth,766cc3c+wt,gemm_engine,synthesis,,,,,,6592.3,36651
+engine-place-free-scan-en,ed4f911+wt,gemm_engine,placement,-672.6,-181212.4,11.7,,,,
+engine-place-multicycle,ed4f911+wt,gemm_engine,placement,-134.8,-18002.3,11.7,,,,
+engine-place-no-repair,766cc3c+wt,gemm_engine,placement,40.8,0.0,11.5,,,8918.9,53261
+engine-place-repair,766cc3c+wt,gemm_engine,placement,142.5,0.0,20.9,,,8980.0,53261
+engine-place-sram-pins,766cc3c+wt,gemm_engine,placement,129.3,0.0,20.7,,,8994.8,53332
+engine-place-pins-facing,766cc3c+wt,gemm_engine,placement,109.4,0.0,21.8,,,8832.8,52563
+tile-route-k8-hold10,084b9a6+wt,gemm_tile,signoff,33.1,0.0,5.9,0,0,3025.1,22987
+tile-route-k8-hold16,084b9a6+wt,gemm_tile,signoff,29.8,0.0,13.5,0,0,3042.5,23251

@@ -39,3 +39,18 @@ set place_max_fanout      24
 # Scan
 set scan_chains           4
 set scan_band             2.16
+
+# Clock tree (ps)
+set cts_max_skew          40
+set cts_max_slew          60
+set cts_wire_layer        M5
+
+# Routing
+set route_adjustment      0.25
+
+# Filler, widest first
+set fill_cells            {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
+# Repair behind the tree (ps)
+set repair_setup_margin   0
+set repair_hold_margin    16
