@@ -16,7 +16,23 @@ TILE_GROUPS := --group 'lane 0,0=gen_row\[0\]\.gen_column\[0\]' \
                --group 'drain=drain' \
                --group 'pin registers=^(a_out|b_out|rst)'
 
-.PHONY: figure-tile-placement
+.PHONY: figure-tile-units
 
-figure-tile-placement: $(BUILD)/tile/flow/7_place.def
-	$(PICTURE) $< doc/figures/tile_placement.png $(PICTURE_CELLS) $(TILE_GROUPS) --size 600
+figure-tile-units: $(BUILD)/tile/flow/7_place.def
+	$(PICTURE) $< doc/figures/tile_units.png $(PICTURE_CELLS) $(TILE_GROUPS) --size 600
+
+# Top cells coloured by unit; tiles and the SRAM as grey macros
+ENGINE_GROUPS := --group 'control=^u_control' \
+                 --group 'A feeder=^u_feed_a' \
+                 --group 'B feeder=^u_feed_b' \
+                 --group 'issue=^u_issue' \
+                 --group 'output path=^u_output\.g_column|^u_output\.u_amax|^u_output\.[a-z_]*(deskew|transpose)' \
+                 --group 'bank queues=^u_output\.g_bank' \
+                 --group 'output control=^u_output'
+
+.PHONY: figure-engine-units
+
+figure-engine-units: $(BUILD)/engine/flow/7_place.def
+	$(PICTURE) $< doc/figures/engine_units.png $(PICTURE_CELLS) \
+	  --lef $(BUILD)/engine/views/gemm_tile.lef --lef $(KIT_LEF)/fakeram7_256x32.lef \
+	  $(ENGINE_GROUPS) --size 600
