@@ -37,7 +37,9 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=tile"
+      "+test=tile +seed=1",
+      "+test=tile +seed=2",
+      "+test=tile +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,19 +77,27 @@ bench-one: $(BENCH_EXE)
 # Tile bench and lane reference
 # ----------------------------------------------------------------------------
 
+TILE_SEEDS := 1 2 3
+
 bench-tile:
 	@mkdir -p $(BENCH_BUILD)/tile
-	$(SIM) $(BENCH_TILE) --top gemm_tile_tb --timescale $(BENCH_TIMESCALE) --threads 1 \
-		--build-threads $(THREADS) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/tile/tile_sim.log 2>&1 || true
-	$(call bench_summary,$(BENCH_BUILD)/tile/tile_sim.log)
+	@for seed in $(TILE_SEEDS); do \
+	  $(SIM) $(BENCH_TILE) --top gemm_tile_tb --timescale $(BENCH_TIMESCALE) --threads 1 \
+	    --build-threads $(THREADS) +test=tile +seed=$$seed \
+	    +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/tile/tile_sim_$$seed.log 2>&1 || true; \
+	done
+	$(call bench_summary,$(addprefix $(BENCH_BUILD)/tile/tile_sim_,$(addsuffix .log,$(TILE_SEEDS))))
 
 bench-tile-verilator:
 	@mkdir -p $(BENCH_BUILD)/tile
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale $(BENCH_TIMESCALE) \
 		-j $(THREADS) --top-module gemm_tile_tb --Mdir $(BENCH_BUILD)/tile/obj \
 		-o $(abspath $(BENCH_BUILD))/tile/gemm_tile_tb $(BENCH_TILE) > $(BENCH_BUILD)/tile/build.log 2>&1
-	$(BENCH_BUILD)/tile/gemm_tile_tb +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/tile/tile_verilator.log 2>&1 || true
-	$(call bench_summary,$(BENCH_BUILD)/tile/tile_verilator.log)
+	@for seed in $(TILE_SEEDS); do \
+	  ( /usr/bin/time -f "run time %e s" $(BENCH_BUILD)/tile/gemm_tile_tb +test=tile +seed=$$seed \
+	    +period_ns=$(BENCH_PERIOD) ) > $(BENCH_BUILD)/tile/tile_verilator_$$seed.log 2>&1 || true; \
+	done
+	$(call bench_summary,$(addprefix $(BENCH_BUILD)/tile/tile_verilator_,$(addsuffix .log,$(TILE_SEEDS))))
 
 bench-lane:
 	@mkdir -p $(BENCH_BUILD)/lane

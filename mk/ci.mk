@@ -18,11 +18,11 @@ ci-units: lane-test control-rtl-test feed-rtl output-rtl bench-lane bench-tile
 ci-function: ci-function-tile ci-function-engine
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/gemm_tile.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/gemm_tile.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/tile_function -j $(THREADS)
 
 ci-function-engine:
-	$(SIGNOFF) run signoff/gemm_engine.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/gemm_engine.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/engine_function -j $(THREADS)
 
 ci-dft: scan-sim-tile xcheck-tile xcheck-engine-rtl

@@ -44,7 +44,7 @@ load_ff = 5.0
 
 # Scan flops and chains come from the layout
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and are stitched into four chains after global placement; the RTL ties scan_out low and leaves scan_in unread"
