@@ -14,3 +14,4 @@ engine-place-sram-pins,766cc3c+wt,gemm_engine,placement,129.3,0.0,20.7,,,8994.8,
 engine-place-pins-facing,766cc3c+wt,gemm_engine,placement,109.4,0.0,21.8,,,8832.8,52563
 tile-route-k8-hold10,084b9a6+wt,gemm_tile,signoff,33.1,0.0,5.9,0,0,3025.1,22987
 tile-route-k8-hold16,084b9a6+wt,gemm_tile,signoff,29.8,0.0,13.5,0,0,3042.5,23251
+tile-signoff-pass,002376c,gemm_tile,signoff,29.8,0.0,13.5,0,0,3004.6,22469

@@ -6,7 +6,7 @@ gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,4
 gemm_tile,hold_slack_ns,0.013496
 gemm_tile,period_ns,1.25
-gemm_tile,power_mw,6.19076
+gemm_tile,power_mw,5.8061
 gemm_tile,setup_slack_ns,0.029764
 gemm_tile,synth_cells,20033
 gemm_tile,timed_endpoints,10556
