@@ -14,8 +14,8 @@ listed below.
 | Document               | Contents                                                     |
 +========================+==============================================================+
 | Specification          | the design, data flow, scaling, reset and test, floorplan    |
-|                        | and clocking, the main sizes and margins, verification and   |
-|                        | sign-off                                                     |
+|                        | and clocking with the measured figures of both levels, the   |
+|                        | main sizes and margins, verification and sign-off            |
 +------------------------+--------------------------------------------------------------+
 | Interface              | every port of both levels, the operand and command formats,  |
 | specification          | responses, registers, bank words, reset timing and the       |
@@ -27,8 +27,8 @@ listed below.
 | Design review          | the review findings, their fixes and the tests and runs that |
 |                        | cover them                                                   |
 +------------------------+--------------------------------------------------------------+
-| Integration notes      | edges, clock, reset, scan, power and hand-off views for the  |
-|                        | chip                                                         |
+| Integration notes      | edges, clock, reset, scan, power and the hand-off views for  |
+|                        | the chip                                                     |
 +------------------------+--------------------------------------------------------------+
 
 The versions of the tools that run each step are listed in the README of

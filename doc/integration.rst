@@ -6,11 +6,11 @@
 Integration notes
 #################
 
-The engine is a hardened block of about 335 x 355 um (estimate until the top
-placement run) that sits between its operand buffers and its output
-scratchpad. The die carries 1,024 of them. It runs on one clock at 800 MHz,
-takes FP8 operands on two 512-bit streams and a 64-bit command stream, and
-writes FP8 results through eight 64-bit bank write ports. The ports, the
+The engine is a hardened block that sits between its operand buffers and its
+output scratchpad, and the die carries 1,024 of them. Its outline is given in
+the specification, section 6.1. It runs on one clock at 800 MHz, takes FP8
+operands on two 512-bit streams and a 64-bit command stream, and writes FP8
+results through eight 64-bit bank write ports. The ports, the
 command set and every rule of order are given in the interface specification.
 
 ==================
@@ -58,10 +58,10 @@ Signals use M1 to M7 inside the block. M8 and M9 carry its power mesh.
 ``clk`` enters on the south edge at the east corner, where the chip's clock
 spine taps the engine, and must be driven by a ``BUFx4_ASAP7_75t_R`` or
 equivalent. Inside the block, the insertion delay to any flop is at most 595 ps
-and the skew at most 100 ps (planned insertion about 500 ps at SS, an estimate
-until the top clock tree run). The port budgets count from the mean clock
-arrival at the port registers, so the chip's timing of the interfaces should
-include the engine's insertion delay. The block has no other clock and no
+and the skew at most 100 ps. The specification, section 7.4, gives the figures
+measured so far. The port budgets count from the mean clock arrival at the
+port registers, so the chip's timing of the interfaces should include the
+engine's insertion delay. The block has no other clock and no
 asynchronous input.
 
 ========
@@ -88,53 +88,59 @@ runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and every port has a
 5-ns budget in it. ``test_mode`` also holds every clock gate open. The kit's
 scan flop has only an inverting output, so the data inverts at every flop of a
 chain, and the pattern generator must be given the chain order and
-polarities. The chain lengths will come from the placement runs. In mission
-mode ``scan_en`` and ``test_mode`` must be tied to 0.
+polarities. The interface specification, section 12, gives the chain lengths.
+In mission mode ``scan_en`` and ``test_mode`` must be tied to 0.
 
 ========
 5. Power
 ========
 
-The engine's mesh on M8 and M9 is fed at supply points on M9, at a pitch of 50
-um for each rail. Its static IR drop is at most 3% of 0.63 V per rail, counted
-from those points, and it is shared as 0.5% inside each tile and 2.5% in the
-top. The chip's own grid above the supply points is outside this budget, so its
+The engine's mesh on M8 and M9 is fed at supply points on its M9 straps, 50 um
+apart on each rail (the specification, section 6.5). Its static IR drop is at
+most 3% of 0.63 V per rail, counted from those points, and it is shared as
+0.5% inside each tile and 2.5% in the top. The chip's own grid above the supply points is outside this budget, so its
 drop adds to the engine's. The history SRAM is counted at 3 mW, from a typical-
 only model, so every power and drop figure that includes it is an estimate. The
-figures will come from the power and IR run, with the activity of the sustained
-workload run.
+drop of the top has so far been estimated with the tile's abstract and an
+assumed tile power (the specification, section 7.7). Sign-off's power and drop
+check of the whole engine, with the activity of the sustained workload, has not
+been run.
 
 =================
 6. Hand-off views
 =================
 
-The views below are built by the project's Makefile from a clean checkout. None
-had been built when these notes were written. Timing views at each corner are
-written one corner at a time, from constraints without the driving-cell lines
-that name the slow library.
+The tile's views are built from its routed database by ``make tile-views``,
+into ``build/tile/views/``, and are listed below. The Liberty views at SS and
+FF are each written in a session of its own, with only that corner's cells
+loaded, from a copy of the tile's constraints without the driving-cell lines.
+With both corners loaded, the fast view would take the slow clock-to-output
+and hide hold misses at the top.
 
-+--------------------+-----------------+----------------------------------------------+
-| View               | Level           | Contents                                     |
-+====================+=================+==============================================+
-| LEF                | ``gemm_tile``   | abstract with the outline, signal pins on M3 |
-|                    |                 | to M5, power pins on M6 and blockages up to  |
-|                    |                 | M6                                           |
-+--------------------+-----------------+----------------------------------------------+
-| Liberty, SS and FF | ``gemm_tile``   | timing models for the top's timing and for   |
-|                    |                 | flat checks                                  |
-+--------------------+-----------------+----------------------------------------------+
-| database (DEF)     | ``gemm_engine`` | the top with its 16 tiles placed             |
-+--------------------+-----------------+----------------------------------------------+
-| GDS                | engine          | the top merged with the tiles and the SRAM   |
-+--------------------+-----------------+----------------------------------------------+
-| netlists           | both levels     | routed netlists with the scan chains         |
-|                    |                 | stitched                                     |
-+--------------------+-----------------+----------------------------------------------+
-| SPEF, SS and FF    | both levels     | extracted parasitics for flat timing         |
-+--------------------+-----------------+----------------------------------------------+
-| SDC                | both levels     | constraints of the ``func`` and ``shift``    |
-|                    |                 | modes                                        |
-+--------------------+-----------------+----------------------------------------------+
++------------------------+------------------------------------------------------------+
+| View                   | Contents                                                   |
++========================+============================================================+
+| ``gemm_tile.lef``      | abstract with the outline, signal pins on M3 to M5, supply |
+|                        | pins on M6 and the occupied layers up to M6 blocked        |
++------------------------+------------------------------------------------------------+
+| ``gemm_tile_ss.lib``,  | timing models at SS and FF with the routed parasitics and  |
+| ``gemm_tile_ff.lib``   | a propagated clock                                         |
++------------------------+------------------------------------------------------------+
+| ``gemm_tile.gds``      | the routed layout merged with the kit's cell layouts       |
++------------------------+------------------------------------------------------------+
+| ``gemm_tile.v``        | routed netlist with the four scan chains stitched          |
++------------------------+------------------------------------------------------------+
+| ``gemm_tile.spef``     | parasitics extracted from the routed layout                |
++------------------------+------------------------------------------------------------+
+| ``gemm_tile.sdc``      | the tile's constraints of the ``func`` and ``shift``       |
+|                        | modes, chosen by the variable ``SIGNOFF_MODE``             |
++------------------------+------------------------------------------------------------+
+
+The top has been placed but not yet routed (run record *First placed engine
+top*). Its routed database, GDS, netlist and parasitics will be handed off
+from its route stage, together with ``constraints/gemm_engine.sdc``, once that
+stage has its run record. The GDS of the engine then merges the tiles' layout
+and keeps the kit's SRAM as an empty cell, since the kit has no layout for it.
 
 ==========================
 7. What the engine expects

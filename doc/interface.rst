@@ -694,15 +694,19 @@ inputs are tied to 0. In the RTL the tile's ``scan_out`` is tied low and its
 
 The 20 scan chains of the engine are listed below. The ``shift`` mode runs at
 100 MHz with ``scan_en`` and ``test_mode`` at 1. The data inverts at every flop
-along a chain.
+along a chain. Each tile holds four chains of 615 flops, and the engine's
+chains hold all of its 54,872 flops. A tile's chain, with its odd count,
+delivers its input inverted at ``scan_out``, while every chain of the engine
+has an even count and delivers it true.
 
-+----------------+----------------------------------+----------------------------------------+
-| Chains         | Path                             | Pins                                   |
-+================+==================================+========================================+
-| 4c + i (0 to   | down tile column c through chain | ``scan_in`` on the north edge above    |
-| 15)            | i of every tile                  | tile column c, ``scan_out`` on the     |
-|                |                                  | south edge below it                    |
-+----------------+----------------------------------+----------------------------------------+
-| 16 to 19       | the top's own flops              | ``scan_in`` and ``scan_out`` on the    |
-|                |                                  | west edge                              |
-+----------------+----------------------------------+----------------------------------------+
++----------------+------------------------------+-------------------------------+--------+
+| Chains         | Path                         | Pins                          | Flops  |
++================+==============================+===============================+========+
+| 4c + i (0 to   | down tile column c through   | ``scan_in`` on the north edge | 2,460  |
+| 15)            | chain i of every tile        | above tile column c,          | each   |
+|                |                              | ``scan_out`` on the south     |        |
+|                |                              | edge below it                 |        |
++----------------+------------------------------+-------------------------------+--------+
+| 16 to 19       | the top's own flops          | ``scan_in`` and ``scan_out``  | 3,878  |
+|                |                              | on the west edge              | each   |
++----------------+------------------------------+-------------------------------+--------+

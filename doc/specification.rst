@@ -27,29 +27,37 @@ The design uses K = 8, so the array does 512 multiply-accumulates a cycle.
 --------------------
 
 The two levels below are named the same way in every document, script and
-sign-off configuration. The tile's counts are measured, and the top's count is
-the plan's estimate until the top has been synthesized and placed.
+sign-off configuration. Their cell counts leave out the taps.
 
-+-----------+-----------------+----------------------+----------------------+----------------------+
-| Level     | Module          | Instances            | Cells                | Macros               |
-+===========+=================+======================+======================+======================+
-| partition | ``gemm_tile``   | 16, ``u_tile_R_C``   | 20,033 after         | none                 |
-|           |                 | (row R counted from  | synthesis, 21,693    |                      |
-|           |                 | the north, column C  | placed, besides 782  |                      |
-|           |                 | from the west)       | taps                 |                      |
-+-----------+-----------------+----------------------+----------------------+----------------------+
-| top       | ``gemm_engine`` | 1                    | about 22,000         | the 16 tiles and one |
-|           |                 |                      | (estimate)           | ``fakeram7_256x32``  |
-|           |                 |                      |                      | (history SRAM)       |
-+-----------+-----------------+----------------------+----------------------+----------------------+
++-----------+-----------------+--------------------+-------------------+------------+----------------------+
+| Level     | Module          | Instances          | Synthesized cells | Laid-out   | Macros               |
+|           |                 |                    | (registers)       | cells      |                      |
++===========+=================+====================+===================+============+======================+
+| partition | ``gemm_tile``   | 16, ``u_tile_R_C`` | 20,033 (2,460)    | 22,469,    | none                 |
+|           |                 | (row R counted     |                   | routed     |                      |
+|           |                 | from the north,    |                   |            |                      |
+|           |                 | column C from the  |                   |            |                      |
+|           |                 | west)              |                   |            |                      |
++-----------+-----------------+--------------------+-------------------+------------+----------------------+
+| top       | ``gemm_engine`` | 1                  | 36,651 (15,512)   | 48,089,    | the 16 tiles and one |
+|           |                 |                    |                   | placed     | ``fakeram7_256x32``  |
+|           |                 |                    |                   |            | (history SRAM)       |
++-----------+-----------------+--------------------+-------------------+------------+----------------------+
 
 The tile's counts come from the run records *Tile synthesis at K = 2, 4 and 8*
-and *First placed tile at K = 8* in ``runs/``. The top's estimate is the plan's
-17,000 cells and about 5,000 for the bank queues. An exploratory synthesis of
-the output path alone, made outside the flow and not recorded in ``runs/``,
-came to about 17,700 cells, so this estimate is likely to be low. With the
-tiles as placed and the top as estimated, the engine holds about 369,000
-cells.
+and *First routed tile and its sign-off run*, and the top's from *First placed
+engine top*. The engine thus holds 16 x 22,469 + 48,089 = 407,593 cells, about
+2% below the plan's 417,000. The top's count will still grow with its clock
+tree and hold repair.
+
+The split between the levels differs from the plan. The tile lies 10% below
+its planned 25,000 cells, because K = 8 is the value whose count lies nearest
+(section 7.8). The top holds more than twice its planned 22,000 cells (17,000 of
+control and about 5,000 of bank queues). The output path alone came to about
+17,700 cells in an exploratory synthesis, and layout added 11,438 cells to the
+synthesized top, most of them port buffers and buffers from placement repair.
+The top's synthesized count stays within the sign-off limit, which is one and
+a half times the 34,000-cell setting.
 
 K is a parameter of the RTL package (``gemm_pkg::K``). Only 2, 4 and 8 are
 supported, so that a 512-bit beat holds whole slices. The first synthesis set
@@ -325,66 +333,110 @@ Every flop is a scan flop. The kit's scan flop (SDFH) has only an inverting
 output, so the data inverts at every flop along a chain, and patterns must
 allow for it. The engine has 20 chains, 16 of which run down the tile columns
 through four chains in each tile, and 4 of which hold the top's own flops. The
-interface specification, section 12, gives the chain map. Chains are stitched
-in the layout, so the tile's RTL leaves ``scan_out`` tied low and ``scan_in``
-unread. The history SRAM is a macro and is not on a chain. Shift runs at
-100 MHz in the ``shift`` mode.
+chains are stitched by location in the layout after global placement, the
+top's along the control L. The tile's RTL therefore leaves ``scan_out`` tied
+low and ``scan_in`` unread. The interface specification, section 12, gives the
+chain map and the chain lengths. The history SRAM is a macro and is not on a
+chain. Shift runs at 100 MHz in the ``shift`` mode.
+
+``scan_en`` and ``test_mode`` change only between shift and capture, so
+sign-off times their trees in the ``shift`` mode. The layout's own timing mode
+leaves both free, so that their buffer trees to every flop, clock gate and tile
+are placed and repaired. It gives them eight functional cycles, which is one
+shift cycle, because in one functional cycle they would have to cross the die
+in 625 ps, which the first placement missed by 672.6 ps (run record *First
+placed engine top*).
 
 =========================
 6. Floorplan and clocking
 =========================
 
 The floorplan follows the data flow and the engine's edges. The tile's figures
-are measured on the placed tile (run record *First placed tile at K = 8*). The
-top's figures are estimates until the top has been placed.
+come from its routed layout (run record *First routed tile and its sign-off
+run*), and the top's from its first placement (run record *First placed engine
+top*).
+
+.. figure:: figures/engine_floorplan.png
+   :width: 360
+   :alt: engine floorplan with the 16 tiles, the arms, the SRAM and the M9 straps
+
+   The engine's floorplan as placed in the run record *First placed engine
+   top*, with the rows of the arms and of the channel islands, the 16 tiles,
+   the history SRAM at the north-west corner and the M9 straps.
 
 6.1 Regions
 -----------
 
-The regions are placed as listed below.
+The regions are placed as listed below. Coordinates are in um from the die's
+lower-left corner.
 
-+------------------+--------------------------------------------+----------------------------+
-| Region           | Place and contents                         | Size                       |
-+==================+============================================+============================+
-| tile             | square, 58% starting utilization, M1 to    | 71.28 x 71.28 um           |
-|                  | M6, every instance R0                      | (measured)                 |
-+------------------+--------------------------------------------+----------------------------+
-| array            | south-east corner of the die, 8.64-um      | 311.04 x 311.04 um         |
-|                  | channels, tile pitch 79.92 um              |                            |
-+------------------+--------------------------------------------+----------------------------+
-| north arm        | full width above the array: B feeder,      | about 40 um high           |
-|                  | drain deskew, output path, bank queues and | (estimate)                 |
-|                  | bank write ports at its east end           |                            |
-+------------------+--------------------------------------------+----------------------------+
-| west arm         | left of the array: command decoder,        | about 20 um wide           |
-|                  | registers, responses, A feeder, reset      | (estimate)                 |
-+------------------+--------------------------------------------+----------------------------+
-| north-west       | history SRAM, amax and scale logic         | SRAM 8.36 x 42.0 um        |
-| corner           |                                            |                            |
-+------------------+--------------------------------------------+----------------------------+
-| south and east   | clock entry buffers, scan output buffers   | about 4 um (estimate)      |
-| margins          |                                            |                            |
-+------------------+--------------------------------------------+----------------------------+
-| die              | the whole engine                           | about 335 x 355 um         |
-|                  |                                            | (estimate)                 |
-+------------------+--------------------------------------------+----------------------------+
++------------------+---------------------------------------------+-----------------------+
+| Region           | Place and contents                          | Size                  |
++==================+=============================================+=======================+
+| die              | the whole engine, with its core inside      | 335.232 x 358.56 um   |
+|                  | 0.54-um margins                             |                       |
++------------------+---------------------------------------------+-----------------------+
+| array            | south-east, from (19.872, 4.32) to          | 311.04 x 311.04 um    |
+|                  | (330.912, 315.36), 8.64-um channels, tile   |                       |
+|                  | pitch 79.92 um                              |                       |
++------------------+---------------------------------------------+-----------------------+
+| north arm        | full width above the array: B feeder,       | 43.2 um high          |
+|                  | issue logic, drain deskew, output path,     |                       |
+|                  | and the bank queues and bank ports at its   |                       |
+|                  | east end                                    |                       |
++------------------+---------------------------------------------+-----------------------+
+| west arm         | left of the array: command decoder,         | 19.872 um wide        |
+|                  | registers, responses, A feeder, reset       |                       |
++------------------+---------------------------------------------+-----------------------+
+| history SRAM     | north-west corner, lower-left corner at     | 8.36 x 42.0 um        |
+|                  | (18.9, 315.36), orientation MY              |                       |
++------------------+---------------------------------------------+-----------------------+
+| south and east   | clock entry at the south-east corner, scan  | 4.32 um               |
+| margins          | output buffers                              |                       |
++------------------+---------------------------------------------+-----------------------+
+| channel islands  | 20 rows in a vertical channel beside the    | 12 islands, 5.4 um    |
+|                  | middle of each tile's west edge, for tile   | high                  |
+|                  | columns 1 to 3                              |                       |
++------------------+---------------------------------------------+-----------------------+
 
-The control logic thus forms an L along the north and west edges, facing the
-tiles that its feeders drive. The history SRAM is placed in orientation MY, so
-that its pins, which lie on its west edge in R0, face east toward the amax and
-scale logic and the output path. Its 42-um height reaches about 2 um below the
-north arm into the west arm. Each tile's lower-left corner lies on a multiple
-of 0.432 um in x and 2.16 um in y from the top's core origin, so that the
-tiles' rows and tracks line up with the top's.
+The die is the array with its arms and margins, 19.872 + 311.04 + 4.32 =
+335.232 um wide and 4.32 + 311.04 + 43.2 = 358.56 um high. The west arm is
+the plan's 20 um taken down to a multiple of 0.432 um (46 x 0.432 um), and the
+4.32-um margins are multiples of both 0.432 um and 2.16 um. Every tile's
+lower-left corner therefore lies on a multiple of 0.432 um in x and 2.16 um in
+y, so that the tiles' rows and tracks line up with the top's. The north arm is
+the smallest multiple of 2.16 um (20 x 2.16 um) that holds the 42.0-um SRAM
+above the array within the core margin. Tile (r, c) has its lower-left corner
+at x = 19.872 + 79.92·c and y = 4.32 + 79.92·(3 - r), as listed below. Every
+tile is placed in orientation R0.
 
-The arms are sized for the 512-bit streams and the bank ports rather than for
-their cells. They cover about 22,200 um², against about 2,600 um² of cells for
-the top's 22,000 cells (estimate).
+==========  ========  ========  ========  ========
+Index       0         1         2         3
+==========  ========  ========  ========  ========
+x, column   19.872    99.792    179.712   259.632
+y, row      244.08    164.16    84.24     4.32
+==========  ========  ========  ========  ========
+
+The control logic forms an L along the north and west edges, facing the tiles
+that its feeders drive. The history SRAM is placed in orientation MY, so that
+its pins, which lie on its west edge in R0, face east toward the logic of the
+north arm. The arms are sized for the 512-bit streams and the bank ports rather
+than for their cells, which fill 45.1% of the top's rows.
+
+Rows are kept out of the channels, so that the channels stay free for the hop
+wires and the clock tree, with one exception. Each vertical channel between two
+tile columns holds an island of rows beside the middle of each tile's west
+edge, where the tile's ``clk``, ``scan_en``, ``test_mode`` and ``tile_row``
+pins lie. The buffers of these static inputs and the ``tile_row`` ties stand
+in the islands, and the last buffers of the clock tree will too. Without the
+islands, the static inputs of the inner tiles were buffered from the arms and
+the south margin, and two nets that crossed the array on M7 reached 634 ps of
+slew against a limit of 320 ps (run record *First placed engine top*).
 
 6.2 Tile
 --------
 
-The placed tile has the figures below. Section 7.8 derives the outline.
+The routed tile has the figures below. Section 7.8 derives the outline.
 
 +----------------------+--------------------------------------------------------------+
 | Item                 | Value                                                        |
@@ -393,15 +445,20 @@ The placed tile has the figures below. Section 7.8 derives the outline.
 +----------------------+--------------------------------------------------------------+
 | core                 | 70.20 x 70.20 um, 0.54-um margins, 260 rows of 1,300 sites   |
 +----------------------+--------------------------------------------------------------+
-| utilization          | 57.8% at the start, 60.0% after placement                    |
+| utilization          | 57.8% at the start, 60.0% after placement, 61.4% routed      |
 +----------------------+--------------------------------------------------------------+
-| threshold voltage    | RVT 59.3%, LVT 40.7%, SLVT 0%                                |
+| cell area            | 3,004.6 um², taps aside                                      |
++----------------------+--------------------------------------------------------------+
+| threshold voltage    | RVT 59.3%, LVT 40.7%, SLVT 0% (placed)                       |
 +----------------------+--------------------------------------------------------------+
 | routing layers       | signals M2 to M6, clocks M4 to M6                            |
 +----------------------+--------------------------------------------------------------+
+| routing              | 107,962 um of wire, no global route overflow, no router or   |
+|                      | DRC violation                                                |
++----------------------+--------------------------------------------------------------+
 
 The tile's power grid is listed below. The M6 straps are its supply pins, and
-the top's M7 stubs land on them.
+the top's M7 straps land on them.
 
 ======  ======================  ========  =======
 Layer   Use                     Width     Pitch
@@ -414,11 +471,41 @@ M6      straps and supply pins  0.288 um  5.4 um
 6.3 Pins and tracks
 -------------------
 
-The edges of the engine follow its neighbours: the command stream, the
-responses, the reset and the A stream on the west, the B stream on the north,
-and the bank write ports on the north part of the east edge. The A pins of
-row i face tile row i div 2, and the B pins of column j face tile column
-j div 2.
+The edges of the engine follow its neighbours. The top's 1,828 pins are placed
+by interface as listed below, none within 2.16 um of a corner. An operand or
+chain pin stands on the track of the tile pin that it faces where that track
+is free, and otherwise on the nearest free track within the span of that tile.
+
++--------------------------------+-------+--------+----------------------------------------+
+| Pins                           | Edge  | Layer  | Place                                  |
++================================+=======+========+========================================+
+| ``a_data``                     | west  | M4     | the bytes of row i facing the A pins   |
+|                                |       |        | of tile (i div 2, 0)                   |
++--------------------------------+-------+--------+----------------------------------------+
+| ``a_valid``, ``a_ready``       | west  | M4     | beside the control pins of tile (0, 0) |
++--------------------------------+-------+--------+----------------------------------------+
+| ``rst_n``, ``scan_en``,        | west  | M4     | spread evenly along the north arm's    |
+| ``test_mode``, chains 16 to    |       |        | part of the edge                       |
+| 19, ``cmd_*``, ``rsp_*``       |       |        |                                        |
++--------------------------------+-------+--------+----------------------------------------+
+| ``b_data``, ``scan_in[15:0]``  | north | M5     | the bytes of column j and the chains   |
+|                                |       |        | of tile column c facing the pins of    |
+|                                |       |        | tile (0, j div 2) or (0, c), clear of  |
+|                                |       |        | the M5 straps                          |
++--------------------------------+-------+--------+----------------------------------------+
+| ``b_valid``, ``b_ready``       | north | M5     | at the array's west end                |
++--------------------------------+-------+--------+----------------------------------------+
+| ``scan_out[15:0]``             | south | M5     | below the pins of tile (3, c)          |
++--------------------------------+-------+--------+----------------------------------------+
+| ``clk``                        | south | M5     | in the middle of the east margin       |
++--------------------------------+-------+--------+----------------------------------------+
+| ``wr_*``                       | east  | M4 and | above the array, one group a bank with |
+|                                |       | M6     | bank 0 northmost, alternating between  |
+|                                |       |        | the two layers                         |
++--------------------------------+-------+--------+----------------------------------------+
+
+No pin stands above the SRAM, whose own M5 straps lie under the north edge
+there and would meet the pins' wires.
 
 Each tile-to-tile port pair faces across its channel on one layer and one
 track, at the same y on the west and east edges and at the same x on the north
@@ -484,12 +571,35 @@ own extra wire and leaf buffers, which would otherwise place the L about 80 to
 100 ps after the tiles. Neighbouring tiles' clock pins are kept within 20 ps of
 each other, so that the one-cycle hops hold at FF (section 7.3).
 
+Inside the tile, the tree is built from ``clk`` with a skew bound of 40 ps and
+a clock pin slew aim of 60 ps. It has 104 buffers in five levels, and each of
+the 26 clock gates drives its registers through a subtree of its own. The top's
+tree is being built, and its run record is to come. Section 7.4 gives the
+insertion and skew measured across both levels.
+
 6.5 Power grid
 --------------
 
-The top adds M7 stubs onto the tiles' M6 straps and an M8 and M9 mesh over the
-whole die, fed at supply points on M9 at a pitch of 50 um for each rail. The
-static drop is shared between the levels (section 7.7).
+The top's grid is listed below, with the pitch of each rail. The M7 straps run
+over the whole die at the 5.4-um pitch of the tiles' M6 supply pins and land
+on them. The top's own rows get M1 and M2 rails and M5 and M6 straps as in the
+tile. The M9 straps are the top's supply pins.
+
+======  ========  =======  =================
+Layer   Width     Pitch    Share of layer
+======  ========  =======  =================
+M7      0.544 um  5.4 um   20%
+M8      2 um      10 um    40%
+M9      8 um      50 um    32%
+======  ========  =======  =================
+
+Each rail is fed at bump points on its M9 straps, 50 um apart in both
+directions, 42 for VDD and 49 for VSS, with the two rails offset by half a
+pitch. The SRAM's supply pins run along M4, and its own M5 and M6 straps
+reach up to the top's M7. The first grid, with M7 straps every 10.8 um and
+1.6-um M8 and M9 straps every 50 um, dropped up to 29.1%, most of it in M8
+between the bumps and the M7 straps (run record *Static drop of the
+engine's grid*). Section 7.7 gives the drop of the present grid.
 
 ====================
 7. Sizes and margins
@@ -531,9 +641,11 @@ the 5% derate. This must hold the K + 1-addend alignment (largest exponent,
 shift of the smaller side, mask of the pre-aligned products), the exact sum,
 normalization and rounding. Its placed slack at SS must lie within 5% of the
 period before routing. The first stage of the loop is the tile's critical path.
-The placed tile missed by 105.5 ps until timing repair ran in placement, and
-then met with 23.2 ps to spare (run record *First placed tile at K = 8*). The
-clock tree, hold repair and routing have not yet been run on it.
+The placed tile missed by 105.5 ps until timing repair ran in placement (run
+record *First placed tile at K = 8*). The routed tile meets with 29.8 ps to
+spare at SS, on the same stage, where four full adders in series take about
+400 ps before the sum register (run record *First routed tile and its sign-off
+run*).
 
 7.3 Tile hop
 ------------
@@ -556,19 +668,42 @@ channel wire and skew between neighbours     188
 Hold must be met at FF on these nets without buffers in the channel. The output
 minimum budget of -50 ps covers the capturing tile's input minimum of 20 ps,
 20 ps of skew between neighbouring clock pins and 10 ps of variation, and the
-8-ps hold uncertainty applies on top. The placed tile holds with 34.8 ps to
-spare on ideal clocks. The flat timing of the whole array at FF checks every
-hop once the top has been placed.
+8-ps hold uncertainty applies on top. The routed tile holds with 13.5 ps to
+spare at FF against these budgets. Its hold repair keeps a margin of 16 ps,
+because the A and B pin registers sit behind a clock gate that clocks them
+17 ps after the reference register, and detailed routing took 4 to 6 ps from
+the first margin of 10 ps (run record *First routed tile and its sign-off
+run*).
+
+The flat timing run of the routed engine times every hop with the tiles' routed
+netlists and parasitics and the top's own. All 48 neighbour pairs of the A,
+reset, B and drain hops meet at SS and FF in both modes, and so do the 12
+pairs of the scan chains. The least setup slack of a hop is 638 ps at SS, on a
+drain hop to the north, and the least hold slack 66 ps at FF, on an A hop to
+the east. The run's record is to come in ``runs/``.
 
 7.4 Clock insertion and skew
 ----------------------------
 
-Insertion to every flop must stay within 595 ps, and the plan is about 500 ps at
-SS (estimate), which leaves about 95 ps. Skew across both levels must stay
+Insertion to every flop must stay within 595 ps, and skew across both levels
 within 100 ps. The control L would otherwise be clocked 80 to 100 ps after the
-tiles, which is why its branch is matched and trimmed (section 6.4). The top
-clock tree run and the insertion and skew script will give these figures. Both
-are later stages of the flow.
+tiles, which is why its branch is matched and trimmed (section 6.4). The clock
+check across both levels, made with the flat timing run of the routed engine,
+measured the figures below over all 54,872 flops. Arrivals are taken midway
+between the early and late analyses, so the 5% derates are left out.
+
+=============================================  =====  =====  =====
+Figure                                         SS     FF     Limit
+=============================================  =====  =====  =====
+largest insertion, ``clk`` to any flop (ps)    477.9  317.8  595
+skew across both levels (ps)                   38.0   35.6   100
+spread of neighbouring tiles' clock pins (ps)  7.1    6.8    20
+=============================================  =====  =====  =====
+
+The insertion thus leaves 117 ps of the limit at SS. Inside the routed tile,
+the mean register arrival is 198.1 ps at SS and 103.8 ps at FF, the skew over
+all its registers is 11.5 ps, and the clock pin slew at TT is 38.1 ps against a
+limit of 60 ps (run record *First routed tile and its sign-off run*).
 
 7.5 Latency to the banks and queue depth
 ----------------------------------------
@@ -614,10 +749,10 @@ are the room of two pairs, so pair p + 2 reserves in cycle 32 the room that
 pair p frees. A word written in cycle c frees its room for a check in cycle
 c + 1. Full rate with a depth of 8 therefore holds while the last write falls
 in cycle 31 or earlier, which is a drain latency D of at most 8 cycles. The RTL
-gives D = 7, one cycle of margin, and the workload run (section 8.2) measures
-the stall count that would show a miss. The output path's unit testbench runs
-its pairs at D = 8, and its latency run counted no stall. A longer drain latency
-would need 12 words a bank, the room of three pairs. The depth is the package
+gives D = 7, one cycle of margin, and the workload run counted no stall cycle
+(section 8.2). The output path's unit testbench runs its pairs at D = 8, and
+its latency run counted no stall either. A longer drain latency would need 12
+words a bank, the room of three pairs. The depth is the package
 parameter ``gemm_pkg::QUEUE_DEPTH``.
 
 The queues hold 64 words of 64 data bits and 12 address bits, which is 4,864
@@ -646,7 +781,7 @@ them as listed below, at the nominal 0.63 V.
 +-------+-------+----------+------------------------------------------------+
 | Level | Share | Drop     | Reason                                         |
 +=======+=======+==========+================================================+
-| tile  | 0.5%  | 3.15 mV  | a small local grid under the top's M7 stubs    |
+| tile  | 0.5%  | 3.15 mV  | a small local grid under the top's M7 straps   |
 +-------+-------+----------+------------------------------------------------+
 | top   | 2.5%  | 15.75 mV | the M8 and M9 mesh carries the whole engine's  |
 |       |       |          | current from the supply points                 |
@@ -654,9 +789,19 @@ them as listed below, at the nominal 0.63 V.
 | total | 3.0%  | 18.9 mV  | the limit per rail                             |
 +-------+-------+----------+------------------------------------------------+
 
-The history SRAM is counted at 3 mW. Its timing model is typical only, so any
-figure that rests on it is an estimate. The power and IR run, a later stage,
-will give the drop of each level.
+The routed tile drops 0.17% per rail at sign-off, with 5.81 mW from the
+activity of the tile bench (run record *Whole sign-off of the routed tile*).
+
+The history SRAM is counted at 3 mW. Its model is typical only, and the top
+has so far been analysed only with the tile's abstract and an assumed tile
+power, so every drop of the top is an estimate. The grid of section 6.5 drops
+4.26% on VDD and 4.17% on VSS with every tile at 49.7 mW, which is the placed
+tile at TT with a toggle rate of 0.2 on every input, and 1.36% and 1.22% with
+12.5 mW a tile (run record *Static drop of the engine's grid*). The top thus
+meets its share only if a tile draws well under 50 mW in the sustained
+workload, whose activity has not yet been applied to the tile. Otherwise the
+M7 straps over the tiles must be widened or the bumps brought closer than
+50 um. Sign-off's own drop check of the top has not been run.
 
 7.8 K and tile size
 -------------------
@@ -714,9 +859,8 @@ The self-checking testbench of ``gemm_engine`` is written from this
 specification and the interface specification, not from the RTL. It compares
 every bank word and response with a reference of its own, whose lane
 arithmetic is checked against vectors generated by the model
-(``tests/cases``). The tile, the feeders, the control unit and the output path
-also have unit testbenches. Each run of the top-level bench is selected by a
-plusarg, as listed below.
+(``tests/cases``). Each run of the top-level bench is selected by a plusarg,
+as listed below.
 
 +--------------------------+--------------------------------------------------------------+
 | Run                      | Checks                                                       |
@@ -754,21 +898,109 @@ plusarg, as listed below.
 | ``+test=random +seed=2`` | the same with another seed                                   |
 +--------------------------+--------------------------------------------------------------+
 
-Sign-off also runs the bench's mutants from the first landing whose testbench
-passes, and surviving mutants lead to better tests.
+The tile has a self-checking bench of its own for fast runs on RTL and
+netlists, with three runs, ``+test=tile`` with seeds 1, 2 and 3. It puts every
+operand class on every element of every lane, carries infinities through
+finite steps and sweeps a reset across each pair's capture. The lane, the
+feeders, the control unit and the output path also have unit testbenches.
 
-8.3 Sign-off
+Sign-off runs each level's bench on the RTL and on the netlists, with coverage
+and mutants. Its bench, coverage and mutant checks gave the figures below at
+commit 002376c, which strengthened both benches. Sign-off draws 30 mutants
+over all modules and 20 more in control logic. The limits are sign-off's own.
+
++--------------------------------+-----------------+------------------------+--------+
+| Figure                         | ``gemm_tile``   | ``gemm_engine``        | Limit  |
++================================+=================+========================+========+
+| mutants caught, all modules    | 29 of 30        | 29 of 30               | 85%    |
++--------------------------------+-----------------+------------------------+--------+
+| mutants caught, control logic  | 20 of 20        | 20 of 20               | 70%    |
++--------------------------------+-----------------+------------------------+--------+
+| RTL lines covered              | 97.4%           | 99.5%                  | 90%    |
++--------------------------------+-----------------+------------------------+--------+
+| RTL branches covered           | 96.0%           | 99.5%                  | 90%    |
++--------------------------------+-----------------+------------------------+--------+
+| ``+test=workload``             |                 | 512.00 MACs a cycle,   |        |
+|                                |                 | 0 stall cycles         |        |
++--------------------------------+-----------------+------------------------+--------+
+
+The workload run measured its figures over pairs 4 to 44 of its jobs, 640
+cycles in which 640 slices issued. The tile's surviving mutant changes only a
+clock gate's test input, which the functional checks hold at 0.
+
+8.3 Project checks
+------------------
+
+The project's own scripts cover what the sign-off command does not measure.
+Their latest runs are listed below by make target.
+
++------------------------------------+---------------------------------------------------------+
+| Check (make target)                | Result                                                  |
++====================================+=========================================================+
+| scan shift simulation of the tile  | the placed tile's four chains shift with no error at    |
+| (``scan-sim-tile``)                | the outputs or in any flop                              |
++------------------------------------+---------------------------------------------------------+
+| scan shift simulation of the       | all 20 chains of the placed top with the tile's         |
+| engine (``scan-sim-engine``)       | netlist shift with no error at the outputs or in any    |
+|                                    | flop                                                    |
++------------------------------------+---------------------------------------------------------+
+| four-state reset simulation        | no control output is unknown in the cycles checked      |
+| (``xcheck-tile``,                  | after reset (79 for the tile, 88 for the engine), on    |
+| ``xcheck-engine``)                 | the RTL and on the placed netlist of each level         |
++------------------------------------+---------------------------------------------------------+
+| floorplan checks (``tile-check``,  | outline, utilization, channels, pin sides and tracks,   |
+| ``engine-check``)                  | tile-to-tile pin pairs, orientation of cells and        |
+|                                    | macros, scan chains and routing layers pass on the      |
+|                                    | placed tile and the placed top                          |
++------------------------------------+---------------------------------------------------------+
+| threshold voltage share            | no SLVT at either level                                 |
+| (``tile-vt``, ``engine-vt``)       |                                                         |
++------------------------------------+---------------------------------------------------------+
+| flat timing (``flat-timing``)      | all 16 tiles with the routed top, met at SS and FF in   |
+|                                    | both modes (section 7.3)                                |
++------------------------------------+---------------------------------------------------------+
+| clock check (``clock-check``)      | insertion, skew and neighbouring clock pins within      |
+|                                    | their limits (section 7.4)                              |
++------------------------------------+---------------------------------------------------------+
+
+The flat timing run and the clock check were made on the routed top of the
+clock tree and routing work now under way, so they will be repeated on the
+top that lands. The top's VT share is given in the run record *First placed
+engine top* (91.5% RVT, 8.5% LVT).
+
+8.4 Continuous integration
+--------------------------
+
+Every landing runs ``make ci``, which aims at 20 minutes. It runs the model's
+tests, the unit benches, the lane cross-check and the tile bench, and
+sign-off's lock, design, bench, coverage and mutant checks on both levels. It
+then takes the tile through synthesis and placement, with its report, the
+floorplan check, the VT share, an equivalence proof of the placed netlist
+against the RTL and sign-off's early run on the placed DEF. The top goes
+through synthesis and placement with its report, floorplan check, VT share and
+early run. Last come the tile's scan shift simulation and the four-state reset
+simulations of the tile and of the engine's RTL. The engine's scan shift, its
+four-state netlist run, flat timing, the clock check and every stage after
+placement run outside CI.
+
+8.5 Sign-off
 ------------
 
 Sign-off is the ``signoff`` command, configured in ``signoff/`` for each level,
 ``gemm_tile`` first and then ``gemm_engine``. It checks the testbench on RTL and
 netlists, coverage and mutants, equivalence, setup and hold in both modes at SS
 and FF, port budgets, electrical rules, placement, routing, the power grid and
-static IR drop, DRC and LVS. The project's own scripts cover the rest: scan
-shift through every chain, a four-state check that no control output is unknown
-after reset, flat timing of all 16 tiles with the top, insertion delay and skew
-across both levels, the floorplan check (utilization, channels, pin alignment,
-orientation, pin sides, macro orientation, scan chains, routing layers), the
-SLVT share and the stall figure. The design review lists which test or run
-covers each finding of the reviews. Run records in ``runs/`` are cited by their
+static IR drop, DRC and LVS. The design review lists which test or run covers
+each finding of the reviews. Run records in ``runs/`` are cited by their
 titles.
+
+The routed tile passes whole sign-off, SIGNOFF PASS with 26 checks (run record
+*Whole sign-off of the routed tile*). Its DRC deck ran on 36 of the tile's 64
+windows, and its markers lie in rules that stock blocks also break, which
+sign-off does not judge. The kit has no antenna rules and no LVS deck, so
+antennas were not checked and LVS traced metal and vias to the cells' pins
+without extracting devices.
+
+The engine has not been signed off. Its clock tree and routing are under way,
+and its whole sign-off, with the top's power and static IR drop, has not been
+run.
