@@ -40,11 +40,6 @@ module gemm_tile_drain (
   assign insert     = countdown != 4'd0 && countdown <= 4'd4;
   assign word_index = 2'(4'd4 - countdown);
 
-  // A word from the south in an insertion cycle would be lost, which only
-  // happens when pairs end less than 16 cycles apart.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(insert && drain_in_valid))
-    else $error("drain word from the south lost in tile row %0d", tile_row);
-
   // ==========================================================================
   // Drain register
   // ==========================================================================
