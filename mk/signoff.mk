@@ -1,0 +1,19 @@
+# ============================================================================
+# signoff.mk -- every level to GDS, sign-off and the project's own checks
+# ============================================================================
+
+.PHONY: signoff signoff-own
+
+ROUTED_NETLISTS := DFT_TILE_NETLIST=$(BUILD)/tile/flow/final.v \
+                   DFT_ENGINE_NETLIST=$(BUILD)/engine/flow/final.v \
+                   DFT_DIR=$(BUILD)/dft_routed
+
+# The tile first: the engine's levels check reads the tile's passing run
+signoff: tile-signoff
+	$(MAKE) engine-signoff
+	$(MAKE) signoff-own
+
+# Checks that the sign-off command does not make, on the routed netlists
+signoff-own: flat-timing clock-check
+	$(MAKE) scan-sim-tile scan-sim-engine xcheck-tile xcheck-engine $(ROUTED_NETLISTS)
+	@echo "signoff-own: flat timing, clock tree, scan shift and reset checks passed"
