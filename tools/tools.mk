@@ -2,10 +2,6 @@
 # tools.mk -- commands of the installed EDA tools
 # ============================================================================
 
-# Simulation
-SIM        ?= poppy sim
-SIM_BUILD  ?= poppy verilate
-
 # Synthesis
 SYNTH      ?= gatesyn
 
@@ -27,6 +23,12 @@ PNR_RUN         ?= $(PNR) --no-guess -exit
 SYNTH_TILE      ?= $(SYNTH_RUN) tools/synth_tile.tcl
 EQUIV_TILE      ?= tools/equiv_tile.sh
 PNR_REPORT_HOOK ?= tools/hooks/report_checks.tcl
+
+# RTL benches: four-state runs, lint, and the two-state build that the
+# sign-off command uses
+SIM_RUN         ?= tools/sim.sh run -j $(THREADS)
+SIM_LINT        ?= tools/sim.sh lint
+SIM_COMPILE     ?= tools/sim.sh build -j $(THREADS)
 
 # Four-state bench runs, on RTL or on netlists (-n) with the kit's cell
 # models and no timing
