@@ -47,9 +47,8 @@ bench: $(addprefix $(BENCH_BUILD)/sim/,$(addsuffix .log,$(BENCH_RUNS)))
 
 $(BENCH_BUILD)/sim/%.log: $(BENCH_TOP)
 	@mkdir -p $(@D)
-	$(SIM) $(BENCH_TOP) --top gemm_engine_tb --timescale $(BENCH_TIMESCALE) \
-		--threads 1 --build-threads $(THREADS) --cache $(BENCH_BUILD)/sim/cache \
-		$(call bench_args,$*) > $@ 2>&1 || true
+	$(SIM_RUN) -t gemm_engine_tb -T $(BENCH_TIMESCALE) -c $(BENCH_BUILD)/sim/cache \
+		$(BENCH_TOP) $(call bench_args,$*) > $@ 2>&1 || true
 
 # ----------------------------------------------------------------------------
 # Verilator, two-state, as the sign-off command builds the bench
@@ -82,8 +81,7 @@ TILE_SEEDS := 1 2 3
 bench-tile:
 	@mkdir -p $(BENCH_BUILD)/tile
 	@for seed in $(TILE_SEEDS); do \
-	  $(SIM) $(BENCH_TILE) --top gemm_tile_tb --timescale $(BENCH_TIMESCALE) --threads 1 \
-	    --build-threads $(THREADS) +test=tile +seed=$$seed \
+	  $(SIM_RUN) -t gemm_tile_tb -T $(BENCH_TIMESCALE) $(BENCH_TILE) +test=tile +seed=$$seed \
 	    +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/tile/tile_sim_$$seed.log 2>&1 || true; \
 	done
 	$(call bench_summary,$(addprefix $(BENCH_BUILD)/tile/tile_sim_,$(addsuffix .log,$(TILE_SEEDS))))
@@ -101,6 +99,6 @@ bench-tile-verilator:
 
 bench-lane:
 	@mkdir -p $(BENCH_BUILD)/lane
-	$(SIM) $(BENCH_LANE) --top gemm_tb_lane_check +vectors=$(ROOT)/tests/cases/lane_k$(BENCH_K).hex \
+	$(SIM_RUN) -t gemm_tb_lane_check $(BENCH_LANE) +vectors=$(ROOT)/tests/cases/lane_k$(BENCH_K).hex \
 		> $(BENCH_BUILD)/lane/lane.log 2>&1 || true
 	$(call bench_summary,$(BENCH_BUILD)/lane/lane.log)

@@ -27,7 +27,7 @@ control-rtl-test: control-rtl-lint
 	@mkdir -p $(CONTROL_BUILD)
 	@for seed in $(CONTROL_SEEDS); do \
 	  log=$(CONTROL_BUILD)/seed_$$seed.log; \
-	  $(SIM) --threads 1 --timescale 1ns/1ps --top gemm_control_tb --seed $$seed \
+	  $(SIM_RUN) -t gemm_control_tb -s $$seed -T 1ns/1ps \
 	    $(CONTROL_MODELS) $(CONTROL_RTL) $(CONTROL_TB) +seed=$$seed > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
@@ -40,17 +40,17 @@ control-rtl-test: control-rtl-lint
 
 control-rtl-lint:
 	@mkdir -p $(CONTROL_BUILD)
-	$(SIM) --lint-only -Wall --timescale 1ns/1ps --top gemm_control $(CONTROL_MODELS) $(CONTROL_RTL) \
+	$(SIM_LINT) -w -t gemm_control -T 1ns/1ps $(CONTROL_MODELS) $(CONTROL_RTL) \
 	  > $(CONTROL_BUILD)/lint.log 2>&1 || { cat $(CONTROL_BUILD)/lint.log; exit 1; }
 
 # The same bench built the way sign-off builds benches
 control-rtl-verilate:
 	@mkdir -p $(CONTROL_BUILD)/verilate
-	$(SIM_BUILD) --binary --timing --assert -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module gemm_control_tb --Mdir $(CONTROL_BUILD)/verilate/obj \
+	$(SIM_COMPILE) -t gemm_control_tb -T 1ns/1ps -o $(CONTROL_BUILD)/verilate/obj \
+	  -x $(CONTROL_BUILD)/verilate/gemm_control_tb \
 	  $(CONTROL_MODELS) $(CONTROL_RTL) $(CONTROL_TB) > $(CONTROL_BUILD)/verilate/build.log 2>&1 \
 	  || { tail -n 20 $(CONTROL_BUILD)/verilate/build.log; exit 1; }
-	$(CONTROL_BUILD)/verilate/obj/Vgemm_control_tb +seed=1 > $(CONTROL_BUILD)/verilate/run.log 2>&1; \
+	$(CONTROL_BUILD)/verilate/gemm_control_tb +seed=1 > $(CONTROL_BUILD)/verilate/run.log 2>&1; \
 	  grep -v '^- ' $(CONTROL_BUILD)/verilate/run.log | tail -n 1 | grep -qx 'BENCH PASS' \
 	  || { grep -m 20 -E 'BENCH FAIL|rror' $(CONTROL_BUILD)/verilate/run.log; exit 1; }
 	@echo "control unit: Verilator build passed"

@@ -43,8 +43,8 @@ feed-rtl: $(addprefix $(FEED_RTL_DIR)/runs/,$(addsuffix .pass,$(FEED_RTL_TESTS))
 $(FEED_RTL_DIR)/runs/%.pass: $(FEED_RTL_SOURCES)
 	@mkdir -p $(@D)
 	@rm -f $@
-	@$(SIM) $(FEED_RTL_SOURCES) --top gemm_feed_tb --timescale 1ns/1ps --threads 1 \
-	  --seed $(call feed_seed,$*) +test=$(call feed_test,$*) +seed=$(call feed_seed,$*) \
+	@$(SIM_RUN) -t gemm_feed_tb -s $(call feed_seed,$*) -T 1ns/1ps $(FEED_RTL_SOURCES) \
+	  +test=$(call feed_test,$*) +seed=$(call feed_seed,$*) \
 	  > $(FEED_RTL_DIR)/runs/$*.log 2>&1; \
 	$(call feed_check,$(FEED_RTL_DIR)/runs/$*.log,$*)
 	@touch $@
@@ -66,8 +66,8 @@ $(FEED_RTL_DIR)/k%/gemm_pkg.sv: rtl/gemm_pkg.sv
 define feed_k_rule
 $(FEED_RTL_DIR)/k$(1)/%.pass: $(FEED_RTL_DIR)/k$(1)/gemm_pkg.sv $(FEED_RTL_DESIGN) $(FEED_RTL_BENCH)
 	@rm -f $$@
-	@$(SIM) $(FEED_RTL_DIR)/k$(1)/gemm_pkg.sv $(FEED_RTL_DESIGN) $(FEED_RTL_BENCH) --top gemm_feed_tb \
-	  --timescale 1ns/1ps --threads 1 --seed $$(call feed_seed,$$*) \
+	@$(SIM_RUN) -t gemm_feed_tb -s $$(call feed_seed,$$*) -T 1ns/1ps \
+	  $(FEED_RTL_DIR)/k$(1)/gemm_pkg.sv $(FEED_RTL_DESIGN) $(FEED_RTL_BENCH) \
 	  +test=$$(call feed_test,$$*) +seed=$$(call feed_seed,$$*) > $(FEED_RTL_DIR)/k$(1)/$$*.log 2>&1; \
 	$$(call feed_check,$(FEED_RTL_DIR)/k$(1)/$$*.log,K=$(1) $$*)
 	@touch $$@
@@ -80,6 +80,6 @@ $(foreach k,$(FEED_RTL_KS),$(eval $(call feed_k_rule,$(k))))
 
 feed-rtl-lint:
 	@mkdir -p $(FEED_RTL_DIR)
-	$(SIM) $(FEED_RTL_ENGINE) --top gemm_engine --lint-only > $(FEED_RTL_DIR)/engine_lint.log 2>&1 \
+	$(SIM_LINT) -t gemm_engine $(FEED_RTL_ENGINE) > $(FEED_RTL_DIR)/engine_lint.log 2>&1 \
 	  || { cat $(FEED_RTL_DIR)/engine_lint.log; exit 1; }
 	@echo "gemm_engine elaborates and lints: $(words $(FEED_RTL_ENGINE)) files"

@@ -33,7 +33,7 @@ output-rtl:
 
 $(addprefix output-rtl-,$(OUTPUT_RTL_TESTS)): output-rtl-%: $(OUTPUT_RTL_SOURCES)
 	@mkdir -p $(OUTPUT_RTL_DIR)
-	$(SIM) $(OUTPUT_RTL_SOURCES) --top gemm_output_tb --threads 1 --seed $(OUTPUT_RTL_SEED) \
+	$(SIM_RUN) -t gemm_output_tb -s $(OUTPUT_RTL_SEED) $(OUTPUT_RTL_SOURCES) \
 	  +test=$* +seed=$(OUTPUT_RTL_SEED) +latency=$(OUTPUT_RTL_LATENCY) \
 	  > $(OUTPUT_RTL_DIR)/$*.log 2>&1 || { tail -n 30 $(OUTPUT_RTL_DIR)/$*.log; exit 1; }
 	@grep -q "^PASS $*" $(OUTPUT_RTL_DIR)/$*.log || { tail -n 30 $(OUTPUT_RTL_DIR)/$*.log; exit 1; }

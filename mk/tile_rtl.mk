@@ -15,11 +15,11 @@ TILE_RTL := $(LANE_RTL) $(sort $(wildcard rtl/gemm_tile*.sv))
 # Hand cases, then the model's vectors, one step a cycle with idle gaps
 lane-test:
 	@mkdir -p $(TILE_RTL_BUILD)
-	$(SIM) --threads $(THREADS) --seed $(LANE_SEED) --top gemm_lane_core_tb \
+	$(SIM_RUN) -t gemm_lane_core_tb -s $(LANE_SEED) \
 		$(LANE_RTL) tb/gemm_lane_core_tb.sv +vectors=$(LANE_CASES) \
 		2>&1 | tee $(TILE_RTL_BUILD)/lane-test.log; exit $${PIPESTATUS[0]}
 
 tile-lint:
 	@mkdir -p $(TILE_RTL_BUILD)
-	$(SIM) --lint-only -W all --verilator-lints --top gemm_tile $(TILE_RTL) \
+	$(SIM_LINT) -w -e -t gemm_tile $(TILE_RTL) \
 		2>&1 | tee $(TILE_RTL_BUILD)/tile-lint.log; exit $${PIPESTATUS[0]}
