@@ -1,18 +1,21 @@
 # ============================================================================
-# flow_engine.mk -- engine top synthesis, floorplan, placement and CI checks
+# flow_engine.mk -- engine top from synthesis to GDS, and its checks
 # ============================================================================
 
-ENGINE_DIR      := $(BUILD)/engine
-ENGINE_VIEWS    := $(ENGINE_DIR)/views
-ENGINE_SYNTH    := $(ENGINE_DIR)/synth
-ENGINE_FLOW     := $(ENGINE_DIR)/flow
-ENGINE_SDC      := constraints/gemm_engine.sdc
-ENGINE_VT       ?= RVT LVT
-ENGINE_KIT      := $(FLOW_HOME)/platforms/asap7
-ENGINE_TRACKS   := $(ENGINE_KIT)/openRoad/make_tracks.tcl
-ENGINE_SRAM     := $(ENGINE_KIT)/lef/fakeram7_256x32.lef
-ENGINE_TILE_DB  := $(BUILD)/tile/flow/7_place.odb
-ENGINE_TILE_SDC := constraints/gemm_tile.sdc
+ENGINE_DIR        := $(BUILD)/engine
+ENGINE_VIEWS      := $(ENGINE_DIR)/views
+ENGINE_SYNTH      := $(ENGINE_DIR)/synth
+ENGINE_FLOW       := $(ENGINE_DIR)/flow
+ENGINE_SDC        := constraints/gemm_engine.sdc
+ENGINE_VT         ?= RVT LVT
+ENGINE_KIT        := $(FLOW_HOME)/platforms/asap7
+ENGINE_TRACKS     := $(ENGINE_KIT)/openRoad/make_tracks.tcl
+ENGINE_SRAM_NAME  := fakeram7_256x32
+ENGINE_SRAM       := $(ENGINE_KIT)/lef/$(ENGINE_SRAM_NAME).lef
+ENGINE_TILE_VIEWS := $(BUILD)/tile/views
+ENGINE_TILE_DB    := $(BUILD)/tile/flow/final.odb
+ENGINE_TILE_SPEF  := $(BUILD)/tile/flow/final.spef
+ENGINE_TILE_SDC   := constraints/gemm_tile.sdc
 
 # Synthesis, stage settings and checks of the router named by tools/
 SYNTH_ENGINE    ?= $(SYNTH_RUN) tools/synth_engine.tcl
@@ -32,7 +35,8 @@ ENGINE_ENV     := FLOW_VT="$(ENGINE_VT)" FLOW_SDC=$(ENGINE_SDC) THREADS=$(THREAD
                   PNR_REPORT_HOOK=$(PNR_REPORT_HOOK)
 
 .PHONY: engine-views synth-engine floorplan-engine place-engine engine-report engine-check early-engine \
-        engine-vt engine-figures ci-engine
+        engine-vt engine-figures ci-engine engine-check-routed cts-engine route-engine final-engine \
+        gds-engine engine-signoff
 
 # ============================================================================
 # Content stamps
@@ -55,23 +59,23 @@ endef
 # Tile views
 # ============================================================================
 
-# Abstract and timing views of the placed tile, one corner a session. The
-# tile's constraints are copied without their drivers, which would add the
-# clock port's driving cell to every arc.
+# The routed tile's hand-off views: its abstract and its SS and FF Liberty
+# are copied, and the typical view, which the tile does not hand off, is
+# written here from the routed database, in a session of its own.
 $(ENGINE_VIEWS)/inputs.sha: FORCE
-	$(call engine_stamp,$(ENGINE_TILE_DB) $(ENGINE_TILE_SDC) flow/engine/tile_views.tcl,$(ENGINE_VT))
+	$(call engine_stamp,$(ENGINE_TILE_VIEWS)/gemm_tile_ss.lib $(ENGINE_TILE_VIEWS)/gemm_tile_ff.lib \
+	  $(ENGINE_TILE_VIEWS)/gemm_tile.lef $(ENGINE_TILE_DB) $(ENGINE_TILE_SDC) flow/engine/tile_views.tcl,$(ENGINE_VT))
 
-$(ENGINE_VIEWS)/gemm_tile_ss.lib: $(ENGINE_VIEWS)/inputs.sha $(ENGINE_TILE_DB)
+$(ENGINE_VIEWS)/gemm_tile_ss.lib: $(ENGINE_VIEWS)/inputs.sha $(ENGINE_TILE_VIEWS)/gemm_tile_ss.lib
+	cp $(ENGINE_TILE_VIEWS)/gemm_tile_ff.lib $(ENGINE_TILE_VIEWS)/gemm_tile.lef $(ENGINE_VIEWS)/
 	grep -v set_driving_cell $(ENGINE_TILE_SDC) > $(ENGINE_VIEWS)/gemm_tile_views.sdc
-	@for corner in SS TT FF; do \
-	  echo "tile views, $$corner"; \
-	  VIEW_CORNER=$$corner TILE_VIEWS=$(ENGINE_VIEWS) TILE_DATABASE=$(ENGINE_TILE_DB) \
-	    FLOW_VT="$(ENGINE_VT)" THREADS=$(THREADS) \
-	    $(PNR_RUN) flow/engine/tile_views.tcl > $(ENGINE_VIEWS)/$$corner.log 2>&1 \
-	    || { tail -20 $(ENGINE_VIEWS)/$$corner.log; exit 1; }; \
-	done
+	$(call engine_logged,VIEW_CORNER=TT TILE_VIEWS=$(ENGINE_VIEWS) TILE_DATABASE=$(ENGINE_TILE_DB) \
+	  TILE_PARASITICS=$(ENGINE_TILE_SPEF) FLOW_VT="$(ENGINE_VT)" THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/engine/tile_views.tcl,$(ENGINE_VIEWS)/TT.log)
+	cp $(ENGINE_TILE_VIEWS)/gemm_tile_ss.lib $@
 
 engine-views: $(ENGINE_VIEWS)/gemm_tile_ss.lib
+	@grep -H -A3 max_clock_tree_path $(ENGINE_VIEWS)/gemm_tile_*.lib | grep values
 
 # ============================================================================
 # Synthesis
@@ -139,6 +143,78 @@ floorplan-engine: $(ENGINE_FLOW)/3_pdn.odb
 place-engine: $(ENGINE_FLOW)/7_place.odb
 
 # ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+# Stages behind placement time SS and FF in one session; their hook names
+# the router's messages that may pass. Detailed routing of the top takes
+# more threads where the machine's memory allows.
+ENGINE_LAYOUT_HOOK   ?= tools/hooks/engine_layout.tcl
+ENGINE_ROUTE_THREADS ?= 8
+ENGINE_LATE          := flow/engine/corners.tcl flow/engine/clock_lib.tcl flow/engine/settings.tcl \
+                        $(ENGINE_SDC) $(ENGINE_PNR_HOOK) $(ENGINE_LAYOUT_HOOK)
+ENGINE_LATE_ENV      := $(ENGINE_ENV) ENGINE_LAYOUT_HOOK=$(ENGINE_LAYOUT_HOOK) \
+                        ROUTE_THREADS=$(ENGINE_ROUTE_THREADS)
+
+# $(call engine_late_stage,STAGE,SCRIPT,STAGE BEFORE,DATABASE)
+define engine_late_stage
+$(ENGINE_FLOW)/$(1).sha: FORCE $(ENGINE_FLOW)/$(3).odb
+	$$(call engine_stamp,flow/engine/$(2).tcl $(ENGINE_LATE) $(ENGINE_FLOW)/$(3).sha)
+
+$(ENGINE_FLOW)/$(4).odb: $(ENGINE_FLOW)/$(1).sha
+	$$(call engine_logged,$(ENGINE_LATE_ENV) $(PNR_RUN) flow/engine/$(2).tcl,$(ENGINE_FLOW)/$(1).log)
+endef
+
+$(eval $(call engine_late_stage,8_cts,cts,7_place,8_cts))
+$(eval $(call engine_late_stage,9_route,route,8_cts,9_route))
+$(eval $(call engine_late_stage,10_final,finish,9_route,final))
+
+cts-engine: $(ENGINE_FLOW)/8_cts.odb
+	@cat $(ENGINE_FLOW)/8_cts.txt $(ENGINE_FLOW)/8_cts.clock.txt
+
+route-engine: $(ENGINE_FLOW)/9_route.odb
+	@cat $(ENGINE_FLOW)/9_global_route.txt
+
+final-engine: $(ENGINE_FLOW)/final.odb
+	@cat $(ENGINE_FLOW)/10_routed.txt $(ENGINE_FLOW)/10_routed.clock.txt
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The cells' GDS and the routed tile's are merged under the routed DEF,
+# which KLayout reads with the LEF paths of its technology file counted
+# from the DEF's folder. The kit's SRAM has no layout and stays an empty
+# cell, which sign-off takes as a black box.
+ENGINE_TAG_RVT   := R
+ENGINE_TAG_LVT   := L
+ENGINE_TAG_SLVT  := SL
+ENGINE_GDS_CELLS := $(foreach vt,$(ENGINE_VT),$(ENGINE_KIT)/gds/asap7sc7p5t_28_$(ENGINE_TAG_$(vt))_220121a.gds) \
+                    $(ENGINE_TILE_VIEWS)/gemm_tile.gds
+ENGINE_LEFS      := $(ENGINE_KIT)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,$(ENGINE_VT),$(ENGINE_KIT)/lef/asap7sc7p5t_28_$(ENGINE_TAG_$(vt))_1x_220121a.lef) \
+                    $(ENGINE_VIEWS)/gemm_tile.lef $(ENGINE_SRAM)
+
+$(ENGINE_FLOW)/klayout.lyt: $(ENGINE_KIT)/KLayout/asap7.lyt $(ENGINE_VIEWS)/gemm_tile_ss.lib
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ENGINE_KIT)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(ENGINE_LEFS) --reference-dir $(ENGINE_FLOW)
+
+$(ENGINE_FLOW)/final.gds: $(ENGINE_FLOW)/final.odb $(ENGINE_FLOW)/klayout.lyt
+	$(call engine_logged,env GDS_ALLOW_EMPTY=$(ENGINE_SRAM_NAME) klayout -zz -rd design_name=gemm_engine \
+	  -rd in_def=$(ENGINE_FLOW)/final.def -rd in_files="$(ENGINE_GDS_CELLS)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$@ -rd tech_file=$(ENGINE_FLOW)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(ENGINE_FLOW)/gds.log)
+
+gds-engine: $(ENGINE_FLOW)/final.gds
+
+# ============================================================================
+# Sign-off of the routed top
+# ============================================================================
+
+engine-signoff: $(ENGINE_FLOW)/final.gds
+	signoff run signoff/gemm_engine.toml -j $(THREADS) --out $(ENGINE_DIR)/signoff
+
+# ============================================================================
 # Checks of the placed top
 # ============================================================================
 
@@ -148,6 +224,13 @@ engine-report: $(ENGINE_FLOW)/7_place.odb
 
 engine-check: $(ENGINE_FLOW)/7_place.odb
 	$(PYTHON) scripts/engine_check.py --def $(ENGINE_FLOW)/7_place.def --floorplan $(ENGINE_FLOW)/floorplan.json \
+	  --settings flow/engine/settings.tcl --tracks $(ENGINE_TRACKS) --tile-lef $(ENGINE_VIEWS)/gemm_tile.lef \
+	  --lef $(ENGINE_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(ENGINE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(ENGINE_SRAM)
+
+# The same checks on the routed top, with its hop wires
+engine-check-routed: $(ENGINE_FLOW)/final.odb
+	$(PYTHON) scripts/engine_check.py --def $(ENGINE_FLOW)/final.def --floorplan $(ENGINE_FLOW)/floorplan.json \
 	  --settings flow/engine/settings.tcl --tracks $(ENGINE_TRACKS) --tile-lef $(ENGINE_VIEWS)/gemm_tile.lef \
 	  --lef $(ENGINE_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(ENGINE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --lef $(ENGINE_SRAM)

@@ -15,3 +15,9 @@ engine-place-pins-facing,766cc3c+wt,gemm_engine,placement,109.4,0.0,21.8,,,8832.
 tile-route-k8-hold10,084b9a6+wt,gemm_tile,signoff,33.1,0.0,5.9,0,0,3025.1,22987
 tile-route-k8-hold16,084b9a6+wt,gemm_tile,signoff,29.8,0.0,13.5,0,0,3042.5,23251
 tile-signoff-pass,002376c,gemm_tile,signoff,29.8,0.0,13.5,0,0,3004.6,22469
+engine-cts-gate-nets,a52dfa4+wt,gemm_engine,cts,7.1,0.0,-338.0,,,9753.4,57495
+engine-cts-cut-tree,a52dfa4+wt,gemm_engine,cts,12.5,0.0,2.1,,,9507.0,56976
+engine-cts-lvt-clones,a52dfa4+wt,gemm_engine,cts,24.4,0.0,6.7,,,9776.4,59456
+engine-route-sram-over-tile,a52dfa4+wt,gemm_engine,global route,-4.9,-4.9,4.8,1032,,11152.0,76443
+engine-signoff-first,a52dfa4+wt,gemm_engine,signoff,45.9,0.0,7.2,139,0,10869.1,72121
+engine-route-final,002376c+wt,gemm_engine,routed,92.1,0.0,10.0,3,0,11570.0,80252

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# engine_check.py -- placed engine against floorplan and scan targets
+# engine_check.py -- placed or routed engine against floorplan targets
 # ============================================================================
 
 import argparse
@@ -8,6 +8,7 @@ import json
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
 
 from flowlib import Def, is_multiple, on_grid, read_settings, read_tracks
 from engine_pins import read_pin_centres
@@ -115,7 +116,7 @@ def check_macros(checks, design, plan, sram_size):
 
 
 def check_rows(checks, design, plan, sizes):
-    """No rows over the array but the islands, and a bounded utilization."""
+    """No rows over the array but the islands in the vertical channels, and a bounded utilization."""
     faults = []
     array_x1, array_y1, array_x2, array_y2 = plan["array"]
     tiles = [(x, y, x + plan["tile_size"][0], y + plan["tile_size"][1])
@@ -126,9 +127,8 @@ def check_rows(checks, design, plan, sizes):
         inside = x + width > array_x1 + 1e-4 and x < array_x2 - 1e-4 and y >= array_y1 - 1e-4 and top <= array_y2 + 1e-4
         if not inside:
             continue
-        in_column = any(tx1 - 1e-4 <= x and x + width <= tx2 + 1e-4 for tx1, _, tx2, _ in tiles)
-        beside = [t for t in tiles if t[1] - 1e-4 <= y and top <= t[3] + 1e-4]
-        if not beside or in_column:
+        over_column = any(x < tx2 - 1e-4 and x + width > tx1 + 1e-4 for tx1, _, tx2, _ in tiles)
+        if over_column:
             faults.append(f"row {name} at {x:.3f}, {y:.3f} lies in a horizontal channel or over a tile")
         else:
             island_rows += 1
@@ -141,7 +141,7 @@ def check_rows(checks, design, plan, sizes):
                 faults.append(f"{cell_name} overlaps a tile")
     row_area = sum(width * 0.27 for *_, width in design.rows)
     cell_area = sum(sizes[cell][0] * sizes[cell][1] for cell, *_ in design.components.values()
-                    if cell not in ("gemm_tile", "fakeram7_256x32"))
+                    if cell not in ("gemm_tile", "fakeram7_256x32") and not re.match(r"FILLER|DECAP", cell))
     utilization = cell_area / row_area
     if utilization > PLACED_UTIL_MAX:
         faults.append(f"placed utilization {utilization:.3f} is over {PLACED_UTIL_MAX}")
@@ -376,6 +376,42 @@ def check_chains(checks, design):
                   f"{len(tree)} nets")
 
 
+def check_hop_wires(checks, path, tracks):
+    """Each tile-to-tile net of a routed DEF is one straight wire on a hop layer and track."""
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S).group(1)
+    faults = []
+    hops = 0
+    for record in section.split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", record, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        head, _, wiring = rest.partition("+ ROUTED")
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        if len(connections) < 2 or not all(re.fullmatch(r"u_tile_\d+_\d+", inst) for inst, _ in connections):
+            continue
+        hops += 1
+        segments = re.findall(r"(M\d+)\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+\(\s*(\S+)\s+(\S+)[^)]*\)", wiring)
+        layers = {layer for layer, *_ in segments}
+        if not wiring:
+            faults.append(f"hop net {name} is not routed")
+        elif len(segments) != 1 or layers - set(HOP_LAYERS) or re.search(r"\bVIA|via\d", wiring):
+            faults.append(f"hop net {name} is not one straight wire on a hop layer: {sorted(layers)}")
+        else:
+            layer, x1, y1, x2, y2 = segments[0]
+            x1, y1 = int(x1) / units, int(y1) / units
+            along_x = x2 != "*" and y2 == "*"
+            across = y1 if along_x else x1
+            offset, pitch = tracks[layer]["y" if along_x else "x"]
+            if not on_grid(across, offset, pitch):
+                faults.append(f"hop net {name} runs off the {layer} tracks at {across:.3f}")
+    if not hops:
+        faults.append("no tile-to-tile nets found")
+    checks.result("hop wires", faults, f"{hops} tile-to-tile nets, each one straight wire on its pins' layer and track")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -402,6 +438,8 @@ def main():
         check_hops(checks, tiles, tile_pins, tracks)
         check_layers(checks, design, settings)
         check_chains(checks, design)
+        if design.signal_layers:
+            check_hop_wires(checks, args.def_file, tracks)
     except Exception as error:
         print(f"FAIL engine_check could not run: {type(error).__name__}: {error}")
         return 1

@@ -32,7 +32,7 @@ lib = { slow = "build/engine/views/gemm_tile_ss.lib", typical = "build/engine/vi
 
 # Scan flops and the top's four chains come from the layout
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and form chains 16 to 19, stitched along the control L after global placement; the RTL ties scan_out[19:16] low and leaves scan_in[19:16] unread"

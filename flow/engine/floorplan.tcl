@@ -100,6 +100,47 @@ foreach inst [tile_instances] {
 }
 puts "floorplan: $islands row islands in the vertical channels"
 
+# Islands of rows at the crossings of the channels, centred on the
+# horizontal channel's middle line, for the clock tree's buffers: every
+# branch of the H-tree that carries a buffer starts at a crossing. The
+# placer keeps out of them, so that the tree finds them free.
+set vertical_channels {}
+foreach inst [tile_instances] {
+  set tile [$inst getBBox]
+  if {[$tile xMin] - round($engine_channel * $units) >= round($array_x1 * $units)} {
+    lappend vertical_channels [expr {[$tile xMin] - round($engine_channel * $units)}]
+  }
+}
+set horizontal_channels {}
+foreach inst [tile_instances] {
+  set tile [$inst getBBox]
+  if {[$tile yMax] + round($engine_channel * $units) <= round($array_y2 * $units)} {
+    lappend horizontal_channels [expr {[$tile yMax] + round($engine_channel * $units) / 2}]
+  }
+}
+set crossings 0
+foreach west [lsort -integer -unique $vertical_channels] {
+  foreach middle [lsort -integer -unique $horizontal_channels] {
+    set first [expr {$middle - $engine_crossing_rows / 2 * $row_height}]
+    for {set index 0} {$index < $engine_crossing_rows} {incr index} {
+      set y [expr {$first + $index * $row_height}]
+      set model [lindex [$block getRows] 0]
+      set spacing [$model getSpacing]
+      set orient [expr {(($y - [[$block getCoreArea] yMin]) / $row_height) % 2 ? "MX" : "R0"}]
+      set x [expr {$west + $island_halo}]
+      set x [expr {($x + $spacing - 1) / $spacing * $spacing + $spacing}]
+      set sites [expr {($west + round($engine_channel * $units) - $island_halo - $x) / $spacing - 1}]
+      odb::dbRow_create $block "CROSSING_${crossings}_$index" [$model getSite] $x $y $orient HORIZONTAL $sites $spacing
+    }
+    set south [expr {double($first) / $units}]
+    set north [expr {double($first + $engine_crossing_rows * $row_height) / $units}]
+    create_blockage -soft -region [list [expr {double($west) / $units}] $south \
+      [expr {double($west) / $units + $engine_channel}] $north]
+    incr crossings
+  }
+}
+puts "floorplan: $crossings row islands at channel crossings"
+
 # Taps and end caps
 # tapcell cuts the rows again, with the islands' smaller halo
 tapcell -distance $engine_tap_distance \

@@ -19,7 +19,8 @@ set engine_tile_halo_x     4.32
 set engine_tile_halo_y     0.54
 set engine_island_rows     20
 set engine_island_halo     0.54
-set engine_sram_x          18.9
+set engine_crossing_rows   8
+set engine_sram_x          1.08
 set engine_sram_orient     MY
 set engine_sram_halo       1.08
 
@@ -54,10 +55,12 @@ set grid_m8_width          2.0
 set grid_m8_spacing        3.0
 set grid_m8_pitch          10.0
 set grid_m8_offset         5.0
-set grid_m9_width          8.0
-set grid_m9_spacing        17.0
+set grid_m9_width          2.0
+set grid_m9_spacing        23.0
 set grid_m9_pitch          50.0
 set grid_m9_offset         10.0
+set grid_m9_straps         4
+set grid_m9_step           4.4
 set grid_cut_pitch_m6_m7   0.078
 set grid_cut_pitch_m8_m9   0.114
 
@@ -66,6 +69,34 @@ set place_density          0.60
 set route_signal_layers    M2-M7
 set route_clock_layers     M4-M7
 set place_max_fanout       24
+
+# Clock tree
+set cts_trunk_buffer       BUFx24_ASAP7_75t_L
+set cts_pair_buffer        BUFx16f_ASAP7_75t_L
+set cts_leaf_buffer        BUFx12f_ASAP7_75t_L
+set cts_branch_buffer      BUFx16f_ASAP7_75t_L
+set cts_chain_buffer       BUFx4_ASAP7_75t_L
+set cts_sram_buffer        BUFx4_ASAP7_75t_L
+set cts_tree_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                            BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_chain_limit        24
+set cts_chain_step         25
+set cts_h_layers           M6-M7
+set cts_length_match       1.0
+set cts_max_skew           40
+set cts_max_slew           60
+set cts_wire_layer         M5
+set repair_setup_margin    0
+set repair_hold_margin     12
+set repair_hold_buffers    50
+
+# Routing
+set route_low_layers       M2-M5
+set route_low_adjustment   0.25
+set route_high_layers      M6-M7
+set route_high_adjustment  0.10
+set route_hold_margin      6
+set fill_cells             {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # Scan
 set scan_first_chain       16

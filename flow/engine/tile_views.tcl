@@ -1,5 +1,5 @@
 # ============================================================================
-# tile_views.tcl -- tile abstract and timing view, one corner
+# tile_views.tcl -- routed tile timing view, one corner
 # ============================================================================
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -27,12 +27,10 @@ read_db $::env(TILE_DATABASE)
 
 # The copy of the tile's constraints has no set_driving_cell lines, which
 # would add the clock port's driver to every arc of the model.
+set ::clock_tree_built 1
 read_sdc $out/gemm_tile_views.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(TILE_PARASITICS)
 
 write_timing_model -library_name gemm_tile_[string tolower $corner] -cell_name gemm_tile \
   $out/gemm_tile_[string tolower $corner].lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/gemm_tile.lef
-}
