@@ -161,14 +161,26 @@ the final GDS finds 52 M9 and 71 M8 shapes, none wider than 2 um.
 5. Second sign-off run
 ======================
 
-The whole sign-off ran again on the final layout, with ``--record``. It
-ended in ``SECOND_VERDICT``. Every check that failed in the first run on
-a cause of the layout passed this time: equiv, rtl, structure, crossings,
-gatesim (22 of 22), power, parasitics, clocks. The testbench (14 of 14)
-and coverage passed with the widened bench. Static drop at the workload's
-power was 2.18% on VDD and 1.15% on VSS against the top's share of 2.5%,
-with the tiles and the SRAM as their models state, so these are
-estimates. SECOND_DRC
+The whole sign-off ran again on the final layout, with ``--record``, for
+88 minutes. It ended in ``SIGNOFF FAIL`` with 28 checks passed and one
+failed, ``levels``::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail gemm_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+The tile's whole run passed on this same GDS file (the same SHA-256) and
+RTL, but it was written outside ``build/signoff``, and the configuration's
+entry for the tile names no report, so the check finds no run. The item
+stands on the pending list with that cause.
+
+Every check that failed in the first run on a cause of the layout passed
+this time: equiv, rtl, structure, crossings, gatesim (22 of 22), power,
+ir, parasitics, clocks and drc. The testbench (14 of 14) and coverage
+passed with the widened bench. The workload drew 28.1 mW, with the tiles
+and the SRAM counted as their models state, and the static drop at that
+power was 2.18% on VDD and 1.15% on VSS against the top's share of 2.5%;
+both figures are estimates. The DRC deck ran on 245 of the 1,224 windows
+and found no marker beyond the rules that stock blocks break.
 
 6. Result
 =========
@@ -227,8 +239,10 @@ operand streams see up to 45 ps of skew plus the 5% derates on 300 to
 7. Not checked
 ==============
 
-The final layout has been through sign-off's placement, grid, LVS,
-electrical, parasitics, corners, slack, routing and clocks checks only;
-its DRC, function and power checks have not run. The first run's DRC
-covered 245 windows; its verdict is given in the sign-off records. Power and IR drop rest on the
-bench's workload run.
+The DRC deck checked a fifth of the die's windows, as sign-off draws them.
+The SRAM has no layout and is a black box in DRC and LVS, and the tiles
+are traced to their pins only, since the tile's own run judges their
+inside. Power and drop count the tiles and the SRAM as their models state.
+Three gcell edges in the north arm stay one track over the global route's
+25% reserve. The L's match rests on placement estimates, checked afterwards
+on the extracted layout only.

@@ -20,4 +20,4 @@ engine-cts-cut-tree,a52dfa4+wt,gemm_engine,cts,12.5,0.0,2.1,,,9507.0,56976
 engine-cts-lvt-clones,a52dfa4+wt,gemm_engine,cts,24.4,0.0,6.7,,,9776.4,59456
 engine-route-sram-over-tile,a52dfa4+wt,gemm_engine,global route,-4.9,-4.9,4.8,1032,,11152.0,76443
 engine-signoff-first,a52dfa4+wt,gemm_engine,signoff,45.9,0.0,7.2,139,0,10869.1,72121
-engine-route-final,002376c+wt,gemm_engine,routed,92.1,0.0,10.0,3,0,11570.0,80252
+engine-signoff-second,9fdf658+wt,gemm_engine,signoff,90.2,0.0,9.7,3,0,11572.6,80278

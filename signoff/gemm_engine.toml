@@ -29,6 +29,7 @@ name = "gemm_tile"
 lef = "build/engine/views/gemm_tile.lef"
 gds = "build/tile/flow/final.gds"
 lib = { slow = "build/engine/views/gemm_tile_ss.lib", typical = "build/engine/views/gemm_tile_tt.lib", fast = "build/engine/views/gemm_tile_ff.lib" }
+report = "build/tile/signoff/report.json"
 
 # Scan flops and the top's four chains come from the layout
 [[inserted]]
