@@ -32,7 +32,7 @@ ENGINE_GROUPS := --group 'control=^u_control' \
 
 .PHONY: figure-engine-units
 
-figure-engine-units: $(BUILD)/engine/flow/7_place.def
+figure-engine-units: $(BUILD)/engine/flow/final.def
 	$(PICTURE) $< doc/figures/engine_units.png $(PICTURE_CELLS) \
 	  --lef $(BUILD)/engine/views/gemm_tile.lef --lef $(KIT_LEF)/fakeram7_256x32.lef \
 	  $(ENGINE_GROUPS) --size 600

@@ -105,7 +105,10 @@ def main():
                     label = group_label
                     break
         top.shapes(layer(label)).insert(box(x, y, x + width, y + height))
+    # Supply pins stand on the top straps inside the die: signal ports only
     for name, x, y in pins:
+        if name in ("VDD", "VSS"):
+            continue
         top.shapes(layer("pin")).insert(box(x - 0.4, y - 0.4, x + 0.4, y + 0.4))
     if missing:
         sys.exit(f"layout_picture: no LEF size for {sorted(missing)[:5]}")
