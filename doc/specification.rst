@@ -389,7 +389,8 @@ lower-left corner.
 |                  | registers, responses, A feeder, reset       |                       |
 +------------------+---------------------------------------------+-----------------------+
 | history SRAM     | north-west corner, lower-left corner at     | 8.36 x 42.0 um        |
-|                  | (18.9, 315.36), orientation MY              |                       |
+|                  | (1.08, 315.36), orientation MY, clear of    |                       |
+|                  | tile (0,0)'s drain pins                     |                       |
 +------------------+---------------------------------------------+-----------------------+
 | south and east   | clock entry at the south-east corner, scan  | 4.32 um               |
 | margins          | output buffers                              |                       |
