@@ -36,7 +36,7 @@ ENGINE_ENV     := FLOW_VT="$(ENGINE_VT)" FLOW_SDC=$(ENGINE_SDC) THREADS=$(THREAD
 
 .PHONY: engine-views synth-engine floorplan-engine place-engine engine-report engine-check early-engine \
         engine-vt engine-figures ci-engine engine-check-routed cts-engine route-engine final-engine \
-        gds-engine engine-signoff
+        gds-engine engine-signoff engine-classes
 
 # ============================================================================
 # Content stamps
@@ -151,7 +151,7 @@ place-engine: $(ENGINE_FLOW)/7_place.odb
 # more threads where the machine's memory allows.
 ENGINE_LAYOUT_HOOK   ?= tools/hooks/engine_layout.tcl
 ENGINE_ROUTE_THREADS ?= 8
-ENGINE_LATE          := flow/engine/corners.tcl flow/engine/clock_lib.tcl flow/engine/settings.tcl \
+ENGINE_LATE          := flow/engine/corners.tcl flow/engine/clock_lib.tcl flow/engine/settings.tcl flow/common/scan_reorder.tcl \
                         $(ENGINE_SDC) $(ENGINE_PNR_HOOK) $(ENGINE_LAYOUT_HOOK)
 ENGINE_LATE_ENV      := $(ENGINE_ENV) ENGINE_LAYOUT_HOOK=$(ENGINE_LAYOUT_HOOK) \
                         ROUTE_THREADS=$(ENGINE_ROUTE_THREADS)
@@ -212,7 +212,18 @@ gds-engine: $(ENGINE_FLOW)/final.gds
 # ============================================================================
 
 engine-signoff: $(ENGINE_FLOW)/final.gds
-	signoff run signoff/gemm_engine.toml -j $(THREADS) --out $(ENGINE_DIR)/signoff
+	signoff run signoff/gemm_engine.toml -j $(THREADS) --out $(ENGINE_DIR)/signoff $(SIGNOFF_FLAGS)
+
+# ============================================================================
+# Cells of the top by class
+# ============================================================================
+
+# Cells that each stage adds, by class, and the hold buffers of the routed
+# top by the path that they stand on
+engine-classes: $(ENGINE_FLOW)/final.def
+	$(PYTHON) scripts/cell_classes.py --lef $(ENGINE_VIEWS)/gemm_tile.lef --lef $(ENGINE_SRAM) \
+	  --stage placement=$(ENGINE_FLOW)/7_place.def --stage clock_tree=$(ENGINE_FLOW)/8_cts.def \
+	  --stage routing=$(ENGINE_FLOW)/final.def --paths $(ENGINE_FLOW)/final.def --out $(ENGINE_FLOW)/cell_classes.txt
 
 # ============================================================================
 # Checks of the placed top

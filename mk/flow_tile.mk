@@ -104,7 +104,7 @@ tile-place: $(TILE_FLOW)/7_place.odb
 # Stages behind placement time SS and FF in one session, and their hook
 # names the router's messages that may pass.
 TILE_PNR_HOOK   ?= tools/hooks/tile_layout.tcl
-TILE_LATE       := flow/tile/corners.tcl flow/tile/settings.tcl $(TILE_SDC) $(TILE_PNR_HOOK)
+TILE_LATE       := flow/tile/corners.tcl flow/tile/settings.tcl flow/common/scan_reorder.tcl $(TILE_SDC) $(TILE_PNR_HOOK)
 TILE_LATE_ENV   := $(TILE_ENV) PNR_TILE_HOOK=$(TILE_PNR_HOOK)
 
 # $(call tile_late_stage,STAGE,SCRIPT,STAGE BEFORE,DATABASE)
@@ -178,7 +178,7 @@ tile-views: $(TILE_VIEWS)/gemm_tile_ss.lib
 # ============================================================================
 
 tile-signoff: $(TILE_FLOW)/final.gds
-	signoff run signoff/gemm_tile.toml -j $(THREADS) --out $(TILE_DIR)/signoff
+	signoff run signoff/gemm_tile.toml -j $(THREADS) --out $(TILE_DIR)/signoff $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # Checks of the placed tile

@@ -8,9 +8,11 @@ ROUTED_NETLISTS := DFT_TILE_NETLIST=$(BUILD)/tile/flow/final.v \
                    DFT_ENGINE_NETLIST=$(BUILD)/engine/flow/final.v \
                    DFT_DIR=$(BUILD)/dft_routed
 
-# The tile first: the engine's levels check reads the tile's passing run
+# The tile first: the engine's levels check reads the tile's passing run.
+# Both whole runs write their figures to runs/signoff.csv.
+signoff: SIGNOFF_FLAGS = --record
 signoff: tile-signoff
-	$(MAKE) engine-signoff
+	$(MAKE) engine-signoff SIGNOFF_FLAGS=--record
 	$(MAKE) signoff-own
 
 # Checks that the sign-off command does not make, on the routed netlists

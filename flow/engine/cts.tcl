@@ -273,6 +273,13 @@ detailed_placement
 hold_clock_cells
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+source flow/common/scan_reorder.tcl
+reorder_scan_chains $scan_first_chain $scan_chains $out/scan_reorder.txt
+
+# ============================================================================
 # Repair against the built tree
 # ============================================================================
 
@@ -285,7 +292,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
+repair_hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
 
 detailed_placement
 check_placement -verbose

@@ -48,6 +48,10 @@ if {[llength $bare]} {
   error "cts: [llength $bare] clock gates drive their registers without a tree: [join $bare {, }]"
 }
 
+# Scan chains by clock leaf
+source flow/common/scan_reorder.tcl
+reorder_scan_chains 0 $scan_chains $::env(TILE_OUT)/scan_reorder.txt
+
 # Constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
