@@ -44,6 +44,16 @@ read_liberty -corner ff $lib_dir/$sram_name.lib
 # Cells that repair may not use, as in placement
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
+# Hold repair, and only hold repair, may take the kit's delay cells, which
+# the bar on thin cells leaves out. One holds as long as two buffers on the
+# operand ports, whose hold need no change of the tree can remove.
+set hold_cells [get_lib_cells {*/HB*}]
+proc repair_hold {args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_cells
+}
+
 # ============================================================================
 # Stage loading
 # ============================================================================

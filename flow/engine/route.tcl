@@ -28,11 +28,23 @@ hold_clock_cells
 hold_hop_nets
 
 # Repair on global routes
+# Hold gets no margin here. The margin is kept by the repair on extracted
+# wires after detailed routing, since one of 4 ps on global routes added
+# 2,764 hold buffers to paths that met.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+
+# Electrical repair runs here only where a limit fails on global routes.
+# Otherwise it put about 7,000 buffers on nets into and over the tiles to
+# sharpen edges that no limit asks for.
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+if {[regexp {VIOLATED} $limits]} {
+  puts "route: limits fail on global routes, electrical repair runs"
+  repair_design
+}
+
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
+repair_hold -hold_margin $route_global_hold_margin -max_buffer_percent $repair_hold_buffers
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -55,6 +67,8 @@ detailed_route \
   -verbose 1
 
 # Last repair on extracted wires
+unset_dont_use $hold_cells
 engine_routed_repair $platform_dir/rcx_patterns.rules $route_hold_margin
+set_dont_use $hold_cells
 
 write_db $out/9_route.odb

@@ -87,7 +87,7 @@ set cts_max_skew           40
 set cts_max_slew           60
 set cts_wire_layer         M5
 set repair_setup_margin    0
-set repair_hold_margin     12
+set repair_hold_margin     4
 set repair_hold_buffers    50
 
 # Routing
@@ -95,6 +95,7 @@ set route_low_layers       M2-M5
 set route_low_adjustment   0.25
 set route_high_layers      M6-M7
 set route_high_adjustment  0.10
+set route_global_hold_margin 0
 set route_hold_margin      6
 set fill_cells             {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
