@@ -66,7 +66,8 @@
       "+test=history",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

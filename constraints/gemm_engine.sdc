@@ -53,10 +53,12 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
-# The layout's own mode leaves scan_en and test_mode free, but they only
-# change between shift and capture, on the 10 ns shift clock. Their trees
-# to every flop, clock gate and tile get eight functional cycles here, as
-# one shift cycle in shift mode, which sign-off times.
+# The layout's own mode leaves scan_en and test_mode free. Both are static
+# in functional operation, and every change settles for eight functional
+# cycles (10 ns, one shift cycle) before the first edge that uses it, as the
+# Integration notes, section 4, require and the benches assert. Their trees
+# to every flop, clock gate and tile therefore get eight cycles here, and
+# sign-off times them in shift mode.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold  7 -from [get_ports {scan_en test_mode}]

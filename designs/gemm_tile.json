@@ -39,7 +39,8 @@
     "plusargs": [
       "+test=tile +seed=1",
       "+test=tile +seed=2",
-      "+test=tile +seed=3"
+      "+test=tile +seed=3",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

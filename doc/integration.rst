@@ -89,7 +89,27 @@ runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and every port has a
 scan flop has only an inverting output, so the data inverts at every flop of a
 chain, and the pattern generator must be given the chain order and
 polarities. The interface specification, section 12, gives the chain lengths.
-In mission mode ``scan_en`` and ``test_mode`` must be tied to 0.
+
+``scan_en`` and ``test_mode`` are static in functional operation, and in
+mission mode both must be tied to 0. The layout times their paths to every
+flop, clock gate and tile over eight cycles of the functional clock, so each
+change must meet one of the two rules below, which the testbenches and the
+scan shift simulation assert. A change of ``scan_en`` must meet the first,
+because under the running functional clock it would switch every flop to its
+scan input.
+
+1. The next rising edge of ``clk`` comes at least 9.375 ns after the change,
+   which is eight functional cycles less the 625-ps input budget. At the
+   100-MHz shift rate a change within 625 ps after a shift edge meets this,
+   and so does any change while the clock is stopped.
+2. ``test_mode`` changes under the running functional clock while the engine
+   holds no job, word or response and its ports carry no transfer, for eight
+   cycles before the change and eight cycles after it. The clock gates may
+   open at any of those edges, and they then load only registers that hold
+   nothing.
+
+The engine keeps its configuration and history across a change of
+``test_mode`` made by the second rule, and needs no reset after it.
 
 ========
 5. Power

@@ -8,17 +8,21 @@ BENCH_PERIOD    ?= 1.25
 BENCH_TIMESCALE := 1ns/1ps
 BENCH_K         := $(shell sed -n "s/^ *localparam int K *= *\([0-9]*\);.*/\1/p" rtl/gemm_pkg.sv)
 
-# Sources
+# Sources. The clock gate check is bound into the kit's cell, which the
+# sign-off command's bench may not do, so only these runs carry it.
+BENCH_GATES := tb/gemm_tb_gate_check.sv
 BENCH_RTL   := rtl/gemm_pkg.sv $(filter-out rtl/gemm_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x32.sv
 BENCH_REF   := tb/gemm_tb_ref_pkg.sv
-BENCH_TOP   := $(BENCH_RTL) $(BENCH_REF) tb/gemm_tb_model_pkg.sv tb/gemm_engine_tb.sv
-BENCH_TILE  := $(BENCH_RTL) $(BENCH_REF) tb/gemm_tb_model_pkg.sv tb/gemm_tile_tb.sv
+BENCH_TOP   := $(BENCH_RTL) $(BENCH_REF) tb/gemm_tb_model_pkg.sv tb/gemm_engine_tb.sv \
+               $(BENCH_GATES)
+BENCH_TILE  := $(BENCH_RTL) $(BENCH_REF) tb/gemm_tb_model_pkg.sv tb/gemm_tile_tb.sv \
+               $(BENCH_GATES)
 BENCH_LANE  := rtl/gemm_pkg.sv $(BENCH_REF) tb/gemm_tb_lane_check.sv
 
 # Runs, as the sign-off configuration lists them; randomN is +test=random +seed=N
 BENCH_RUNS  := workload arith short_pairs commands bank_stall rsp_stall back_to_back \
-               history reset random1 random2
+               history reset random1 random2 test_mode
 bench_args   = $(if $(filter random%,$(1)),+test=random +seed=$(patsubst random%,%,$(1)),+test=$(1)) \
                +period_ns=$(BENCH_PERIOD)
 
@@ -76,26 +80,30 @@ bench-one: $(BENCH_EXE)
 # Tile bench and lane reference
 # ----------------------------------------------------------------------------
 
-TILE_SEEDS := 1 2 3
+# Runs, as the tile's sign-off configuration lists them; a number is a seed
+# of +test=tile
+TILE_RUNS  := 1 2 3 test_mode
+tile_args   = $$(case $$run in test_mode) echo +test=test_mode ;; *) echo +test=tile +seed=$$run ;; esac) \
+              +period_ns=$(BENCH_PERIOD)
 
 bench-tile:
 	@mkdir -p $(BENCH_BUILD)/tile
-	@for seed in $(TILE_SEEDS); do \
-	  $(SIM_RUN) -t gemm_tile_tb -T $(BENCH_TIMESCALE) $(BENCH_TILE) +test=tile +seed=$$seed \
-	    +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/tile/tile_sim_$$seed.log 2>&1 || true; \
+	@for run in $(TILE_RUNS); do \
+	  $(SIM_RUN) -t gemm_tile_tb -T $(BENCH_TIMESCALE) $(BENCH_TILE) $(tile_args) \
+	    > $(BENCH_BUILD)/tile/tile_sim_$$run.log 2>&1 || true; \
 	done
-	$(call bench_summary,$(addprefix $(BENCH_BUILD)/tile/tile_sim_,$(addsuffix .log,$(TILE_SEEDS))))
+	$(call bench_summary,$(addprefix $(BENCH_BUILD)/tile/tile_sim_,$(addsuffix .log,$(TILE_RUNS))))
 
 bench-tile-verilator:
 	@mkdir -p $(BENCH_BUILD)/tile
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale $(BENCH_TIMESCALE) \
 		-j $(THREADS) --top-module gemm_tile_tb --Mdir $(BENCH_BUILD)/tile/obj \
 		-o $(abspath $(BENCH_BUILD))/tile/gemm_tile_tb $(BENCH_TILE) > $(BENCH_BUILD)/tile/build.log 2>&1
-	@for seed in $(TILE_SEEDS); do \
-	  ( /usr/bin/time -f "run time %e s" $(BENCH_BUILD)/tile/gemm_tile_tb +test=tile +seed=$$seed \
-	    +period_ns=$(BENCH_PERIOD) ) > $(BENCH_BUILD)/tile/tile_verilator_$$seed.log 2>&1 || true; \
+	@for run in $(TILE_RUNS); do \
+	  ( /usr/bin/time -f "run time %e s" $(BENCH_BUILD)/tile/gemm_tile_tb $(tile_args) ) \
+	    > $(BENCH_BUILD)/tile/tile_verilator_$$run.log 2>&1 || true; \
 	done
-	$(call bench_summary,$(addprefix $(BENCH_BUILD)/tile/tile_verilator_,$(addsuffix .log,$(TILE_SEEDS))))
+	$(call bench_summary,$(addprefix $(BENCH_BUILD)/tile/tile_verilator_,$(addsuffix .log,$(TILE_RUNS))))
 
 bench-lane:
 	@mkdir -p $(BENCH_BUILD)/lane

@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 ci: model-test ci-units ci-function ci-tile ci-engine ci-dft
 	@echo "ci: every check passed"
 
-ci-units: lane-test control-rtl-test feed-rtl output-rtl bench-lane bench-tile
+ci-units: lane-test control-rtl-test feed-rtl output-rtl bench-lane bench-tile bench
 
 ci-function: ci-function-tile ci-function-engine
 

@@ -593,13 +593,16 @@ module scan_shift_tb;
   localparam int      CYCLES      = @CYCLES@;
   localparam int      FLOPS       = @FLOPS@;
   localparam realtime PERIOD      = @PERIOD@ns;
+  localparam realtime SETTLE      = 9.375ns;
 
   localparam int LENGTH     [CHAINS] = @LENGTH@;
   localparam bit PARITY     [CHAINS] = @PARITY@;
   localparam int INPUT_BIT  [CHAINS] = @INPUT_BIT@;
   localparam int OUTPUT_BIT [CHAINS] = @OUTPUT_BIT@;
 
-  logic                  clk = 1'b0;
+  logic                  clk       = 1'b0;
+  logic                  scan_en   = 1'b0;
+  logic                  test_mode = 1'b0;
   @IN_DECL@scan_in;
   @OUT_DECL@scan_out;
   int                    bits_checked;
@@ -608,12 +611,38 @@ module scan_shift_tb;
   int                    output_errors [CHAINS];
   int                    flop_errors   [CHAINS];
 
-  always #(PERIOD / 2) clk = ~clk;
+  // The clock starts only once scan_en and test_mode have settled
+  initial begin
+    #(PERIOD);
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
+    #(PERIOD);
+    forever #(PERIOD / 2) clk = ~clk;
+  end
 
   // Functional inputs are held at X, so a chain that leans on them fails
   @TOP@ dut (
 @CONNECTIONS@
   );
+
+  // ==========================================================================
+  // Test controls
+  // ==========================================================================
+
+  // The layout times scan_en and test_mode over eight functional cycles, so
+  // a change must come 8 x 1.25 ns less the 625-ps port budget before the
+  // next clock edge
+  realtime control_time = -PERIOD;
+
+  always @(scan_en or test_mode)
+    control_time = $realtime;
+
+  always @(posedge clk)
+    if ($realtime - control_time < SETTLE) begin
+      errors++;
+      $display("test controls: scan_en or test_mode changed %0.3f ns before a clock edge",
+               $realtime - control_time);
+    end
 
   // ==========================================================================
   // Pattern
@@ -733,8 +762,10 @@ def write_bench(bench_path, module, chains, clock, scan_enable, test_mode, perio
     for port in module.ports:
         if port == clock:
             value = "clk"
-        elif port in (scan_enable, test_mode):
-            value = "1'b1"
+        elif port == scan_enable:
+            value = "scan_en"
+        elif port == test_mode:
+            value = "test_mode"
         elif port == scan_in_port:
             value = "scan_in"
         elif port == scan_out_port:
