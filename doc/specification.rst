@@ -27,37 +27,72 @@ The design uses K = 8, so the array does 512 multiply-accumulates a cycle.
 --------------------
 
 The two levels below are named the same way in every document, script and
-sign-off configuration. Their cell counts leave out the taps.
+sign-off configuration.
 
-+-----------+-----------------+--------------------+-------------------+------------+----------------------+
-| Level     | Module          | Instances          | Synthesized cells | Laid-out   | Macros               |
-|           |                 |                    | (registers)       | cells      |                      |
-+===========+=================+====================+===================+============+======================+
-| partition | ``gemm_tile``   | 16, ``u_tile_R_C`` | 20,033 (2,460)    | 22,469,    | none                 |
-|           |                 | (row R counted     |                   | routed     |                      |
-|           |                 | from the north,    |                   |            |                      |
-|           |                 | column C from the  |                   |            |                      |
-|           |                 | west)              |                   |            |                      |
-+-----------+-----------------+--------------------+-------------------+------------+----------------------+
-| top       | ``gemm_engine`` | 1                  | 36,651 (15,512)   | 48,089,    | the 16 tiles and one |
-|           |                 |                    |                   | placed     | ``fakeram7_256x32``  |
-|           |                 |                    |                   |            | (history SRAM)       |
-+-----------+-----------------+--------------------+-------------------+------------+----------------------+
++-----------+-----------------+--------------------------------------+------------------------------+
+| Level     | Module          | Instances                            | Macros                       |
++===========+=================+======================================+==============================+
+| partition | ``gemm_tile``   | 16, ``u_tile_R_C`` (row R counted    | none                         |
+|           |                 | from the north, column C from the    |                              |
+|           |                 | west)                                |                              |
++-----------+-----------------+--------------------------------------+------------------------------+
+| top       | ``gemm_engine`` | 1                                    | the 16 tiles and one         |
+|           |                 |                                      | ``fakeram7_256x32`` (history |
+|           |                 |                                      | SRAM)                        |
++-----------+-----------------+--------------------------------------+------------------------------+
 
-The tile's counts come from the run records *Tile synthesis at K = 2, 4 and 8*
-and *First routed tile and its sign-off run*, and the top's from *First placed
-engine top*. The engine thus holds 16 x 22,469 + 48,089 = 407,593 cells, about
-2% below the plan's 417,000. The top's count will still grow with its clock
-tree and hold repair.
+The cell counts of each level, taps aside, are listed below against the plan
+of the requirements.
 
-The split between the levels differs from the plan. The tile lies 10% below
-its planned 25,000 cells, because K = 8 is the value whose count lies nearest
-(section 7.8). The top holds more than twice its planned 22,000 cells (17,000 of
-control and about 5,000 of bank queues). The output path alone came to about
-17,700 cells in an exploratory synthesis, and layout added 11,438 cells to the
-synthesized top, most of them port buffers and buffers from placement repair.
-The top's synthesized count stays within the sign-off limit, which is one and
-a half times the 34,000-cell setting.
++------------------+------------+------------+------------+----------------+
+| Level            | Synthesis  | Placement  | Routing    | Plan           |
++==================+============+============+============+================+
+| tile, each       | 20,033     | 21,693     | 22,469     | about 25,000   |
++------------------+------------+------------+------------+----------------+
+| top              | 36,115     | 47,960     | 80,278     | about 17,000   |
++------------------+------------+------------+------------+----------------+
+| engine, 16 tiles | 356,643    | 395,048    | 439,782    | about 417,000  |
+| and the top      |            |            |            |                |
++------------------+------------+------------+------------+----------------+
+
+The tile's counts come from runs tile-synth-k8 (run record *Tile synthesis at
+K = 2, 4 and 8*), tile-place-k8-repair (*First placed tile at K = 8*) and
+tile-signoff-pass (*Whole sign-off of the routed tile*). The tile has 2,460
+flops, and its routed outline is 71.28 x 71.28 um (section 6.2). The top's
+three counts all belong to the layout of run engine-signoff-second (run record
+*Engine clock tree, routing and first sign-off*): sign-off's count of its
+synthesized netlist, a count of its placed database and its routed count. The
+records also quote counts of the top from earlier runs, 36,651 synthesized
+cells for the RTL of run engine-synth, and 52,563 and 52,838 placed cells
+counted with the taps, for run engine-place-pins-facing and for an earlier
+layout of the clock tree work. The table keeps to one layout, so that its
+counts compare.
+
+The tile lies 10% below its planned 25,000 cells, because K = 8 is the value
+whose count lies nearest (section 7.8). Layout adds 2,436 cells to it: port
+buffers and repair in placement, then the clock tree's 104 buffers and hold
+buffers.
+
+The routed top holds 4.7 times the 17,000 cells of the requirements, and 3.6
+times the 22,000 that the plan reaches with the 5,000 cells of the bank queues
+(section 7.5). Of its 36,115 synthesized cells, 15,512 are flops, which alone
+come close to the planned 17,000. Among them are the 4,864 flops of the bank
+queues (section 7.5) and the feeders' beat buffers of three 512-bit beats a
+stream (section 2.2). Placement adds 11,845 cells, the ports' buffers and the
+buffers of repair, which timing-driven placement puts mostly on the bank
+queues' read selects and the scan enable tree (run record *First placed engine
+top*). The clock tree and routing add 32,318 more. Most of them are hold
+buffers, because the scan paths between flops on different leaves of the clock
+tree and the port registers of the operand streams see up to 45 ps of skew,
+plus the 5% derates on 300 to 480 ps of clock path (run record *Engine clock
+tree, routing and first sign-off*). The clock tree's own cells are the
+hand-placed buffers and the L's register tree of section 6.4.
+
+The engine thus holds 439,782 cells, 5.5% more than the 417,000 of the
+requirements, although each tile lies 10% below its share. Sign-off's size
+check counts 36,109 cells of the synthesized top, buffers and ties aside,
+against its limit of 51,000, which is one and a half times the 34,000-cell
+setting (run engine-signoff-second).
 
 K is a parameter of the RTL package (``gemm_pkg::K``). Only 2, 4 and 8 are
 supported, so that a 512-bit beat holds whole slices. The first synthesis set
@@ -302,6 +337,16 @@ The whole engine runs on ``clk``. Clock gates are instances of the wrapper
 ``gemm_clock_gate`` around the kit's ICG cell, with the test enable on
 ``test_mode``, so every gate is open in the ``shift`` mode. A tile has 26 clock
 gates (operand pin registers, drain data and six in each lane).
+
+A gated register loads at a rising edge of ``clk`` only when its gate's enable
+was high before that edge, or at every edge while ``test_mode`` is high, which
+holds every gate open. At the tile's pins the operand registers
+(``a_out_data``, ``b_out_data``) therefore load only at an edge that registers
+a valid bit in ``a_in_ctrl``, in reset as well, and the drain data register
+(``drain_out_data``) only at an edge that inserts a word or registers
+``drain_in_valid``, unless ``test_mode`` is high. ``test_mode`` acts on
+nothing but the clock gates. The integration notes, section 4, give the rules
+for changing it and ``scan_en``.
 
 5.2 Reset
 ---------
@@ -556,27 +601,229 @@ Mode       Input delay, min / max  Output delay, min / max
 6.4 Clock tree
 --------------
 
-``clk`` enters on the south edge at the east corner, where the chip's spine
-taps the engine. A scripted trunk runs along the channels to the centre of the
-array, and an H-tree with buffers at the channel crossings reaches the 16 tile
-clock pins with equal wire length. Over a tile the top has only M7, which is
-vertical. With the tile's clock pin in the middle of its west edge, the
-H-tree's horizontal legs fall in the horizontal channels, where they run on M6,
-at 75.60, 155.52 and 235.44 um above the array's south edge. Its vertical legs
-run on M7.
+``clk`` enters on M5 at the east end of the south edge, 2.2 um from the
+south-east corner, where the chip's spine taps the engine. A trunk of
+hand-placed buffers runs along the channels to the middle of the array, where
+an H-tree starts that reaches the 16 tile clock pins through the same cells
+and the same length of wire. A branch taken from the trunk at its first
+crossing carries the clock through a delay chain to the register tree of the
+control L. Every clock buffer of the top is LVT. Apart from the entry buffer
+in the south margin and the buffers of tile column 0 in the west arm, the
+hand-placed buffers stand in the row islands at the channel crossings and
+beside the tiles' clock pins. Their nets, the leaf stubs aside, run on M6 in
+the horizontal channels and on M7 in the vertical ones, because M7 is the
+top's only layer over a tile. Once placed, these buffers and their nets are
+fixed, and repair neither moves nor buffers them.
 
-A second branch from the same root feeds the control L. It carries a matched
-delay equal to the tiles' internal insertion, so that the top's flops and the
-tiles' flops are clocked together. The matched delay is trimmed by the branch's
-own extra wire and leaf buffers, which would otherwise place the L about 80 to
-100 ps after the tiles. Neighbouring tiles' clock pins are kept within 20 ps of
-each other, so that the one-cycle hops hold at FF (section 7.3).
+In the tables below, the vertical channel west of tile column c is centred at
+x = 15.552 + 79.92·c um, a line that lies in the west arm for column 0. The
+horizontal channels are centred at y = 79.92 um (between tile rows 3 and 2),
+159.84 um (the middle channel) and 239.76 um (between rows 1 and 0). The
+levels from the port to each tile's clock pin are listed below.
 
-Inside the tile, the tree is built from ``clk`` with a skew bound of 40 ps and
-a clock pin slew aim of 60 ps. It has 104 buffers in five levels, and each of
-the 26 clock gates drives its registers through a subtree of its own. The top's
-tree is being built, and its run record is to come. Section 7.4 gives the
-insertion and skew measured across both levels.
++-------+------------------+----------+--------------------------------+--------------------------------+
+| Level | Buffers          | Cell     | Place                          | Net driven                     |
++=======+==================+==========+================================+================================+
+| 1     | entry buffer     | BUFx24   | south margin, beside the port  | trunk to the first crossing (x |
+|       |                  |          |                                | 255.31, y 79.92), M6 and M7    |
++-------+------------------+----------+--------------------------------+--------------------------------+
+| 2     | repeater         | BUFx24   | first crossing                 | trunk to the middle crossing   |
+|       |                  |          |                                | (x 175.39, y 159.84), M6 and   |
+|       |                  |          |                                | M7                             |
++-------+------------------+----------+--------------------------------+--------------------------------+
+| 3     | H-tree root      | BUFx24   | middle crossing                | one tile pitch (79.92 um) each |
+|       |                  |          |                                | way along the middle channel,  |
+|       |                  |          |                                | M6                             |
++-------+------------------+----------+--------------------------------+--------------------------------+
+| 4     | 8 branch buffers | BUFx16f  | four at each half's crossing   | one net each to a pair         |
+|       |                  |          | on the middle channel, x 95.47 | crossing, all routed to one    |
+|       |                  |          | for tile columns 0 and 1 and x | length, M6 and M7              |
+|       |                  |          | 255.31 for columns 2 and 3     |                                |
++-------+------------------+----------+--------------------------------+--------------------------------+
+| 5     | 8 pair buffers   | BUFx16f  | west of each tile column, at y | half a pitch up and down the   |
+|       |                  |          | 79.92 for tile rows 2 and 3    | vertical channel to two leaf   |
+|       |                  |          | and at y 239.76 for rows 0 and | buffers, M7                    |
+|       |                  |          | 1 (the west arm for column 0)  |                                |
++-------+------------------+----------+--------------------------------+--------------------------------+
+| 6     | 16 leaf buffers  | BUFx12f  | the row island beside each     | a stub of about 4 um to the    |
+|       |                  |          | tile's clock pin, at the pin's | tile's ``clk`` pin, M4         |
+|       |                  |          | height (the west arm for       |                                |
+|       |                  |          | column 0)                      |                                |
++-------+------------------+----------+--------------------------------+--------------------------------+
+
+Every tile's clock pin thus lies behind six buffers and the same route from
+the H-tree's root: one pitch along the middle channel, a branch net of two
+pitches, half a pitch in a vertical channel and the stub. By the shortest
+route a half's pair crossings lie one or two pitches from its branch buffers,
+so each pair crossing has a branch net of its own, and the router lengthens
+the short ones to the long ones within 1 um. Neighbouring tiles' clock pins
+must lie within 20 ps of each other, so that the one-cycle hops hold at FF
+(section 7.3).
+
+Inside the tile, the tree is built from ``clk`` on M4 to M6 with a skew bound
+of 40 ps and a clock pin slew aim of 60 ps. It has 104 buffers in five levels,
+and each of the 26 clock gates drives its registers through a subtree of its
+own (run record *First routed tile and its sign-off run*).
+
+The L's clock leaves the trunk at the first crossing, one buffer ahead of the
+H-tree, because the L's register tree is deeper than a tile's. Its levels are
+listed below.
+
++---------+------------------+---------------+--------------------------------+-------------------------+
+| Level   | Buffers          | Cell          | Place                          | Net driven              |
++=========+==================+===============+================================+=========================+
+| 1       | entry buffer, as | BUFx24        | south margin, beside the port  | trunk to the first      |
+|         | for the tiles    |               |                                | crossing                |
++---------+------------------+---------------+--------------------------------+-------------------------+
+| 2       | branch root of   | BUFx16f       | first crossing, on the trunk   | branch to the middle    |
+|         | the L            |               | net beside the repeater        | crossing, M6 and M7     |
++---------+------------------+---------------+--------------------------------+-------------------------+
+| 3       | delay chain      | BUFx16f at    | middle crossing                | along the middle        |
+|         |                  | its head,     |                                | channel to the root of  |
+|         |                  | BUFx4 for     |                                | the register tree, M6   |
+|         |                  | each buffer   |                                |                         |
+|         |                  | that the      |                                |                         |
+|         |                  | match adds    |                                |                         |
++---------+------------------+---------------+--------------------------------+-------------------------+
+| 4 to 12 | register tree    | BUFx4 to      | root and first levels at       | the L's 15,512 flops,   |
+|         |                  | BUFx24, and   | crossings of the array, lower  | M4 to M7                |
+|         |                  | the 97 clock  | levels in the arms among their |                         |
+|         |                  | gates         | flops                          |                         |
++---------+------------------+---------------+--------------------------------+-------------------------+
+|         | SRAM buffer      | BUFx4         | beside the register tree's     | the SRAM's ``clk`` pin, |
+|         |                  |               | leaf buffer nearest the SRAM's | M6 and M7               |
+|         |                  |               | clock pin, in the north arm    |                         |
++---------+------------------+---------------+--------------------------------+-------------------------+
+
+The register tree is built for all of the L's flops and clock gates at once,
+as one clock from the port and before the H-tree exists, so that the branches
+behind the clock gates are balanced against the free ones. Its skew bound is
+40 ps and its slew aim 60 ps. The repeaters by which it first reaches across
+the array from the port are then removed, and the buffer at which it first
+branches is hung on the delay chain. Built gate by gate instead, the gated
+branches were balanced against nothing, and the beat buffers' registers were
+clocked about 320 ps after the free ones (run record *Engine clock tree,
+routing and first sign-off*). The tree builder may copy a clock gate so that
+the copies stand beside their flops, but it made no copy in the present
+layout. Each of the top's 97 clock gates stands once, so a gate of a beat
+buffer drives the 512 flops of its beat along a whole arm through a subtree of
+its own.
+
+The delay chain matches the L to the tiles. Buffers are added to the chain, or
+taken out, until the mean arrival at the L's flops at SS lies within half a
+buffer delay of the mean arrival at the tiles' flops. The tiles' arrival is
+taken as each clock pin's arrival plus the tile's own insertion from its SS
+Liberty at that pin's slew. The match is made on placement estimates of the
+wires, before routing, and is checked on the routed layout only afterwards.
+The chain is never shorter than its head buffer, and in the present layout
+that buffer alone already put the L after the tiles, so the match added none.
+Before the branch was moved one buffer ahead of the H-tree and the clock
+buffers were made LVT, the L was clocked 87 ps after the tiles, with 753 ps of
+insertion at SS on placement estimates (run record *Engine clock tree, routing
+and first sign-off*).
+
+The SRAM is clocked by a buffer of its own, driven from the same net as the
+leaf buffer beside it, so that it is clocked like that leaf's flops. The leaf
+is the one nearest the SRAM's clock pin among the leaves that drive flops.
+Hung on the leaf net itself, the SRAM's pin and wire took that leaf's 31
+registers to 70.9 ps of clock slew at TT, against the limit of 60 ps (run
+engine-signoff-first).
+
+Every measured figure of the tree is listed below with the run that gave it.
+The top's figures come from the layout of run engine-signoff-second, which
+sign-off judged. Its arrivals were measured by the clock check across both
+levels (make target ``clock-check``) over all 54,872 flops, with the routed
+tiles' netlists and parasitics and the top's own, and each arrival is taken
+midway between the early and late analyses, so the 5% derates are left out.
+The two rows of the L against the tiles come from the layout flow's own clock
+report, which adds the tile's Liberty insertion to each tile pin's arrival.
+Wire lengths were measured on the routed wires of the same layout. Rows marked
+as estimates rest on the tile's Liberty or on the SRAM's typical-only view,
+and the match row alone is a placement estimate. Every other figure was
+measured on the routed, extracted layout.
+
++--------------------------------+--------------------------------+--------+--------------------------+
+| Figure                         | Value                          | Limit  | Run                      |
++================================+================================+========+==========================+
+| largest insertion, ``clk`` to  | 478.8 ps SS, 321.8 ps FF       | 595 ps | clock check,             |
+| any flop                       |                                |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| skew across both levels        | 42.9 ps SS, 37.0 ps FF         | 100 ps | clock check,             |
+|                                |                                |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| the L's flops, earliest to     | 435.9 to 478.8 ps SS, 284.8 to |        | clock check,             |
+| latest                         | 321.8 ps FF                    |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| the tiles' flops, earliest to  | 450.5 to 466.6 ps SS, 286.9 to |        | clock check,             |
+| latest                         | 300.1 ps FF                    |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| the 16 tile clock pins,        | 275.5 to 280.5 ps SS, 195.1 to |        | clock check,             |
+| earliest to latest             | 199.5 ps FF                    |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| neighbouring tile clock pins,  | 5.0 ps SS, 3.9 ps FF           | 20 ps  | clock check,             |
+| largest difference             |                                |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| SRAM clock pin (estimate)      | 464.9 ps SS, 306.6 ps FF       |        | clock check,             |
+|                                |                                |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| the L against the tiles, mean  | -2.6 ps SS, +6.1 ps FF         |        | clock report of the      |
+| flop arrival (estimate)        |                                |        | routed layout,           |
+|                                |                                |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| the L against the tiles at the | +20.0 ps SS, +23.6 ps FF       |        | clock report of the      |
+| match (placement estimate)     |                                |        | clock tree stage,        |
+|                                |                                |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| delay chain of the L           | its head buffer alone          |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| register tree of the L         | 848 buffers and the 97 clock   |        | engine-signoff-second    |
+|                                | gates, none copied; 8 or 9     |        |                          |
+|                                | cells from the chain to a      |        |                          |
+|                                | flop, a clock gate included    |        |                          |
++--------------------------------+--------------------------------+--------+--------------------------+
+| clock slew at the top's flops, | 47.8 ps                        | 60 ps  | sign-off,                |
+| TT                             |                                |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| routed wire, port to entry     | 2.4 um                         |        | engine-signoff-second    |
+| buffer                         |                                |        |                          |
++--------------------------------+--------------------------------+--------+--------------------------+
+| routed wire, trunk             | 158.1 um to the first crossing |        | engine-signoff-second    |
+|                                | (78.4 um M6, 79.4 um M7),      |        |                          |
+|                                | 161.4 um to the middle         |        |                          |
+|                                | crossing                       |        |                          |
++--------------------------------+--------------------------------+--------+--------------------------+
+| routed wire, H-tree root net   | 162.5 um, 161.1 um of it M6    |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| routed wire, branch nets       | 161.1 to 162.1 um, each about  |        | engine-signoff-second    |
+|                                | 81 um M6 and 80 um M7          |        |                          |
++--------------------------------+--------------------------------+--------+--------------------------+
+| routed wire, pair nets         | 80.9 to 81.9 um, 79.7 to 80.1  |        | engine-signoff-second    |
+|                                | um of it M7                    |        |                          |
++--------------------------------+--------------------------------+--------+--------------------------+
+| routed wire, leaf stubs        | 3.9 to 4.7 um, M4              |        | engine-signoff-second    |
++--------------------------------+--------------------------------+--------+--------------------------+
+| routed wire, the L's branch    | 161.4 um to the chain, 76.6 um |        | engine-signoff-second    |
+|                                | from the chain to the register |        |                          |
+|                                | tree                           |        |                          |
++--------------------------------+--------------------------------+--------+--------------------------+
+| routed wire, SRAM buffer to    | 23.9 um                        |        | engine-signoff-second    |
+| its pin                        |                                |        |                          |
++--------------------------------+--------------------------------+--------+--------------------------+
+| the tile's own insertion in    | 199 ps SS, 109 ps FF           |        | the tile's views, record |
+| its Liberty, 20-ps edge at     |                                |        | *Engine clock tree,      |
+| ``clk``                        |                                |        | routing and first        |
+|                                |                                |        | sign-off*                |
++--------------------------------+--------------------------------+--------+--------------------------+
+| inside the tile, mean register | 198.1 ps SS, 103.8 ps FF       |        | tile-route-k8-hold16,    |
+| arrival                        |                                |        | the layout of            |
+|                                |                                |        | tile-signoff-pass        |
++--------------------------------+--------------------------------+--------+--------------------------+
+| inside the tile, skew over all | 11.5 ps                        |        | tile-route-k8-hold16     |
+| registers                      |                                |        |                          |
++--------------------------------+--------------------------------+--------+--------------------------+
+| inside the tile, clock pin     | 38.1 ps                        | 60 ps  | tile-route-k8-hold16     |
+| slew at TT                     |                                |        |                          |
++--------------------------------+--------------------------------+--------+--------------------------+
 
 6.5 Power grid
 --------------
@@ -688,23 +935,9 @@ the east. The run's record is to come in ``runs/``.
 
 Insertion to every flop must stay within 595 ps, and skew across both levels
 within 100 ps. The control L would otherwise be clocked 80 to 100 ps after the
-tiles, which is why its branch is matched and trimmed (section 6.4). The clock
-check across both levels, made with the flat timing run of the routed engine,
-measured the figures below over all 54,872 flops. Arrivals are taken midway
-between the early and late analyses, so the 5% derates are left out.
-
-=============================================  =====  =====  =====
-Figure                                         SS     FF     Limit
-=============================================  =====  =====  =====
-largest insertion, ``clk`` to any flop (ps)    477.9  317.8  595
-skew across both levels (ps)                   38.0   35.6   100
-spread of neighbouring tiles' clock pins (ps)  7.1    6.8    20
-=============================================  =====  =====  =====
-
-The insertion thus leaves 117 ps of the limit at SS. Inside the routed tile,
-the mean register arrival is 198.1 ps at SS and 103.8 ps at FF, the skew over
-all its registers is 11.5 ps, and the clock pin slew at TT is 38.1 ps against a
-limit of 60 ps (run record *First routed tile and its sign-off run*).
+tiles, which is why its branch leaves the trunk early and carries a matched
+delay chain (section 6.4). The figures measured against these limits, across
+both levels and inside the tile, are given in the table of section 6.4.
 
 7.5 Latency to the banks and queue depth
 ----------------------------------------
@@ -898,12 +1131,31 @@ as listed below.
 +--------------------------+--------------------------------------------------------------+
 | ``+test=random +seed=2`` | the same with another seed                                   |
 +--------------------------+--------------------------------------------------------------+
+| ``+test=test_mode``      | a job, then 40 cycles with ``test_mode`` high while every    |
+|                          | input is idle and the data inputs change, then two jobs on   |
+|                          | the same tensor, which must find its history as it was       |
++--------------------------+--------------------------------------------------------------+
 
 The tile has a self-checking bench of its own for fast runs on RTL and
-netlists, with three runs, ``+test=tile`` with seeds 1, 2 and 3. It puts every
-operand class on every element of every lane, carries infinities through
-finite steps and sweeps a reset across each pair's capture. The lane, the
-feeders, the control unit and the output path also have unit testbenches.
+netlists, with four runs, ``+test=tile`` with seeds 1, 2 and 3 and
+``+test=test_mode``. It puts every operand class on every element of every
+lane, carries infinities through finite steps and sweeps a reset across each
+pair's capture. In every run it checks that the operand pin registers and the
+drain data register hold between the loads that section 5.1 allows. The run
+``+test=test_mode`` places pairs, holds ``test_mode`` high for 40 cycles with
+noise on the data inputs and every valid bit low, so that these registers must
+load at every edge, and then places pairs again. The lane, the feeders, the
+control unit and the output path also have unit testbenches.
+
+Every run of both benches asserts the rules for changing ``scan_en`` and
+``test_mode`` given in the integration notes, section 4, and the scan shift
+simulation asserts the first of them. The project's own runs of both benches
+(``make bench``, ``make bench-tile`` and their Verilator forms) also bind a
+check into every ICG cell. At every rising edge of ``clk`` the cell's test
+input must equal the design's ``test_mode`` port, and its output must pulse
+exactly when its enable was high or ``test_mode`` is high. Sign-off's runs of
+the benches leave this check out, because a bench there may not reach inside
+the design.
 
 Sign-off runs each level's bench on the RTL and on the netlists, with coverage
 and mutants. Its bench, coverage and mutant checks gave the figures below at
@@ -926,8 +1178,29 @@ over all modules and 20 more in control logic. The limits are sign-off's own.
 +--------------------------------+-----------------+------------------------+--------+
 
 The workload run measured its figures over pairs 4 to 44 of its jobs, 640
-cycles in which 640 slices issued. The tile's surviving mutant changes only a
-clock gate's test input, which the functional checks hold at 0.
+cycles in which 640 slices issued.
+
+Each level's mutant run left one survivor, on the test input (SE) of one ICG
+cell, as listed below. Neither changes an output of its level while
+``test_mode`` is low, and the tile's changes none in either mode, so only the
+gate check catches them, and sign-off still counts both as survivors. Each was
+also put by hand into a copy of its level's synthesized netlist, where the
+gate check failed the run named below, while the unchanged netlist passed it.
+
++-----------------+--------------------------------------------+-----------------------------------+
+| Level           | Surviving mutant                           | Caught by                         |
++=================+============================================+===================================+
+| ``gemm_tile``   | SE of lane (1, 1)'s product-stage gate     | the gate check in every run, here |
+|                 | (``u_p1_gate``) stuck at 1, so the gate is | ``+test=test_mode``: the test     |
+|                 | always open                                | input differs from ``test_mode``  |
+|                 |                                            | and the gate pulses with its      |
+|                 |                                            | enable low                        |
++-----------------+--------------------------------------------+-----------------------------------+
+| ``gemm_engine`` | SE of lane (0, 1)'s first loop-stage gate  | the gate check in                 |
+|                 | (``u_r1_gate``) in tile (3, 3) stuck at 0, | ``+test=test_mode``: the gate     |
+|                 | so the gate never opens for ``test_mode``  | stays closed while ``test_mode``  |
+|                 |                                            | is high                           |
++-----------------+--------------------------------------------+-----------------------------------+
 
 8.3 Project checks
 ------------------
