@@ -6,102 +6,230 @@
 Integration notes
 #################
 
-The engine is a hardened block that sits between its operand buffers and its
-output scratchpad, and the die carries 1,024 of them. Its outline is given in
-the specification, section 6.1. It runs on one clock at 800 MHz, takes FP8
-operands on two 512-bit streams and a 64-bit command stream, and writes FP8
-results through eight 64-bit bank write ports. The ports, the
-command set and every rule of order are given in the interface specification.
+The engine is a hardened block that multiplies FP8 matrices into FP32 and
+writes the results back as FP8 with a delayed power-of-two scale. It holds a
+control top and a 4x4 array of tiles, runs on one clock at 800 MHz, takes
+operands on two 512-bit streams and configuration on a 64-bit command stream,
+and writes results through eight 64-bit bank write ports. One copy sits
+between its operand buffers and its output scratchpad, and the chip places
+1,024 copies. The ports, the command set and every rule of order are given in
+the interface specification.
 
-==================
-1. Edges and ports
-==================
+Every figure below names the run or make target that produced it. Figures of
+the layout of commit aca77f6 come from the build whose clean sign-off run is
+in progress, and the release run will confirm them. Figures that rest on the
+tile's Liberty or abstract, or on the SRAM's typical-only view, are marked as
+estimates.
 
-Each interface is placed on the edge that faces its neighbour, as listed
-below. The port budgets are given in the interface specification, section 1.
+===================
+1. Outline and pins
+===================
 
-+------------------------+----------------------------+------------------------------------------+
-| Interface              | Edge                       | Ports                                    |
-+========================+============================+==========================================+
-| clock                  | south, at the east corner  | ``clk``                                  |
-+------------------------+----------------------------+------------------------------------------+
-| reset                  | west                       | ``rst_n``                                |
-+------------------------+----------------------------+------------------------------------------+
-| commands and responses | west                       | ``cmd_*``, ``rsp_*``                     |
-+------------------------+----------------------------+------------------------------------------+
-| A operands             | west, row i beside tile    | ``a_valid``, ``a_data``, ``a_ready``     |
-|                        | row i div 2                |                                          |
-+------------------------+----------------------------+------------------------------------------+
-| B operands             | north, column j above tile | ``b_valid``, ``b_data``, ``b_ready``     |
-|                        | column j div 2             |                                          |
-+------------------------+----------------------------+------------------------------------------+
-| bank writes            | east, north part           | ``wr_valid``, ``wr_addr``, ``wr_data``,  |
-|                        |                            | ``wr_ready``                             |
-+------------------------+----------------------------+------------------------------------------+
-| test controls          | west                       | ``scan_en``, ``test_mode``               |
-+------------------------+----------------------------+------------------------------------------+
-| array scan chains      | in on the north, out on    | ``scan_in[15:0]``, ``scan_out[15:0]``    |
-|                        | the south                  |                                          |
-+------------------------+----------------------------+------------------------------------------+
-| top scan chains        | west                       | ``scan_in[19:16]``, ``scan_out[19:16]``  |
-+------------------------+----------------------------+------------------------------------------+
-| power                  | M9 supply points over the  | VDD, VSS                                 |
-|                        | whole block                |                                          |
-+------------------------+----------------------------+------------------------------------------+
+1.1 Outline and orientation
+---------------------------
 
-Signals use M1 to M7 inside the block. M8 and M9 carry its power mesh.
+The outline is 335.232 um wide and 358.56 um high, with its origin at the
+lower-left corner. All coordinates in these notes are in um from that origin.
+Every copy is placed in R0, so that the command and A pins face west, the B
+pins north and the bank write pins east, and the clock pin lies at the
+south-east corner, where the chip's clock spine taps the engine. The 1,024
+copies cover 123.1 mm² of the die.
+
+The abstract written by ``make handoff`` blocks M1 to M9 over the whole
+outline, and no signal of the chip may cross the engine. Signal pins lie on
+M4, M5 and M6 at the edges, and the supply pins are the M9 straps of section
+6.1.
+
+Every signal pin stands on a routing track of the kit, counted from the
+origin as listed below. With the chip's tracks counted from its origin
+in the same way, a copy whose origin lies on a multiple of 0.048 um in x and
+0.192 um in y keeps every pin on a chip track. The height of 358.56 um
+is 1,867.5 steps of 0.192 um. Copies stacked north to south therefore need a
+vertical step that is a multiple of 0.192 um to keep the M6 pins on track.
+
+======  ==========  ===========  ========
+Layer   Direction   First track  Pitch
+======  ==========  ===========  ========
+M4      horizontal  y = 0.012    0.048 um
+M5      vertical    x = 0.012    0.048 um
+M6      horizontal  y = 0.016    0.064 um
+======  ==========  ===========  ========
+
+1.2 Signal pins
+---------------
+
+The 1,828 signal pins are placed by edge as listed below, from the routed
+layout of commit aca77f6 (``make final-engine``). A span is the range of pin
+centres along the edge, in y on the west and east edges and in x on the north
+and south edges.
+
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| Edge  | Ports                                       | Pins  | Layer     | Span (um)               |
++=======+=============================================+=======+===========+=========================+
+| west  | ``a_data``, bits 128r to 128r + 127 beside  | 512   | M4        | y 6.684 to 313.020      |
+|       | tile row r                                  |       |           |                         |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| west  | ``a_valid``, ``a_ready``                    | 2     | M4        | y 281.196 to 281.292    |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| west  | ``rsp_ready``, ``rsp_data``, ``rsp_valid``  | 66    | M4        | y 317.676 to 335.100    |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| west  | ``cmd_ready``, ``cmd_data``, ``cmd_valid``  | 66    | M4        | y 335.340 to 352.764    |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| west  | ``scan_out[19:16]``, ``scan_in[19:16]``     | 8     | M4        | y 353.052 to 354.924    |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| west  | ``test_mode``, ``scan_en``, ``rst_n``       | 3     | M4        | y 355.212 to 355.740    |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| north | ``b_valid``, ``b_ready``                    | 2     | M5        | x 21.948 to 22.044      |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| north | ``b_data``, bits 128c to 128c + 127 above   | 512   | M5        | x 22.236 to 328.524     |
+|       | tile column c                               |       |           |                         |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| north | ``scan_in[15:0]``, chains 4c to 4c + 3      | 16    | M5        | x 28.764 to 321.996     |
+|       | above tile column c                         |       |           |                         |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| east  | ``wr_valid``, ``wr_ready``, ``wr_addr``,    | 624   | M4 and M6 | y 317.584 to 355.836    |
+|       | ``wr_data``, one group of 78 pins a bank,   |       |           |                         |
+|       | bank 0 northmost, alternating between the   |       |           |                         |
+|       | two layers                                  |       |           |                         |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| south | ``scan_out[15:0]``, each at the x of its    | 16    | M5        | x 28.764 to 321.996     |
+|       | ``scan_in``                                 |       |           |                         |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+| south | ``clk``                                     | 1     | M5        | x 333.036               |
++-------+---------------------------------------------+-------+-----------+-------------------------+
+
+The west edge holds 657 pins, the north 530, the east 624 (312 on each
+layer) and the south 17.
 
 ========
 2. Clock
 ========
 
-``clk`` enters on the south edge at the east corner, where the chip's clock
-spine taps the engine, and must be driven by a ``BUFx4_ASAP7_75t_R`` or
-equivalent. Inside the block, the insertion delay to any flop is at most 595 ps
-and the skew at most 100 ps. The specification, section 7.4, gives the figures
-measured so far. The port budgets count from the mean clock arrival at the
-port registers, so the chip's timing of the interfaces should include the
-engine's insertion delay. The block has no other clock and no
-asynchronous input.
+``clk`` enters on M5 at x = 333.036 um on the south edge, 2.196 um from the
+south-east corner, where the chip's clock spine taps the engine. The
+constraints take the tap as a ``BUFx4_ASAP7_75t_R`` driving the port, which
+feeds one BUFx24 entry buffer beside it. The engine has no other clock and no
+asynchronous input. The tree inside is described in the specification,
+section 6.4.
 
-========
-3. Reset
-========
+The clock arrivals at the engine's flops after an edge at ``clk`` are listed
+below, in ps. They were measured by the clock check across both levels
+(``make clock-check``) on the layout of commit aca77f6, over all 54,872 flops
+with the routed netlists and parasitics of both levels. Each arrival lies
+midway between the early and late analyses and leaves out the 5% derates,
+except in the last row.
 
-``rst_n`` is synchronous and active low, with an input budget of 625 ps. Any
-pulse of one cycle or more resets the whole engine for at least 16 cycles.
-Every port closes in the cycle after the first edge that samples ``rst_n``
-low, and the first command can be transferred 25 edges after the first edge
-that samples it high again (the interface specification, section 9). A reset
-discards all jobs, queued words and responses, so the operand buffers must
-restart at the beginning of a job after a reset, and the command master must
-resend the configuration.
+=========================================  ======  ======  =====
+Figure                                     SS      FF      Limit
+=========================================  ======  ======  =====
+earliest flop                              433.5   284.1
+mean of all 54,872 flops                   454.8   293.4
+mean of the top's 15,512 flops             447.8   297.2
+latest flop (insertion)                    464.5   309.7   595
+skew across both levels                    31.1    25.6    100
+latest flop with the 5% late derate        501.1   333.3
+=========================================  ======  ======  =====
+
+The chip's tree must treat ``clk`` as a sink that carries this insertion. The
+port budgets of section 3 count from the engine's mean register arrival, so
+they hold as written when that arrival coincides with the clock at the
+neighbours' registers. The spine tap must therefore reach ``clk`` about
+454.8 ps (SS) or 293.4 ps (FF) before it reaches the neighbours' registers.
+
+The engine's timing model (section 8.2) counts every arc from the edge at
+``clk``, with the engine's tree inside the arcs, and states the insertion as
+minimum and maximum clock tree path arcs at ``clk``, indexed by the clock's
+slew at the pin. It was written without a driver on ``clk`` and without clock
+uncertainty, which the chip's constraints supply.
+
+===============
+3. Port budgets
+===============
+
+3.1 Budgets
+-----------
+
+The port budgets are listed below by interface, in ps, from the engine's
+constraints (``constraints/gemm_engine.sdc``) and its sign-off limits. An
+input delay is the time after the reference edge by which an input has
+arrived (max), or before which it must not change (min). An output delay is
+the time that the receiver needs before the next edge (max), and its minimum
+of 0 means that the receiver needs no hold time after the edge. The budgets
+apply in the ``func`` mode at 1.25 ns.
+
++------------------+------------------------------+-----------------------------+----------+----------+
+| Interface        | Inputs                       | Outputs                     | Input    | Output   |
+|                  |                              |                             | min /    | min /    |
+|                  |                              |                             | max      | max      |
++==================+==============================+=============================+==========+==========+
+| operand streams  | ``a_valid``, ``a_data``,     | ``a_ready``, ``b_ready``    | 0 / 500  | 0 / 500  |
+|                  | ``b_valid``, ``b_data``      |                             |          |          |
++------------------+------------------------------+-----------------------------+----------+----------+
+| commands         | ``cmd_valid``, ``cmd_data``  | ``cmd_ready``               | 0 / 680  | 0 / 680  |
++------------------+------------------------------+-----------------------------+----------+----------+
+| responses        | ``rsp_ready``                | ``rsp_valid``, ``rsp_data`` | 0 / 680  | 0 / 680  |
++------------------+------------------------------+-----------------------------+----------+----------+
+| bank writes      | ``wr_ready``                 | ``wr_valid``, ``wr_addr``,  | 0 / 560  | 0 / 560  |
+|                  |                              | ``wr_data``                 |          |          |
++------------------+------------------------------+-----------------------------+----------+----------+
+| reset and test   | ``rst_n``, ``scan_en``,      | ``scan_out``                | 0 / 625  | 0 / 625  |
+|                  | ``test_mode``, ``scan_in``   |                             |          |          |
++------------------+------------------------------+-----------------------------+----------+----------+
+
+In the ``shift`` mode at 10 ns every port has 0 / 5,000 ps. In ``func`` the
+constraints hold ``scan_en`` and ``test_mode`` at 0, and section 4 gives the
+rules for changing them. Every input other than ``clk`` is driven by a
+``BUFx2_ASAP7_75t_R``, and every output drives 5 fF. The engine's sign-off
+applies 38 ps of setup and 8 ps of hold uncertainty and 5% OCV on top of
+these budgets.
+
+The reference edge is the clock at the register nearest the mean arrival of
+the engine's registers. In flat timing of the layout of commit aca77f6
+(``make flat-timing``) that register is clocked 454.8 ps (SS) and 293.4 ps
+(FF) after the edge at ``clk``. Sign-off of the top alone sees the tiles
+through their Liberty and takes its reference among the top's flops, whose
+mean is 447.8 ps and 297.2 ps (section 2).
+
+3.2 Traffic
+-----------
+
+The engine expects the following of its neighbours.
+
+1. The operand buffers deliver a job's beats in order. At K = 8 a beat
+   carries one slice. A job of P pairs of n steps therefore takes 2nP beats
+   on each stream, and full rate needs one beat a cycle on each.
+2. Each bank port writes a word at an edge with ``wr_valid`` and
+   ``wr_ready`` high. At full rate a bank receives four words every 16
+   cycles, sometimes in consecutive cycles. The bank queues leave one cycle
+   of slack at full rate (the specification, section 7.5). A bank that is
+   not ready while its words of a pair are due delays the next pair by as
+   many cycles, and no word is lost to it.
+3. The command master takes responses promptly. While ``rsp_ready`` is low
+   and the four-entry response queue is full, ``cmd_ready`` stays low and
+   new jobs wait.
+4. Software must not rely on the order in which two words on one bank and
+   one address land (the interface specification, section 10).
 
 ================
 4. Scan and test
 ================
 
-Every flop of the engine is a scan flop, and the engine has 20 chains. Chains
-0 to 15 run down the tile columns, from the north edge to the south edge, and
-chains 16 to 19 hold the top's own flops, on the west edge. The ``shift`` mode
-runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and every port has a
-5-ns budget in it. ``test_mode`` also holds every clock gate open. The kit's
-scan flop has only an inverting output, so the data inverts at every flop of a
-chain, and the pattern generator must be given the chain order and
-polarities. The interface specification, section 12, gives the chain lengths.
+4.1 Test controls
+-----------------
 
-``scan_en`` and ``test_mode`` are static in functional operation, and in
-mission mode both must be tied to 0. The layout times their paths to every
-flop, clock gate and tile over eight cycles of the functional clock, so each
-change must meet one of the two rules below, which the testbenches and the
-scan shift simulation assert. A change of ``scan_en`` must meet the first,
-because under the running functional clock it would switch every flop to its
-scan input.
+``scan_en`` and ``test_mode`` are static in functional operation, and both
+must be held at 0 in mission mode. ``test_mode`` acts only on the clock
+gates, which it holds open. The layout times the paths of both controls to
+every flop, clock gate and tile over eight functional cycles, and each
+change must meet one of the two rules below. A change of ``scan_en`` must meet the
+first, because under the running functional clock it would switch every flop
+to its scan input. The engine and tile testbenches assert both rules, and
+the scan shift simulation asserts the first.
 
 1. The next rising edge of ``clk`` comes at least 9.375 ns after the change,
    which is eight functional cycles less the 625-ps input budget. At the
-   100-MHz shift rate a change within 625 ps after a shift edge meets this,
-   and so does any change while the clock is stopped.
+   100-MHz shift rate a change within 625 ps after an edge meets this, and
+   so does any change while the clock is stopped.
 2. ``test_mode`` changes under the running functional clock while the engine
    holds no job, word or response and its ports carry no transfer, for eight
    cycles before the change and eight cycles after it. The clock gates may
@@ -111,76 +239,304 @@ scan input.
 The engine keeps its configuration and history across a change of
 ``test_mode`` made by the second rule, and needs no reset after it.
 
+4.2 Chains
+----------
+
+Every flop is a scan flop, and the 20 chains hold all 54,872 flops, as listed
+below for the layout of commit aca77f6 (``make final-engine``). The chains
+are stitched by location after global placement and reordered by clock leaf
+after the clock tree at both levels, which keeps each chain's flops, ports
+and length. The history SRAM is not on a chain. The interface specification,
+section 12, gives the chain map.
+
++-------------+------------------------------------+-------------------------------+--------+
+| Chains      | Path                               | Pins                          | Flops  |
+|             |                                    |                               | each   |
++=============+====================================+===============================+========+
+| 4c + i,     | down tile column c, through chain  | ``scan_in`` on the north edge | 2,460  |
+| 0 to 15     | i of each of its four tiles (615   | above the column, ``scan_out``|        |
+|             | flops a tile)                      | on the south edge at the same |        |
+|             |                                    | x                             |        |
++-------------+------------------------------------+-------------------------------+--------+
+| 16 to 19    | the top's flops along the control  | ``scan_in`` and ``scan_out``  | 3,878  |
+|             | logic of the north and west arms   | on the west edge              |        |
++-------------+------------------------------------+-------------------------------+--------+
+
+The kit's scan flop (SDFH) has only an inverting output, so the data inverts
+at every flop along a chain. The pattern generator must take each chain's
+order, and the polarity at each flop, from the routed netlist of the hand-off
+(section 8.1). On the routed netlists checked so far every chain delivered
+its input true at ``scan_out`` (``make signoff-own``, earlier layout).
+
+4.3 Shift and capture
+---------------------
+
+Shift runs in the ``shift`` mode at 100 MHz, with ``scan_en`` and
+``test_mode`` at 1 and a 5-ns budget on every port. The functional inputs and
+``rst_n`` may take any value while shifting, and the scan shift simulation
+holds them unknown.
+
+For a capture, ``scan_en`` falls within 625 ps after the last shift edge
+while ``test_mode`` stays at 1. The capture edge follows one 10-ns period
+later, and ``scan_en`` rises again within 625 ps after it. Capture thus runs
+at the shift rate, since a capture edge at 800 MHz would break the first rule
+of section 4.1. Capture is not signed off as a separate mode. Its register
+paths are those that the ``func`` mode times at 1.25 ns.
+
 ========
-5. Power
+5. Reset
 ========
 
-The engine's mesh on M8 and M9 is fed at supply points on its M9 straps, 50 um
-apart on each rail (the specification, section 6.5). Its static IR drop is at
-most 3% of 0.63 V per rail, counted from those points, and it is shared as
-0.5% inside each tile and 2.5% in the top. The chip's own grid above the supply points is outside this budget, so its
-drop adds to the engine's. The history SRAM is counted at 3 mW, from a typical-
-only model, so every power and drop figure that includes it is an estimate. The
-drop of the top has so far been estimated with the tile's abstract and an
-assumed tile power (the specification, section 7.7). Sign-off's power and drop
-check of the whole engine, with the activity of the sustained workload, has not
-been run.
+``rst_n`` is synchronous and active low, with the budget of section 3. It is
+sampled at every rising edge of ``clk`` into one port register. With edge s
+the first edge that samples it low and edge r the first edge after s that
+samples it high, the ports behave as listed below (the interface
+specification, section 9).
 
-=================
-6. Hand-off views
-=================
++------------------------+--------------------------------------------------------------+
+| Edges                  | Ports                                                        |
++========================+==============================================================+
+| up to s                | transfers take place as usual. A transfer at edge s belongs  |
+|                        | to the time before the reset.                                |
++------------------------+--------------------------------------------------------------+
+| s + 1 to r + 24        | no transfer takes place. ``cmd_ready``, ``a_ready``,         |
+|                        | ``b_ready``, ``rsp_valid`` and every ``wr_valid`` are low.   |
++------------------------+--------------------------------------------------------------+
+| r + 25 and later       | ``cmd_ready`` is high after edge r + 24, and the first       |
+| (READY_DELAY = 25)     | command word can be transferred at edge r + 25. ``a_ready``  |
+|                        | and ``b_ready`` rise once a job has started.                 |
++------------------------+--------------------------------------------------------------+
 
-The tile's views are built from its routed database by ``make tile-views``,
-into ``build/tile/views/``, and are listed below. The Liberty views at SS and
-FF are each written in a session of its own, with only that corner's cells
-loaded, from a copy of the tile's constraints without the driving-cell lines.
-With both corners loaded, the fast view would take the slow clock-to-output
-and hide hold misses at the top.
+Any pulse of one cycle or more resets the whole engine. The top stays in
+reset until edge r + 16 and the tile array until edge r + 24. A one-cycle
+pulse thus holds the engine for 16 cycles. There is one clock domain, and a reset
+always covers the whole engine. A source that had raised valid before the
+reset may drop it at any time after edge s, and the engine drops
+``rsp_valid`` and ``wr_valid`` without a transfer.
 
-+------------------------+------------------------------------------------------------+
-| View                   | Contents                                                   |
-+========================+============================================================+
-| ``gemm_tile.lef``      | abstract with the outline, signal pins on M3 to M5, supply |
-|                        | pins on M6 and the occupied layers up to M6 blocked        |
-+------------------------+------------------------------------------------------------+
-| ``gemm_tile_ss.lib``,  | timing models at SS and FF with the routed parasitics and  |
-| ``gemm_tile_ff.lib``   | a propagated clock                                         |
-+------------------------+------------------------------------------------------------+
-| ``gemm_tile.gds``      | the routed layout merged with the kit's cell layouts       |
-+------------------------+------------------------------------------------------------+
-| ``gemm_tile.v``        | routed netlist with the four scan chains stitched          |
-+------------------------+------------------------------------------------------------+
-| ``gemm_tile.spef``     | parasitics extracted from the routed layout                |
-+------------------------+------------------------------------------------------------+
-| ``gemm_tile.sdc``      | the tile's constraints of the ``func`` and ``shift``       |
-|                        | modes, chosen by the variable ``SIGNOFF_MODE``             |
-+------------------------+------------------------------------------------------------+
+A reset discards every job, queued bank word, partial command packet and
+queued response, and returns the configuration and history registers to
+their reset values. The history SRAM keeps its contents, which the cleared
+counts leave unused. After a reset the operand buffers must restart at the
+beginning of a job, and the command master must send the configuration
+again.
 
-The top has been placed but not yet routed (run record *First placed engine
-top*). Its routed database, GDS, netlist and parasitics will be handed off
-from its route stage, together with ``constraints/gemm_engine.sdc``, once that
-stage has its run record. The GDS of the engine then merges the tiles' layout
-and keeps the kit's SRAM as an empty cell, since the kit has no layout for it.
+========
+6. Power
+========
 
-==========================
-7. What the engine expects
-==========================
+6.1 Grid and bumps
+------------------
 
-The engine expects the following of its surroundings.
+The engine's supply mesh on M8 and M9 covers the whole outline, and its M9
+straps are the supply pins. The straps are listed below by the coordinates of
+their centres, from the routed layout of commit aca77f6 and the grid's
+settings. Signals keep to M1 to M7.
 
-1. The operand buffers deliver a job's beats in order, P·ceil(2n·K/8) beats on
-   each stream (2n a pair at K = 8), with data valid 500 ps after the clock
-   edge. At full rate each stream must offer one beat every 8/K cycles, which
-   is every cycle at K = 8.
-2. Each bank write port accepts a word when ``wr_ready`` is high, with the
-   ready valid 560 ps after the clock edge. At full rate a bank receives four
-   words every 16 cycles, sometimes in consecutive cycles. The bank queues
-   leave one cycle of slack at full rate (the specification, section 7.5), so
-   a bank that is not ready while its words of a pair are due can delay the
-   next pair by as many cycles. No word is ever lost to a slow bank.
-3. The command master takes responses promptly. While ``rsp_ready`` is low and
-   the four-entry response queue is full, ``cmd_ready`` stays low and new jobs
-   wait.
-4. Results of different jobs may share addresses in the scratchpad, but the
-   order in which two words on one bank and address land is free, so the
-   software must not rely on it.
++-------+------------------+--------------------------+-----------------------------+-----------------------------+
+| Layer | Direction        | Straps                   | VDD                         | VSS                         |
++=======+==================+==========================+=============================+=============================+
+| M8    | horizontal, x    | 2 um wide, every 10 um   | y = 10.54 + 10k, 35 straps  | y = 5.54 + 10k, 36 straps   |
+|       | 3.292 to 333.236 | on each rail             |                             |                             |
++-------+------------------+--------------------------+-----------------------------+-----------------------------+
+| M9    | vertical, y      | bands of four straps,    | x = 35.54 + 50k + 4.4j,     | x = 10.54 + 50k + 4.4j,     |
+|       | 0.531 to 358.029 | 2 um wide and 4.4 um     | k = 0 to 5, j = 0 to 3,     | k = 0 to 6, j = 0 to 3,     |
+|       |                  | apart, one band every    | 24 straps                   | 28 straps                   |
+|       |                  | 50 um on each rail       |                             |                             |
++-------+------------------+--------------------------+-----------------------------+-----------------------------+
+
+The chip feeds each rail at bump points on the westmost strap of each of its
+M9 bands, 50 um apart in both directions, with the two rails offset by half a
+pitch. The points are listed below. They are the sources of the engine's
+sign-off configuration, from which its static drop is counted.
+
+======  ======  =============================  ===========================
+Rail    Points  x (um)                         y (um)
+======  ======  =============================  ===========================
+VDD     42      35.54 + 50i, i = 0 to 5        25 + 50j, j = 0 to 6
+VSS     49      10.54 + 50i, i = 0 to 6        50 + 50j, j = 0 to 6
+======  ======  =============================  ===========================
+
+6.2 Static IR drop
+------------------
+
+The engine's static drop is limited to 3% of 0.63 V per rail, counted from
+the bump points down to the cells. The chip must leave the engine this whole
+3% (18.9 mV) and budget the chip's drop down to the bump points outside it.
+The drops of the two levels add, and the 3% is shared between them by their
+sign-off limits, as listed below with the latest measured figures.
+
++-------+-------+----------+------------------------------+---------------------------------+
+| Level | Share | Limit    | Measured                     | Run                             |
++=======+=======+==========+==============================+=================================+
+| tile  | 0.5%  | 3.15 mV  | 0.17% per rail               | tile-signoff-pass, the tile's   |
+|       |       |          |                              | whole sign-off at commit        |
+|       |       |          |                              | 002376c                         |
++-------+-------+----------+------------------------------+---------------------------------+
+| top   | 2.5%  | 15.75 mV | 2.18% VDD, 1.15% VSS         | engine-signoff-second, the      |
+|       |       |          | (estimate)                   | engine's last whole sign-off    |
++-------+-------+----------+------------------------------+---------------------------------+
+| total | 3.0%  | 18.9 mV  |                              |                                 |
++-------+-------+----------+------------------------------+---------------------------------+
+
+Both figures were measured on earlier layouts, before the scan chains were
+reordered. The top's figure was taken with the activity of the sustained
+workload, at which the engine drew 28.1 mW, and it is an estimate, because
+the tiles and the SRAM count as their models state (the SRAM at 3 mW). The
+tile's figure was taken with the activity of the tile's testbench, at
+5.81 mW. The release run on the layout of commit aca77f6 will replace both.
+
+===============
+7. History SRAM
+===============
+
+The amax history is held in one ``fakeram7_256x32`` macro of the kit, placed
+at the north-west corner with its lower-left corner at (1.08, 315.36) in
+orientation MY. The kit gives it a typical timing view only and no layout.
+What rests on it is listed below, and every figure that includes it is an
+estimate.
+
++----------------+------------------------------------------+----------------------------------------+
+| Item           | How the SRAM is counted                  | Figures                                |
++================+==========================================+========================================+
+| timing through | typical view at both SS and FF, with a   | worst slack in ``func``, setup 403.8   |
+| it             | derate of 0.90 early and 1.10 late,      | ps SS and 782.0 ps FF, hold 115.8 ps   |
+|                | twice that of the cells                  | SS and 24.7 ps FF (``make              |
+|                |                                          | flat-timing``, aca77f6)                |
++----------------+------------------------------------------+----------------------------------------+
+| clock pin      | pin load from the typical view           | 469.4 ps SS, 310.4 ps FF (``make       |
+|                |                                          | clock-check``, aca77f6)                |
++----------------+------------------------------------------+----------------------------------------+
+| power and IR   | 3 mW                                     | 28.1 mW in the workload, and the drop  |
+|                |                                          | of section 6.2 (engine-signoff-second) |
++----------------+------------------------------------------+----------------------------------------+
+| layout         | an empty cell in the GDS, and a black    |                                        |
+|                | box in DRC and LVS                       |                                        |
++----------------+------------------------------------------+----------------------------------------+
+| simulation     | the behavioural model in ``sim/``,       |                                        |
+|                | because the kit's model ORs a write into |                                        |
+|                | the old word                             |                                        |
++----------------+------------------------------------------+----------------------------------------+
+
+============================
+8. Timing model and hand-off
+============================
+
+8.1 Hand-off views
+------------------
+
+``make handoff`` writes the views below into ``build/handoff/`` from the
+routed databases of both levels. The tile's views are handed off as well,
+because the engine's netlist and parasitics hold the tiles as instances.
+
++------------------------------+---------------------------------------------------------+
+| View                         | Contents                                                |
++==============================+=========================================================+
+| ``gemm_engine.lef``          | abstract with the outline, signal pins on M4 to M6,     |
+|                              | supply pins on M9 and M1 to M9 blocked                  |
++------------------------------+---------------------------------------------------------+
+| ``gemm_engine_ss.lib``,      | timing model at each corner (section 8.2)               |
+| ``gemm_engine_ff.lib``       |                                                         |
++------------------------------+---------------------------------------------------------+
+| ``gemm_engine.gds``          | routed layout merged with the kit's cells and the       |
+|                              | tile's layout, the SRAM as an empty cell                |
++------------------------------+---------------------------------------------------------+
+| ``gemm_engine.v``,           | routed netlists with the scan chains stitched           |
+| ``gemm_tile.v``              |                                                         |
++------------------------------+---------------------------------------------------------+
+| ``gemm_engine.spef``,        | parasitics extracted from each routed layout            |
+| ``gemm_tile.spef``           |                                                         |
++------------------------------+---------------------------------------------------------+
+| ``gemm_engine.def``,         | routed database of the engine                           |
+| ``gemm_engine.odb``          |                                                         |
++------------------------------+---------------------------------------------------------+
+| ``gemm_engine_func.sdc``,    | the engine's constraints of each mode as read on the    |
+| ``gemm_engine_shift.sdc``    | routed layout, with the reference register resolved     |
++------------------------------+---------------------------------------------------------+
+| ``gemm_tile.lef``, ``.gds``, | the tile's abstract, layout, timing models at SS and FF |
+| ``_ss.lib``, ``_ff.lib``,    | and constraints of each mode                            |
+| ``_func.sdc``,               |                                                         |
+| ``_shift.sdc``               |                                                         |
++------------------------------+---------------------------------------------------------+
+| ``flat/``,                   | flat timing and clock check reports, the model check of |
+| ``engine_model_check.txt``,  | section 8.2, the measured throughput and a list of      |
+| ``throughput.txt``,          | every file with the commit                              |
+| ``manifest.json``            |                                                         |
++------------------------------+---------------------------------------------------------+
+
+8.2 Timing model
+----------------
+
+The engine's Liberty views at SS and FF are written one corner per session.
+Each is written flat, from the routed top with all 16 tiles linked by their
+routed netlists and parasitics, so that the tiles' clock trees and the chains
+through them are timed on their gates and wires rather than through the
+tile's Liberty. The constraints are the engine's, without the driving-cell
+lines, so that the driver of ``clk`` is not counted into every arc. They are
+read in the layout's mode ``flow``, which leaves ``scan_en`` and ``test_mode``
+free and gives the model the arcs of both modes. Its setup and hold checks
+carry the 5% derate but no clock uncertainty, and its clock-to-output arcs
+carry no derate. The chip's constraints add the uncertainty, the derate on
+outputs and the drivers.
+
+``make handoff`` holds the model against flat timing at seven ports and
+writes the result to ``build/handoff/engine_model_check.txt``. Its run on the
+layout before the scan chains were reordered gave the figures below, in ps.
+An input's figure is the setup or hold that it needs around the edge at
+``clk``, and an output's the latest arrival after that edge. The flat figure
+is flat timing as signed off in ``func``, with the drivers, 5% OCV and the
+clock uncertainty. The difference is flat minus model.
+
+=============  ======  ========  =======  =======  ========  =======  =======
+Port           Check   SS model  SS flat  SS diff  FF model  FF flat  FF diff
+=============  ======  ========  =======  =======  ========  =======  =======
+a_data[0]      setup   -84.2     -51.9    +32.3    -114.2    -78.1    +36.1
+a_data[0]      hold    310.9     326.7    +15.8    233.1     244.6    +11.5
+cmd_data[0]    setup   -146.8    -113.1   +33.7    -152.2    -116.1   +36.2
+wr_ready[0]    hold    301.8     315.4    +13.7    227.1     238.1    +11.0
+rsp_data[0]    late    696.1     736.0    +39.9    413.2     436.4    +23.2
+wr_data[0]     late    877.6     926.5    +48.9    525.5     554.4    +28.9
+=============  ======  ========  =======  =======  ========  =======  =======
+
+The clock uncertainty, the output derate and the drivers account for these
+differences. With none of the three, the model matches flat timing within
+0.68 ps at every port checked and at both corners. The check covers bit 0 of
+``a_data``, ``b_data``, ``cmd_data``, ``wr_ready``, ``rsp_data`` and
+``wr_data``, and ``a_ready``, and no other port. The release run will write
+the model and this check again on the layout of commit aca77f6.
+
+=============
+9. Open items
+=============
+
+The release is open on the items below.
+
++--------------------+----------------------------------------------------------------+
+| Item               | State                                                          |
++====================+================================================================+
+| sign-off           | The engine is not yet signed off. The clean sign-off run of    |
+|                    | both levels (``make signoff``) is in progress on the layout of |
+|                    | commit aca77f6. Flat timing and the clock check have run on    |
+|                    | that layout, while the scan shift simulation, the four-state   |
+|                    | reset check and the hand-off views have not.                   |
++--------------------+----------------------------------------------------------------+
+| history SRAM       | typical timing view only and no layout (section 7)             |
++--------------------+----------------------------------------------------------------+
+| LVS, antennas and  | The kit has no LVS deck and no antenna rules. LVS traced metal |
+| DRC                | and vias to the cells' pins without extracting devices, and    |
+|                    | the engine's run traces the tiles to their pins only.          |
+|                    | Antennas were not checked. The DRC deck runs on windows that   |
+|                    | sign-off samples, 245 of 1,224 in engine-signoff-second.       |
++--------------------+----------------------------------------------------------------+
+| size of the top    | The routed top holds 50,940 cells on the layout of commit      |
+|                    | aca77f6 (``make final-engine``), against the plan's 17,000, or |
+|                    | 22,000 with the bank queues. With 16 tiles of 22,003 cells     |
+|                    | (``make tile-final``) the engine holds 402,988 cells against   |
+|                    | the planned 417,000.                                           |
++--------------------+----------------------------------------------------------------+
+| IR drop and power  | measured on earlier layouts, with the tiles and the SRAM       |
+|                    | counted as their models state (section 6.2)                    |
++--------------------+----------------------------------------------------------------+
+| timing model       | checked against flat timing on the layout before the scan      |
+|                    | chains were reordered (section 8.2)                            |
++--------------------+----------------------------------------------------------------+
