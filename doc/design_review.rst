@@ -20,7 +20,7 @@ or the arithmetic specification.
 ===============
 
 The findings of the review of the plan are listed below with their fixes and
-the tests or runs that cover them. Section 3 gives the state of each test and
+the tests or runs that cover them. Section 4 gives the state of each test and
 run.
 
 +--------+-----------------------------+----------+-----------------------------+--------------------------------+
@@ -212,8 +212,86 @@ named.
 |      |                              |          | section 4).                  |                          |
 +------+------------------------------+----------+------------------------------+--------------------------+
 
+=======================
+3. Interface collisions
+=======================
+
+Every case in which two requests meet on one address or resource was listed
+from the interface specification alone, and 16 of them were found undecided
+by it. Each was settled from the RTL, the specification and the model, and is
+now written in the interface specification (I), in the section named. The
+cases are listed below with the runs that check them. Case E3 was a fault of
+the RTL, which let a JOB_DONE overtake the held response of a command ahead of
+its RUN. Its directed case in ``+test=rsp_stall`` failed, and the RTL was
+changed so that a RUN waits for the command holding register.
+
++------+------------------------------+----------+------------------------------------+------------------------------+
+| Case | Requests                     | Severity | Outcome now written                | Covered by                   |
++======+==============================+==========+====================================+==============================+
+| B2   | RUN, history command or SYNC | moderate | They wait until the JOB_DONE has   | ``+test=rsp_stall`` (a RUN   |
+|      | behind a JOB_DONE held by a  |          | entered the queue. A RUN on        | on that tensor takes no      |
+|      | full response queue          |          | another tensor does not (I 4.3).   | beat)                        |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| B5   | RUN while the previous job's | minor    | The RUN does not wait for the      | ``+test=back_to_back`` (no   |
+|      | beats still stream           |          | beats (I 4.3).                     | stall between one-pair jobs) |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| B10  | refused RUN or malformed     | minor    | It waits only for the command      | ``+test=commands`` (errors   |
+|      | packet while jobs hold every |          | holding register (I 4.4).          | ahead of four JOB_DONEs),    |
+|      | context                      |          |                                    | model tests                  |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| B11  | history command after a      | moderate | No command waits for a refused RUN | ``+test=commands``, model    |
+|      | refused RUN                  |          | (I 4.3, 4.4).                      | tests                        |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| C8   | WRITE_HIST inside or outside | moderate | Every WRITE_HIST, HIST_STATE write | ``+test=history`` (both, and |
+|      | the window, commit, then RUN |          | and commit starts a refresh of its | a RUN straight behind),      |
+|      |                              |          | tensor (I 6.2).                    | model tests                  |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| C9   | commit of one tensor and     | minor    | They never meet on the SRAM port   | ``+test=history`` (a job on  |
+|      | refresh of another           |          | (I 10).                            | tensor 13 behind a refresh   |
+|      |                              |          |                                    | of tensor 12)                |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| D5   | bank held not ready: when    | minor    | From an idle engine, each stream   | ``+test=bank_stall`` (49     |
+|      | the streams stop             |          | takes 3·ceil(2n/SPB) + 1 beats     | beats at K = 8, n = 8)       |
+|      |                              |          | (I 10).                            |                              |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| E3   | JOB_DONE and the held        | moderate | The JOB_DONE leaves after it. A    | ``+test=rsp_stall``, which   |
+|      | response of the last command |          | RUN now waits for the command      | failed before the change,    |
+|      | ahead of its RUN             |          | holding register (I 4.3, 5.2).     | model tests                  |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| E5   | commands that send responses | minor    | Four responses queue and one is    | ``+test=rsp_stall`` (six     |
+|      | while ``rsp_ready`` is low   |          | held, then such a command waits    | READ_REGs taken)             |
+|      |                              |          | (I 5.2).                           |                              |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| E9   | back-to-back commands, and   | minor    | One word a cycle. ``cmd_ready``    | ``+test=commands`` (14       |
+|      | ``cmd_ready`` after a wait   |          | rises in the cycle after the wait  | words in a row, the word     |
+|      |                              |          | ends (I 4.3).                      | after a waiting SYNC)        |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| F4   | pair spacing across jobs of  | minor    | 16 cycles between last slices,     | ``+test=short_pairs`` (rows  |
+|      | n = 8 and n < 8              |          | whatever the jobs (I 3.4).         | 16 edges apart on bank 0)    |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| G8   | reset and a history write    | moderate | A WRITE_HIST carried out by edge s | ``+test=reset`` (data word   |
+|      | under way                    |          | lands. A commit without its        | at s - 1 and at s)           |
+|      |                              |          | JOB_DONE may land or not (I 9.2).  |                              |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| G10  | first RUN after a reset      | moderate | so = 0, and no refresh is waited   | ``+test=reset`` (reset in a  |
+|      | during a refresh             |          | for (I 9.2).                       | refresh), model tests        |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| G16  | second reset pulse before    | moderate | The reset restarts, and the ports  | ``+test=reset`` (second      |
+|      | the ports open               |          | open at r' + 25 (I 9.1).           | pulses 3, 11 and 21 edges    |
+|      |                              |          |                                    | after the first)             |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| H2   | tile captures closer than 16 | moderate | A rule at the tile's pins: 2r + 4  | ``+test=tile`` (pairs 2r + 4 |
+|      | cycles                       |          | cycles, and no south word at an    | apart, south words meeting   |
+|      |                              |          | insertion (I 11.3).                | insertions)                  |
++------+------------------------------+----------+------------------------------------+------------------------------+
+| H4   | ``scan_en`` or ``test_mode`` | moderate | A reset must follow a shift, and   | ``+test=test_mode``, the     |
+|      | raised, and the first        |          | the history must be written again  | benches' check of the change |
+|      | functional access after a    |          | (I 1).                             | rules. The SRAM writes of a  |
+|      | shift                        |          |                                    | shift are not checked.       |
++------+------------------------------+----------+------------------------------------+------------------------------+
+
 =================
-3. Tests and runs
+4. Tests and runs
 =================
 
 The tests and runs named above are listed below with their state. Run records
@@ -228,7 +306,7 @@ are cited by their titles, and their results are kept in ``runs/``, not here.
 | ``+test=rsp_stall``, ``+test=back_to_back``,   |                                          |
 | ``+test=history``, ``+test=reset``,            |                                          |
 | ``+test=random +seed=1``, ``+test=random       |                                          |
-| +seed=2``                                      |                                          |
+| +seed=2``, ``+test=test_mode``                 |                                          |
 +------------------------------------------------+------------------------------------------+
 | tile bench: ``+test=tile``, seeds 1 to 3       | passing in the same checks               |
 +------------------------------------------------+------------------------------------------+

@@ -76,8 +76,15 @@ mode, and are 5 ns for every port in the ``shift`` mode. Inputs are driven by
 | ``scan_out``  | out | 20    | [15:0] south, [19:16] west     | 625 ps                |
 +---------------+-----+-------+--------------------------------+-----------------------+
 
-In the ``func`` mode ``scan_en`` and ``test_mode`` must be 0. The scan chains
-are described in section 12.
+In the ``func`` mode ``scan_en`` and ``test_mode`` must be 0, and they change
+only under the rules of the integration notes, section 4. A change of
+``test_mode`` alone under the second of those rules keeps the configuration and
+the history. A shift loads every flop with scan data, so any job, word or
+response in the engine is lost, and it can write the history SRAM at any
+address, because the SRAM's enable and write inputs come from those flops.
+After a shift, ``rst_n`` must therefore be pulsed before the first functional
+transfer, and every history entry that a window or a READ_HIST will use must be
+written again. The scan chains are described in section 12.
 
 ============
 2. Transfers
@@ -145,9 +152,12 @@ column j mod 2.
 
 With n of 8 or more, and with the operand streams and the banks keeping up,
 one slice issues every cycle, so each stream takes one beat every SPB cycles
-(every cycle at K = 8). With n below 8 a pair issues every 16 cycles. The issue
-rules are given in the specification, section 2.8, and the latencies in
-section 7.
+(every cycle at K = 8). With n below 8 a pair issues every 16 cycles. A pair's
+last slice issues at least 16 cycles after the previous pair's last slice, also
+when the two pairs belong to jobs of different n. With every ``wr_ready`` high,
+row 0 of block 0 of two consecutive pairs is therefore written on bank 0 at
+least 16 edges apart. The issue rules are given in the specification, section
+2.8, and the latencies in section 7.
 
 ==================
 4. Command packets
@@ -214,31 +224,54 @@ waiting command has been carried out.
 +--------------------------------+------------------------------------------------------------+
 | Command                        | Carried out when                                           |
 +================================+============================================================+
-| RUN                            | a job context is free, the feeders have taken the previous |
-|                                | job, every earlier job on the same tensor has committed    |
-|                                | and queued its JOB_DONE, and that tensor's window refresh  |
-|                                | has finished                                               |
+| RUN                            | a job context is free, every earlier job on the same       |
+|                                | tensor has committed and its JOB_DONE has entered the      |
+|                                | response queue, and that tensor's window refresh has       |
+|                                | finished                                                   |
 +--------------------------------+------------------------------------------------------------+
-| history command: WRITE_HIST,   | every earlier RUN has completed (its last word written,    |
-| READ_HIST, and a WRITE_REG or  | its amax committed and its JOB_DONE queued) and no window  |
-| READ_REG of a ``HIST_STATE``   | refresh is running. Each ``HIST_STATE`` word of a          |
-| register                       | WRITE_REG waits for the refresh started by the word before |
-|                                | it.                                                        |
+| history command: WRITE_HIST,   | every earlier RUN that started has completed (its last     |
+| READ_HIST, and a WRITE_REG or  | word written, its amax committed and its JOB_DONE in the   |
+| READ_REG of a ``HIST_STATE``   | response queue) and no window refresh is running. Each     |
+| register                       | ``HIST_STATE`` word of a WRITE_REG waits for the refresh   |
+|                                | started by the word before it.                             |
 +--------------------------------+------------------------------------------------------------+
-| SYNC                           | every earlier RUN that started has queued its JOB_DONE,    |
-|                                | and SYNC_DONE has been queued                              |
+| SYNC                           | every earlier RUN that started has its JOB_DONE in the     |
+|                                | response queue                                             |
++--------------------------------+------------------------------------------------------------+
+| a command that sends a         | as well as the above, the command holding register         |
+| response: READ_REG, READ_HIST, | (section 5.2) is empty or passes its response to the queue |
+| SYNC, a packet in error, and   | in the same cycle                                          |
+| RUN                            |                                                            |
 +--------------------------------+------------------------------------------------------------+
 
 ``cmd_ready`` is also low while the response queue is full, whatever the next
-command, and during and after a reset (section 9).
+command, and during and after a reset (section 9). It is high at every other
+time. A command that waits for nothing is carried out in the cycle after its
+last word is transferred, so such commands are taken one word a cycle. After a
+wait, ``cmd_ready`` is high again from the cycle after the waiting command, and
+the word held behind it, have been carried out. For example, after a SYNC that
+waited with a READ_REG of a staged register held behind it, the response queue
+empty and ``rsp_ready`` high, the next word is transferred at the edge at which
+SYNC_DONE is transferred.
+
+A RUN never waits for the beats of earlier jobs, because the feeders have room
+for every job that holds a context. While ``rsp_ready`` is low and the response
+queue is full, a completed job's JOB_DONE waits in its holding register, and
+the job keeps its context and its tensor. A RUN on that tensor, every history
+command and SYNC then wait until the JOB_DONE has entered the queue, while a
+RUN on another tensor with a free context does not, unless a command's
+response is held as well.
 
 4.4 Errors
 ----------
 
 A packet that cannot be carried out is discarded, with all its data words, and
-causes exactly one error response. Nothing else changes. The checks are made in
-the order of the table below, which is not the order of the codes, and the
-first that fails decides the error code.
+causes exactly one error response. Nothing else changes. It waits only for a
+free command holding register, not for the events of section 4.3, so its error
+response can leave ahead of the JOB_DONEs of earlier RUNs. A refused RUN starts
+no job, and no later command waits for it. The checks are made in the order of
+the table below, which is not the order of the codes, and the first that fails
+decides the error code.
 
 +------+--------------+--------------------------------------------------------------+
 | Code | Name         | Cause                                                        |
@@ -289,14 +322,25 @@ Unused bits are 0.
 ---------
 
 Responses to commands leave in command order, JOB_DONEs leave in RUN order, and
-a SYNC_DONE leaves after the JOB_DONE of every earlier RUN that started. The
-order between a JOB_DONE and the responses of commands that follow its RUN is
-free.
+a SYNC_DONE leaves after the JOB_DONE of every earlier RUN that started. A
+JOB_DONE is the response to its RUN, so it leaves after the responses of every
+command ahead of the RUN. The order between a JOB_DONE and the responses of
+commands that follow its RUN is free.
 
 Responses wait in a queue of four in front of ``rsp_data``. Ahead of the queue,
 one holding register takes a command's response and one a JOB_DONE. When both
 hold a response in the same cycle, the JOB_DONE enters the queue first, because
-it frees a context that a waiting RUN may need.
+it frees a context that a waiting RUN may need. A RUN is carried out only once
+the command holding register is empty or passes its response to the queue
+(section 4.3), so the held response then always belongs to a command that
+follows the JOB_DONE's RUN, whose order against the JOB_DONE is free.
+
+A response enters the queue in the cycle after it is loaded into its holding
+register, when the queue has room. With ``rsp_ready`` low, the queue therefore
+fills with four responses, the command holding register keeps a fifth, and the
+next command that sends a response waits. From an empty queue, six READ_REG
+packets offered back to back with ``rsp_ready`` low are taken, and the seventh
+is not.
 
 ============
 6. Registers
@@ -340,8 +384,7 @@ the new job's context, so later writes never affect a job that has started.
 -----------------
 
 Each tensor t (0 to 15) has the read and write register below. A read or write
-of it is a history command (section 4.3), and a write starts a refresh of the
-tensor's window maximum.
+of it is a history command (section 4.3).
 
 +----------+---------------+----------------------------------------+--------------------+
 | Index    | Name          | Fields                                 | Reset              |
@@ -353,6 +396,15 @@ tensor's window maximum.
 |          |               | window length minus one (window 1 to   |                    |
 |          |               | 16).                                   |                    |
 +----------+---------------+----------------------------------------+--------------------+
+
+The window of tensor t is the W = min(count, window) slots below its pointer
+(the arithmetic specification, section 5), and the engine keeps the window's
+maximum in a register. A refresh reads the window from the SRAM and replaces
+that maximum. Every write of ``HIST_STATE[t]``, every WRITE_HIST to tensor t,
+whether its slot lies in the window or not, and every commit of a job on tensor
+t starts a refresh of tensor t. The next RUN on the tensor and every history
+command wait for it (section 4.3). The length of a refresh is given in the
+specification, section 3.
 
 6.3 Information
 ---------------
@@ -381,9 +433,10 @@ its output format (the arithmetic specification, section 5).
 The job consumes its beats (section 3.2) and writes 32 words for each of its
 pairs (section 8). It completes when its last word has been written and its
 amax (the arithmetic specification, section 4) has been committed to the
-history (the specification, section 3). JOB_DONE is then
-queued with the job's so, tensor, tag and amax, and the context is freed when
-its JOB_DONE enters the response queue. Jobs complete in RUN order.
+history (the specification, section 3). Its JOB_DONE, with the job's so,
+tensor, tag and amax, then waits in its holding register until the response
+queue has room, and the context is freed when the JOB_DONE enters the queue.
+Jobs complete in RUN order.
 
 The shortest latencies at the ports are listed below, for a job that waits for
 nothing in section 4.3, with every ``wr_ready`` and ``rsp_ready`` high. They
@@ -485,6 +538,12 @@ A source that had raised valid before the reset may drop it at any time after
 edge s. The engine drops ``rsp_valid`` and ``wr_valid`` without a transfer,
 which is the one exception to section 2.
 
+A second pulse that is first sampled low at an edge from r + 1 to r + 24 of
+the first restarts the reset. The table above then applies with r' in place of
+r, where r' is the first edge that samples ``rst_n`` high after the second
+pulse. The ports stay closed from edge s + 1 of the first pulse to edge r' + 24,
+and a command word offered is transferred at edge r' + 25.
+
 9.2 Effect
 ----------
 
@@ -498,7 +557,17 @@ A reset returns the engine's state as listed below.
 | ``HIST_STATE`` registers | pointer 0, count 0, window 16                            |
 +--------------------------+----------------------------------------------------------+
 | history SRAM             | unchanged, and unused while the counts are 0. A          |
-|                          | READ_HIST returns the old contents.                      |
+|                          | READ_HIST returns the old contents, except for writes    |
+|                          | under way at the reset. A WRITE_HIST carried out by edge |
+|                          | s lands, and one still waiting at edge s is discarded.   |
+|                          | The slot of a job whose JOB_DONE was transferred by edge |
+|                          | s holds its amax. The slot of a job whose last word was  |
+|                          | written by edge s, but whose JOB_DONE was not            |
+|                          | transferred by then, holds the old entry or the amax.    |
++--------------------------+----------------------------------------------------------+
+| kept window maxima       | cleared, and a refresh under way is dropped, so the      |
+|                          | first RUN on any tensor gets so = 0 and waits for no     |
+|                          | refresh                                                  |
 +--------------------------+----------------------------------------------------------+
 | jobs and contexts        | discarded, with no JOB_DONE, and all four contexts free  |
 +--------------------------+----------------------------------------------------------+
@@ -531,6 +600,13 @@ in which two requests meet on one address or resource.
 | a commit or refresh and a command  | the commit or refresh goes first and the command       |
 | access on the history SRAM port in | access waits. No result changes, because the waits of  |
 | one cycle                          | section 4.3 already order them.                        |
++------------------------------------+--------------------------------------------------------+
+| a commit of a job on one tensor    | the port serves one access sequence at a time, in the  |
+| and a refresh of another on the    | order they start, and a commit starts ahead of a       |
+| history SRAM port                  | command's refresh due in the same cycle. A refresh     |
+|                                    | started by a command runs only while no job is in      |
+|                                    | flight and ends before any job started behind it can   |
+|                                    | commit, so the two never meet and neither is delayed.  |
 +------------------------------------+--------------------------------------------------------+
 | READ_HIST, WRITE_HIST or a         | waits until that job has completed, so it reads or     |
 | ``HIST_STATE`` access after a RUN  | overwrites the state after the job's commit            |
@@ -573,10 +649,19 @@ in which two requests meet on one address or resource.
 +------------------------------------+--------------------------------------------------------+
 | a bank not ready for a long time   | its queue fills to its reserved words, the next pair's |
 |                                    | last slices wait at the feeders, the other banks keep  |
-|                                    | writing and no word is lost                            |
+|                                    | writing and no word is lost. A bank queue holds eight  |
+|                                    | words, the words of two pairs, and block 0's last      |
+|                                    | slice of a pair issues only while every bank has at    |
+|                                    | most four words reserved and unwritten. From an idle   |
+|                                    | engine with ``wr_ready[b]`` low, a job of four or more |
+|                                    | pairs therefore has 3·ceil(2n/SPB) + 1 beats taken on  |
+|                                    | each stream (two whole pairs issue, and the third      |
+|                                    | pair's beats and the fourth pair's first beat wait in  |
+|                                    | the buffers). ``a_ready`` and ``b_ready`` then stay    |
+|                                    | low until bank b has written four words.               |
 +------------------------------------+--------------------------------------------------------+
-| a JOB_DONE and a command response  | the JOB_DONE enters the response queue first (section  |
-| ready in one cycle                 | 5.2). Across cycles their order is free.               |
+| a JOB_DONE and a command response  | the JOB_DONE enters the response queue first, unless   |
+| ready in one cycle                 | the command is ahead of its RUN (section 5.2)          |
 +------------------------------------+--------------------------------------------------------+
 | ``rsp_ready`` held low until the   | ``cmd_ready`` falls. Pairs already issued still write  |
 | response queue is full             | all their words. A completed job keeps its context     |
@@ -680,8 +765,15 @@ Each column pair of tiles therefore delivers word w = 4r + i of a pair in 16
 consecutive cycles, as block row w div 2 of block w mod 2. At the north pins of
 tile row 0, word w is valid after edge T + 5 + w, where T is the edge at which
 tile (0, c) captured block 0's last slice, so column pair c arrives c cycles
-after column pair 0. A word from the south that met an insertion would be
-lost, which the 16-cycle pair spacing prevents.
+after column pair 0.
+
+The tile needs two rules at its pins. The captures E0 of two pairs must lie at
+least 2r + 4 cycles apart, so that the tile takes its own four words before the
+next pair's shadows load. ``drain_in_valid`` must be low at every edge at which
+the tile takes one of its own words. A word from the south that meets an
+insertion is lost, and a capture less than 2r + 4 cycles after the previous
+one drops the words of that pair not yet taken. The top's 16-cycle pair spacing
+keeps both rules in every tile row.
 
 At the top, the outputs of the east tile column and of the south tile row are
 left open, except the south row's ``scan_out``, and the south row's drain

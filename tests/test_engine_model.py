@@ -11,11 +11,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 import pytest                                                   # noqa: E402
 
 from gemm_model.engine import (                                 # noqa: E402
-    OP_READ_REG, OP_RUN, OP_WRITE_HIST, OP_WRITE_REG, REG_FORMAT,
+    OP_READ_HIST, OP_READ_REG, OP_RUN, OP_WRITE_HIST, OP_WRITE_REG, REG_FORMAT,
     REG_HIST_STATE, REG_INFO, REG_STEPS, REG_TENSOR, Engine, JobConfig,
-    ModelError, beats_per_pair, configure, header, pack_job, pack_pair,
-    read_hist, read_reg, run, run_job, sync, unpack_job, unpack_pair,
-    write_hist, write_reg)
+    ModelError, beats_per_pair, configure, header, hist_state_value, pack_job,
+    pack_pair, read_hist, read_reg, run, run_job, sync, unpack_job,
+    unpack_pair, write_hist, write_reg)
 from gemm_model.fp8 import E4M3, E5M2                            # noqa: E402
 
 E4M3_ONE = 0x38
@@ -411,6 +411,74 @@ def test_wrong_orders_are_caught(order):
     done2, done4 = (r.word for r in outcome.job_dones)
     words = [reg1, done2, reg3, done4, sync5, reg6]
     assert outcome.check_responses([words[index] for index in order]) != []
+
+
+def test_job_done_waits_for_the_last_response_before_its_run():
+    # Five READ_REGs, then RUN: its JOB_DONE may not pass the fifth
+    # response, even though that one can still sit in the holding register
+    # behind a full queue when the job completes.
+    a, b = single_value_job(E4M3, E4M3, {})
+    words = configure(JobConfig(tensor=4))
+    words += [w for tag in range(1, 6) for w in read_reg(REG_TENSOR, tag=tag)] + run(tag=6)
+    outcome = Engine().execute(words, a, b)
+    reads = [r.word for r in outcome.responses]
+    done = outcome.job_dones[0].word
+    assert outcome.check_responses(reads + [done]) == []
+    assert outcome.check_responses(reads[:4] + [done] + reads[4:]) != []
+
+
+def test_error_may_pass_the_job_done_of_an_earlier_run():
+    # A refused RUN and a READ_HIST of the wrong length wait for nothing, so
+    # their ERRORs may leave before the JOB_DONE of the RUN ahead of them
+    a, b = single_value_job(E4M3, E4M3, {})
+    words = (configure(JobConfig(tensor=1)) + run(tag=1) + write_reg(REG_STEPS, [0])
+             + run(tag=2) + [header(OP_READ_HIST, 0x31, 1, 3), 0])
+    outcome = Engine().execute(words, a, b)
+    refused, bad_length = (r.word for r in outcome.responses)
+    assert refused == 0x0E_04_05_02_00000000 and bad_length == 0x0E_03_04_03_00000000
+    done = outcome.job_dones[0].word
+    assert outcome.check_responses([refused, bad_length, done]) == []
+    assert outcome.check_responses([done, refused, bad_length]) == []
+
+
+def test_history_commands_behind_a_refused_run():
+    # A refused RUN starts no job, so the history commands behind it act on
+    # the state as it was
+    engine = Engine()
+    outcome = engine.execute(write_hist(0x31, 0x40000000) + run(tag=1) + read_hist(0x31, tag=2)
+                             + read_reg(REG_HIST_STATE + 3, tag=3))
+    assert [r.word for r in outcome.responses] == [
+        0x0E_04_05_01_00000000, 0x02_31_00_02_40000000, 0x01_13_00_03_000F0000]
+    assert engine.count[3] == 0 and engine.pointer[3] == 0
+
+
+def test_write_hist_refreshes_the_window():
+    # Tensor 6: slots 0 to 3 hold 2.0 and the window is those four, so so =
+    # 8 - 1 = 7. 2^20 written into slot 8, outside the window, changes
+    # nothing. After the first job commits +0 into slot 4, 2^20 written into
+    # slot 3, inside the window, gives the next RUN so = 8 - 20 = -12.
+    a, b = single_value_job(E4M3, E4M3, {})
+    words = [w for slot in range(4) for w in write_hist(6 * 16 + slot, 0x40000000)]
+    words += write_reg(REG_HIST_STATE + 6, [hist_state_value(4, 4, 4)])
+    words += configure(JobConfig(tensor=6)) + write_hist(6 * 16 + 8, 0x49800000) + run(tag=1)
+    words += write_hist(6 * 16 + 3, 0x49800000) + run(tag=2)
+    outcome = Engine().execute(words, a + a, b + b)
+    assert [r.word for r in outcome.job_dones] == [0x03_07_06_01_00000000, 0x03_F4_06_02_00000000]
+
+
+def test_first_run_after_reset_has_an_empty_window():
+    # 16 entries of 3,000 give so = -4. A reset clears the count, so the
+    # next RUN on the tensor gets so = 0, while the entries stay.
+    a, b = single_value_job(E4M3, E4M3, {})
+    words = [w for slot in range(16) for w in write_hist(7 * 16 + slot, 0x453B8000)]
+    words += write_reg(REG_HIST_STATE + 7, [hist_state_value(0, 16, 16)])
+    engine = Engine()
+    before = engine.execute(words + configure(JobConfig(tensor=7)) + run(tag=1), a, b)
+    assert before.job_dones[0].word >> 48 & 0xFF == 0xFC
+    engine.reset()
+    after = engine.execute(configure(JobConfig(tensor=7)) + run(tag=2) + read_hist(7 * 16 + 5, tag=3), a, b)
+    assert after.job_dones[0].word == 0x03_00_07_02_00000000
+    assert after.responses[0].word == 0x02_75_00_03_453B8000
 
 
 def test_write_check_is_a_multiset():
