@@ -319,9 +319,12 @@ module gemm_command
             entry_read     = consume;
             hold_data_wait = consume;
           end
+          // A RUN waits while a response is held, so that its JOB_DONE,
+          // which enters the queue ahead of a held response, never
+          // overtakes the response of a command before it.
           OP_RUN: begin
-            run_valid = 1'b1;
-            consume   = run_ready;
+            run_valid = hold_free;
+            consume   = run_ready && hold_free;
           end
           // SYNC, the only opcode left that is legal without data
           default: begin
