@@ -95,12 +95,18 @@ if {$mode eq "shift"} {
 }
 set hold_min 0
 
+# The layout keeps 60 ps in hand at the outputs. Flat timing takes the
+# budgets from the mean of every flop of both levels under the early
+# derate, which came up to 45 ps ahead of the top's own reference, and the
+# bank write outputs then missed by 41 ps where the layout saw +2 ps.
+set output_margin [expr {$mode eq "flow" ? 60 : 0}]
+
 # Operand streams (A west, B north)
 set operand_in  [get_ports {a_valid a_data[*] b_valid b_data[*]}]
 set operand_out [get_ports {a_ready b_ready}]
 set_input_delay  {*}$outside -max $operand_max $operand_in
 set_input_delay  {*}$outside -min $hold_min    $operand_in
-set_output_delay {*}$outside -max $operand_max $operand_out
+set_output_delay {*}$outside -max [expr {$operand_max + $output_margin}] $operand_out
 set_output_delay {*}$outside -min $hold_min    $operand_out
 
 # Command stream and responses (west)
@@ -108,7 +114,7 @@ set command_in  [get_ports {cmd_valid cmd_data[*] rsp_ready}]
 set command_out [get_ports {cmd_ready rsp_valid rsp_data[*]}]
 set_input_delay  {*}$outside -max $command_max $command_in
 set_input_delay  {*}$outside -min $hold_min    $command_in
-set_output_delay {*}$outside -max $command_max $command_out
+set_output_delay {*}$outside -max [expr {$command_max + $output_margin}] $command_out
 set_output_delay {*}$outside -min $hold_min    $command_out
 
 # Bank write ports (east)
@@ -116,7 +122,7 @@ set bank_in  [get_ports {wr_ready[*]}]
 set bank_out [get_ports {wr_valid[*] wr_addr[*] wr_data[*]}]
 set_input_delay  {*}$outside -max $bank_max $bank_in
 set_input_delay  {*}$outside -min $hold_min $bank_in
-set_output_delay {*}$outside -max $bank_max $bank_out
+set_output_delay {*}$outside -max [expr {$bank_max + $output_margin}] $bank_out
 set_output_delay {*}$outside -min $hold_min $bank_out
 
 # Reset and test ports
@@ -124,5 +130,5 @@ set control_in  [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set control_out [get_ports {scan_out[*]}]
 set_input_delay  {*}$outside -max $control_max $control_in
 set_input_delay  {*}$outside -min $hold_min    $control_in
-set_output_delay {*}$outside -max $control_max $control_out
+set_output_delay {*}$outside -max [expr {$control_max + $output_margin}] $control_out
 set_output_delay {*}$outside -min $hold_min    $control_out
