@@ -21,3 +21,17 @@ engine-cts-lvt-clones,a52dfa4+wt,gemm_engine,cts,24.4,0.0,6.7,,,9776.4,59456
 engine-route-sram-over-tile,a52dfa4+wt,gemm_engine,global route,-4.9,-4.9,4.8,1032,,11152.0,76443
 engine-signoff-first,a52dfa4+wt,gemm_engine,signoff,45.9,0.0,7.2,139,0,10869.1,72121
 engine-signoff-second,9fdf658+wt,gemm_engine,signoff,90.2,0.0,9.7,3,0,11572.6,80278
+engine-cts-scan-reorder,3d9cbd9+wt,gemm_engine,cts,1.9,0.0,12.1,,,9353.3,55592
+engine-cts-hold-margin-4,3d9cbd9+wt,gemm_engine,cts,8.6,0.0,8.3,,,9330.6,55327
+engine-cts-port-gates-up,3d9cbd9+wt,gemm_engine,cts,14.7,0.0,7.4,,,9576.5,57669
+engine-cts-port-latency-skew,3d9cbd9+wt,gemm_engine,cts,5.6,0.0,8.0,,,9529.3,56881
+engine-cts-port-gate-flatten,3d9cbd9+wt,gemm_engine,cts,57.6,0.0,8.2,,,9311.7,53263
+engine-route-scan-reorder,3d9cbd9+wt,gemm_engine,final,86.7,0.0,14.3,,0,9814.2,60322
+engine-cts-port-branch,3d9cbd9+wt,gemm_engine,cts,38.2,0.0,9.3,,,9445.7,56094
+engine-cts-delay-cells,3d9cbd9+wt,gemm_engine,cts,13.7,0.0,7.8,,,8834.7,48883
+engine-route-delay-cells,3d9cbd9+wt,gemm_engine,final,79.8,0.0,14.3,,0,9462.8,57266
+engine-route-no-global-margin,3d9cbd9+wt,gemm_engine,final,76.7,0.0,14.1,,0,9561.7,57861
+engine-route-no-edge-repair,3d9cbd9+wt,gemm_engine,final,75.6,0.0,16.1,,0,9117.2,50940
+tile-route-scan-reorder,3d9cbd9+wt,gemm_tile,signoff,32.2,0.0,14.3,,0,2976.0,22003
+clean-signoff-aca77f6,aca77f6,gemm_engine,signoff,86.8,0.0,14.9,,0,9117.2,50940
+clean-signoff-03c55e7,03c55e7,gemm_engine,signoff,35.7,0.0,14.0,,0,9157.5,53889
