@@ -16,10 +16,10 @@ between its operand buffers and its output scratchpad, and the chip places
 the interface specification.
 
 Every figure below names the run or make target that produced it. Figures of
-the layout of commit aca77f6 come from the build whose clean sign-off run is
-in progress, and the release run will confirm them. Figures that rest on the
-tile's Liberty or abstract, or on the SRAM's typical-only view, are marked as
-estimates.
+the release layout come from run release-1.0, the clean sign-off run
+(``make signoff``) of commit d17ec8a, in which both levels and the project's
+own checks passed. Figures that rest on the tile's Liberty or abstract, or
+on the SRAM's typical-only view, are marked as estimates.
 
 ===================
 1. Outline and pins
@@ -59,9 +59,9 @@ M6      horizontal  y = 0.016    0.064 um
 ---------------
 
 The 1,828 signal pins are placed by edge as listed below, from the routed
-layout of commit aca77f6 (``make final-engine``). A span is the range of pin
-centres along the edge, in y on the west and east edges and in x on the north
-and south edges.
+layout of run release-1.0 (commit d17ec8a, ``make final-engine``). A span is
+the range of pin centres along the edge, in y on the west and east edges and
+in x on the north and south edges.
 
 +-------+---------------------------------------------+-------+-----------+-------------------------+
 | Edge  | Ports                                       | Pins  | Layer     | Span (um)               |
@@ -114,7 +114,7 @@ section 6.4.
 
 The clock arrivals at the engine's flops after an edge at ``clk`` are listed
 below, in ps. They were measured by the clock check across both levels
-(``make clock-check``) on the layout of commit aca77f6, over all 54,872 flops
+(``make clock-check``) on the layout of run release-1.0, over all 54,872 flops
 with the routed netlists and parasitics of both levels. Each arrival lies
 midway between the early and late analyses and leaves out the 5% derates,
 except in the last row.
@@ -122,19 +122,19 @@ except in the last row.
 =========================================  ======  ======  =====
 Figure                                     SS      FF      Limit
 =========================================  ======  ======  =====
-earliest flop                              433.5   284.1
-mean of all 54,872 flops                   454.8   293.4
-mean of the top's 15,512 flops             447.8   297.2
-latest flop (insertion)                    464.5   309.7   595
-skew across both levels                    31.1    25.6    100
-latest flop with the 5% late derate        501.1   333.3
+earliest flop                              428.6   278.3
+mean of all 54,872 flops                   456.6   293.3
+mean of the top's 15,512 flops             443.6   289.2
+latest flop (insertion)                    467.2   304.6   595
+skew across both levels                    38.6    26.2    100
+latest flop with the 5% late derate        505.9   327.5
 =========================================  ======  ======  =====
 
 The chip's tree must treat ``clk`` as a sink that carries this insertion. The
 port budgets of section 3 count from the engine's mean register arrival, so
 they hold as written when that arrival coincides with the clock at the
 neighbours' registers. The spine tap must therefore reach ``clk`` about
-454.8 ps (SS) or 293.4 ps (FF) before it reaches the neighbours' registers.
+456.6 ps (SS) or 293.3 ps (FF) before it reaches the neighbours' registers.
 
 The engine's timing model (section 8.2) counts every arc from the edge at
 ``clk``, with the engine's tree inside the arcs, and states the insertion as
@@ -183,12 +183,20 @@ rules for changing them. Every input other than ``clk`` is driven by a
 applies 38 ps of setup and 8 ps of hold uncertainty and 5% OCV on top of
 these budgets.
 
+Note that the layout's own timing mode adds 60 ps to every output budget
+(``constraints/gemm_engine.sdc``, section *Port budgets*). Flat timing takes
+its reference from the mean arrival over the flops of both levels under the
+early derate, which lies up to 45 ps ahead of the top's own reference, and
+the margin keeps the outputs met there. The sign-off modes ``func`` and
+``shift`` use the budgets of the table, and only these reach the integrator
+in the hand-off constraints (section 8.1).
+
 The reference edge is the clock at the register nearest the mean arrival of
-the engine's registers. In flat timing of the layout of commit aca77f6
-(``make flat-timing``) that register is clocked 454.8 ps (SS) and 293.4 ps
+the engine's registers. In flat timing of the layout of run release-1.0
+(``make flat-timing``) that register is clocked 456.6 ps (SS) and 293.3 ps
 (FF) after the edge at ``clk``. Sign-off of the top alone sees the tiles
 through their Liberty and takes its reference among the top's flops, whose
-mean is 447.8 ps and 297.2 ps (section 2).
+mean is 443.6 ps and 289.2 ps (section 2).
 
 3.2 Traffic
 -----------
@@ -243,7 +251,7 @@ The engine keeps its configuration and history across a change of
 ----------
 
 Every flop is a scan flop, and the 20 chains hold all 54,872 flops, as listed
-below for the layout of commit aca77f6 (``make final-engine``). The chains
+below for the layout of run release-1.0 (``make final-engine``). The chains
 are stitched by location after global placement and reordered by clock leaf
 after the clock tree at both levels, which keeps each chain's flops, ports
 and length. The history SRAM is not on a chain. The interface specification,
@@ -265,8 +273,8 @@ section 12, gives the chain map.
 The kit's scan flop (SDFH) has only an inverting output, so the data inverts
 at every flop along a chain. The pattern generator must take each chain's
 order, and the polarity at each flop, from the routed netlist of the hand-off
-(section 8.1). On the routed netlists checked so far every chain delivered
-its input true at ``scan_out`` (``make signoff-own``, earlier layout).
+(section 8.1). On the routed netlists of run release-1.0 every chain of the
+engine delivered its input true at ``scan_out`` (``make signoff-own``).
 
 4.3 Shift and capture
 ---------------------
@@ -330,14 +338,14 @@ again.
 
 The engine's supply mesh on M8 and M9 covers the whole outline, and its M9
 straps are the supply pins. The straps are listed below by the coordinates of
-their centres, from the routed layout of commit aca77f6 and the grid's
+their centres, from the routed layout of run release-1.0 and the grid's
 settings. Signals keep to M1 to M7.
 
 +-------+------------------+--------------------------+-----------------------------+-----------------------------+
 | Layer | Direction        | Straps                   | VDD                         | VSS                         |
 +=======+==================+==========================+=============================+=============================+
-| M8    | horizontal, x    | 2 um wide, every 10 um   | y = 10.54 + 10k, 35 straps  | y = 5.54 + 10k, 36 straps   |
-|       | 3.292 to 333.236 | on each rail             |                             |                             |
+| M8    | horizontal       | 2 um wide, every 10 um   | y = 10.54 + 10k, 35 straps, | y = 5.54 + 10k, 36 straps,  |
+|       |                  | on each rail             | x 3.292 to 333.236          | x 2.268 to 332.212          |
 +-------+------------------+--------------------------+-----------------------------+-----------------------------+
 | M9    | vertical, y      | bands of four straps,    | x = 35.54 + 50k + 4.4j,     | x = 10.54 + 50k + 4.4j,     |
 |       | 0.531 to 358.029 | 2 um wide and 4.4 um     | k = 0 to 5, j = 0 to 3,     | k = 0 to 6, j = 0 to 3,     |
@@ -369,22 +377,24 @@ sign-off limits, as listed below with the latest measured figures.
 +-------+-------+----------+------------------------------+---------------------------------+
 | Level | Share | Limit    | Measured                     | Run                             |
 +=======+=======+==========+==============================+=================================+
-| tile  | 0.5%  | 3.15 mV  | 0.17% per rail               | tile-signoff-pass, the tile's   |
-|       |       |          |                              | whole sign-off at commit        |
-|       |       |          |                              | 002376c                         |
+| tile  | 0.5%  | 3.15 mV  | 0.17% per rail (1.17 mV VDD, | release-1.0, the tile's         |
+|       |       |          | 1.19 mV VSS)                 | sign-off                        |
 +-------+-------+----------+------------------------------+---------------------------------+
-| top   | 2.5%  | 15.75 mV | 2.18% VDD, 1.15% VSS         | engine-signoff-second, the      |
-|       |       |          | (estimate)                   | engine's last whole sign-off    |
+| top   | 2.5%  | 15.75 mV | 2.45% VDD (17.2 mV), 1.25%   | release-1.0, the engine's       |
+|       |       |          | VSS (8.76 mV), estimate      | sign-off                        |
 +-------+-------+----------+------------------------------+---------------------------------+
 | total | 3.0%  | 18.9 mV  |                              |                                 |
 +-------+-------+----------+------------------------------+---------------------------------+
 
-Both figures were measured on earlier layouts, before the scan chains were
-reordered. The top's figure was taken with the activity of the sustained
-workload, at which the engine drew 28.1 mW, and it is an estimate, because
-the tiles and the SRAM count as their models state (the SRAM at 3 mW). The
-tile's figure was taken with the activity of the tile's testbench, at
-5.81 mW. The release run on the layout of commit aca77f6 will replace both.
+Both figures were measured by sign-off in run release-1.0. The top's figure
+was taken with the activity of the sustained workload, at which the engine
+drew 118.8 mW at TT, and it is an estimate, because the tiles and the SRAM
+count as their models state. Each tile counts with the 5.86 mW of its own
+run and the SRAM at 3 mW. The worst drop of both rails lies at the history
+SRAM in the north-west corner. The tile's figure was taken with the activity
+of the tile's testbench (``+test=tile``, seed 1). The previous sign-off, on
+the layout of commit aca77f6 (run clean-signoff-aca77f6), gave 2.43% on VDD
+and 1.24% on VSS, with each tile counted at 5.77 mW.
 
 ===============
 7. History SRAM
@@ -399,16 +409,17 @@ estimate.
 +----------------+------------------------------------------+----------------------------------------+
 | Item           | How the SRAM is counted                  | Figures                                |
 +================+==========================================+========================================+
-| timing through | typical view at both SS and FF, with a   | worst slack in ``func``, setup 403.8   |
-| it             | derate of 0.90 early and 1.10 late,      | ps SS and 782.0 ps FF, hold 115.8 ps   |
-|                | twice that of the cells                  | SS and 24.7 ps FF (``make              |
-|                |                                          | flat-timing``, aca77f6)                |
+| timing through | typical view at both SS and FF, with a   | worst slack in ``func``, setup 412.7   |
+| it             | derate of 0.90 early and 1.10 late,      | ps SS and 787.1 ps FF, hold 116.2 ps   |
+|                | twice that of the cells                  | SS and 24.9 ps FF (``make              |
+|                |                                          | flat-timing``, release-1.0)            |
 +----------------+------------------------------------------+----------------------------------------+
-| clock pin      | pin load from the typical view           | 469.4 ps SS, 310.4 ps FF (``make       |
-|                |                                          | clock-check``, aca77f6)                |
+| clock pin      | pin load from the typical view           | 462.7 ps SS, 301.1 ps FF (``make       |
+|                |                                          | clock-check``, release-1.0)            |
 +----------------+------------------------------------------+----------------------------------------+
-| power and IR   | 3 mW                                     | 28.1 mW in the workload, and the drop  |
-|                |                                          | of section 6.2 (engine-signoff-second) |
+| power and IR   | 3 mW                                     | 118.8 mW for the engine in the         |
+|                |                                          | workload, and the drop of section 6.2  |
+|                |                                          | (release-1.0)                          |
 +----------------+------------------------------------------+----------------------------------------+
 | layout         | an empty cell in the GDS, and a black    |                                        |
 |                | box in DRC and LVS                       |                                        |
@@ -481,29 +492,36 @@ outputs and the drivers.
 
 ``make handoff`` holds the model against flat timing at seven ports and
 writes the result to ``build/handoff/engine_model_check.txt``. Its run on the
-layout before the scan chains were reordered gave the figures below, in ps.
-An input's figure is the setup or hold that it needs around the edge at
-``clk``, and an output's the latest arrival after that edge. The flat figure
-is flat timing as signed off in ``func``, with the drivers, 5% OCV and the
-clock uncertainty. The difference is flat minus model.
+layout of release 1.0 gave the figures below, in ps. An input's figure is the
+setup or hold that it needs around the edge at ``clk``, and an output's the
+latest or earliest arrival after that edge. The flat figure is flat timing as
+signed off in ``func``, with the drivers, 5% OCV and the clock uncertainty.
+The difference is flat minus model.
 
 =============  ======  ========  =======  =======  ========  =======  =======
 Port           Check   SS model  SS flat  SS diff  FF model  FF flat  FF diff
 =============  ======  ========  =======  =======  ========  =======  =======
-a_data[0]      setup   -84.2     -51.9    +32.3    -114.2    -78.1    +36.1
-a_data[0]      hold    310.9     326.7    +15.8    233.1     244.6    +11.5
-cmd_data[0]    setup   -146.8    -113.1   +33.7    -152.2    -116.1   +36.2
-wr_ready[0]    hold    301.8     315.4    +13.7    227.1     238.1    +11.0
-rsp_data[0]    late    696.1     736.0    +39.9    413.2     436.4    +23.2
-wr_data[0]     late    877.6     926.5    +48.9    525.5     554.4    +28.9
+a_data[0]      setup   -83.6     -53.9    +29.8    -122.3    -87.4    +34.9
+a_data[0]      hold    301.6     318.9    +17.3    230.1     241.9    +11.8
+b_data[0]      setup   -178.2    -143.3   +34.8    -156.7    -120.5   +36.2
+b_data[0]      hold    312.6     326.2    +13.6    228.0     238.9    +10.8
+cmd_data[0]    setup   -157.2    -123.8   +33.5    -154.6    -118.8   +35.8
+cmd_data[0]    hold    296.1     309.7    +13.6    225.8     236.6    +10.8
+wr_ready[0]    setup   18.0      52.7     +34.8    -30.5     5.7      +36.2
+wr_ready[0]    hold    335.8     349.3    +13.5    234.5     245.3    +10.8
+rsp_data[0]    late    711.5     752.1    +40.6    411.1     434.2    +23.1
+rsp_data[0]    early   666.2     636.2    -30.0    394.4     376.6    -17.8
+wr_data[0]     late    874.9     923.7    +48.8    511.9     540.1    +28.2
+wr_data[0]     early   684.8     654.0    -30.7    402.9     384.7    -18.1
+a_ready        late    890.6     939.8    +49.2    515.1     543.2    +28.1
+a_ready        early   663.6     633.6    -30.0    398.4     380.3    -18.1
 =============  ======  ========  =======  =======  ========  =======  =======
 
 The clock uncertainty, the output derate and the drivers account for these
 differences. With none of the three, the model matches flat timing within
-0.68 ps at every port checked and at both corners. The check covers bit 0 of
+0.57 ps at every port checked and at both corners. The check covers bit 0 of
 ``a_data``, ``b_data``, ``cmd_data``, ``wr_ready``, ``rsp_data`` and
-``wr_data``, and ``a_ready``, and no other port. The release run will write
-the model and this check again on the layout of commit aca77f6.
+``wr_data``, and ``a_ready``, and no other port.
 
 =============
 9. Open items
@@ -514,29 +532,20 @@ The release is open on the items below.
 +--------------------+----------------------------------------------------------------+
 | Item               | State                                                          |
 +====================+================================================================+
-| sign-off           | The engine is not yet signed off. The clean sign-off run of    |
-|                    | both levels (``make signoff``) is in progress on the layout of |
-|                    | commit aca77f6. Flat timing and the clock check have run on    |
-|                    | that layout, while the scan shift simulation, the four-state   |
-|                    | reset check and the hand-off views have not.                   |
-+--------------------+----------------------------------------------------------------+
 | history SRAM       | typical timing view only and no layout (section 7)             |
 +--------------------+----------------------------------------------------------------+
 | LVS, antennas and  | The kit has no LVS deck and no antenna rules. LVS traced metal |
 | DRC                | and vias to the cells' pins without extracting devices, and    |
 |                    | the engine's run traces the tiles to their pins only.          |
 |                    | Antennas were not checked. The DRC deck runs on windows that   |
-|                    | sign-off samples, 245 of 1,224 in engine-signoff-second.       |
+|                    | sign-off samples, 245 of 1,224 in release-1.0.                 |
 +--------------------+----------------------------------------------------------------+
-| size of the top    | The routed top holds 50,940 cells on the layout of commit      |
-|                    | aca77f6 (``make final-engine``), against the plan's 17,000, or |
-|                    | 22,000 with the bank queues. With 16 tiles of 22,003 cells     |
-|                    | (``make tile-final``) the engine holds 402,988 cells against   |
-|                    | the planned 417,000.                                           |
+| size of the top    | The routed top holds 54,406 cells on the layout of run         |
+|                    | release-1.0 (``make final-engine``), against the plan's        |
+|                    | 17,000, or 22,000 with the bank queues. With 16 tiles of       |
+|                    | 22,003 cells (``make tile-final``) the engine holds 406,454    |
+|                    | cells against the planned 417,000.                             |
 +--------------------+----------------------------------------------------------------+
-| IR drop and power  | measured on earlier layouts, with the tiles and the SRAM       |
-|                    | counted as their models state (section 6.2)                    |
-+--------------------+----------------------------------------------------------------+
-| timing model       | checked against flat timing on the layout before the scan      |
-|                    | chains were reordered (section 8.2)                            |
+| IR drop and power  | estimates, with the tiles and the SRAM counted as their models |
+|                    | state (section 6.2)                                            |
 +--------------------+----------------------------------------------------------------+

@@ -42,57 +42,50 @@ sign-off configuration.
 +-----------+-----------------+--------------------------------------+------------------------------+
 
 The cell counts of each level, taps aside, are listed below against the plan
-of the requirements.
+of the requirements. All of them belong to the release layout of run
+release-1.0 (commit d17ec8a). The synthesis counts are those of the
+synthesis report, and the others are counts of the placed and routed
+databases.
 
 +------------------+------------+------------+------------+----------------+
 | Level            | Synthesis  | Placement  | Routing    | Plan           |
 +==================+============+============+============+================+
-| tile, each       | 20,033     | 21,693     | 22,469     | about 25,000   |
+| tile, each       | 20,033     | 21,693     | 22,003     | about 25,000   |
 +------------------+------------+------------+------------+----------------+
-| top              | 36,115     | 47,960     | 80,278     | about 17,000   |
+| top              | 36,186     | 48,265     | 54,406     | about 17,000   |
 +------------------+------------+------------+------------+----------------+
-| engine, 16 tiles | 356,643    | 395,048    | 439,782    | about 417,000  |
+| engine, 16 tiles | 356,714    | 395,353    | 406,454    | about 417,000  |
 | and the top      |            |            |            |                |
 +------------------+------------+------------+------------+----------------+
 
-The tile's counts come from runs tile-synth-k8 (run record *Tile synthesis at
-K = 2, 4 and 8*), tile-place-k8-repair (*First placed tile at K = 8*) and
-tile-signoff-pass (*Whole sign-off of the routed tile*). The tile has 2,460
-flops, and its routed outline is 71.28 x 71.28 um (section 6.2). The top's
-three counts all belong to the layout of run engine-signoff-second (run record
-*Engine clock tree, routing and first sign-off*): sign-off's count of its
-synthesized netlist, a count of its placed database and its routed count. The
-records also quote counts of the top from earlier runs, 36,651 synthesized
-cells for the RTL of run engine-synth, and 52,563 and 52,838 placed cells
-counted with the taps, for run engine-place-pins-facing and for an earlier
-layout of the clock tree work. The table keeps to one layout, so that its
-counts compare.
+The tile has 2,460 flops, and its routed outline is 71.28 x 71.28 um
+(section 6.2). It lies 12% below its planned 25,000 cells, because K = 8 is
+the value whose count lies nearest (section 7.8). Layout adds 1,970 cells to
+it: port buffers and repair in placement, then the clock tree's 104 buffers
+and hold buffers.
 
-The tile lies 10% below its planned 25,000 cells, because K = 8 is the value
-whose count lies nearest (section 7.8). Layout adds 2,436 cells to it: port
-buffers and repair in placement, then the clock tree's 104 buffers and hold
-buffers.
-
-The routed top holds 4.7 times the 17,000 cells of the requirements, and 3.6
+The routed top holds 3.2 times the 17,000 cells of the requirements, and 2.5
 times the 22,000 that the plan reaches with the 5,000 cells of the bank queues
-(section 7.5). Of its 36,115 synthesized cells, 15,512 are flops, which alone
+(section 7.5). Of its 36,186 synthesized cells, 15,512 are flops, which alone
 come close to the planned 17,000. Among them are the 4,864 flops of the bank
 queues (section 7.5) and the feeders' beat buffers of three 512-bit beats a
-stream (section 2.2). Placement adds 11,845 cells, the ports' buffers and the
-buffers of repair, which timing-driven placement puts mostly on the bank
-queues' read selects and the scan enable tree (run record *First placed engine
-top*). The clock tree and routing add 32,318 more. Most of them are hold
-buffers, because the scan paths between flops on different leaves of the clock
-tree and the port registers of the operand streams see up to 45 ps of skew,
-plus the 5% derates on 300 to 480 ps of clock path (run record *Engine clock
-tree, routing and first sign-off*). The clock tree's own cells are the
-hand-placed buffers and the L's register tree of section 6.4.
+stream (section 2.2). Placement adds 12,079 cells, the ports' buffers and the
+buffers of repair, and the clock tree and routing add 6,141 more. The routed
+top holds 7,845 hold buffers, most of them on the operand port registers
+(3,288) and between registers (3,084), and 1,364 clock tree cells, which are
+the hand-placed buffers and the L's register tree of section 6.4 (make target
+``engine-classes``). The earlier layout of run engine-signoff-second routed
+the top at 80,278 cells, and the count fell because the scan chains are now
+stitched again by clock leaf after the clock tree (section 5.3), hold repair
+takes the kit's delay cells, and repair on global routes no longer buffers
+nets where no limit fails (run record *Top cells by class and hold buffer
+causes*).
 
-The engine thus holds 439,782 cells, 5.5% more than the 417,000 of the
-requirements, although each tile lies 10% below its share. Sign-off's size
-check counts 36,109 cells of the synthesized top, buffers and ties aside,
+The engine thus holds 406,454 cells, 2.5% fewer than the 417,000 of the
+requirements, because each tile lies 12% below its share. Sign-off's size
+check counts 36,163 cells of the synthesized top, buffers and ties aside,
 against its limit of 51,000, which is one and a half times the 34,000-cell
-setting (run engine-signoff-second).
+setting (run release-1.0).
 
 K is a parameter of the RTL package (``gemm_pkg::K``). Only 2, 4 and 8 are
 supported, so that a 512-bit beat holds whole slices. The first synthesis set
@@ -380,9 +373,15 @@ allow for it. The engine has 20 chains, 16 of which run down the tile columns
 through four chains in each tile, and 4 of which hold the top's own flops. The
 chains are stitched by location in the layout after global placement, the
 top's along the control L. The tile's RTL therefore leaves ``scan_out`` tied
-low and ``scan_in`` unread. The interface specification, section 12, gives the
-chain map and the chain lengths. The history SRAM is a macro and is not on a
-chain. Shift runs at 100 MHz in the ``shift`` mode.
+low and ``scan_in`` unread. After the clock tree, the chains of both levels
+are stitched again by clock leaf (``flow/common/scan_reorder.tcl``), so that
+consecutive flops share a leaf wherever they can and their shift paths see
+no skew between branches of the tree. Each chain keeps its flops, its ports
+and its length. In the layout of run release-1.0 the top's chains change
+leaf 1,121 times instead of 12,307, and the tile's 95 times instead of 740.
+The interface specification, section 12, gives the chain map and the chain
+lengths. The history SRAM is a macro and is not on a chain. Shift runs at
+100 MHz in the ``shift`` mode.
 
 ``scan_en`` and ``test_mode`` change only between shift and capture, so
 sign-off times their trees in the ``shift`` mode. The layout's own timing mode
@@ -678,14 +677,14 @@ listed below.
 | 2       | branch root of   | BUFx16f       | first crossing, on the trunk   | branch to the middle    |
 |         | the L            |               | net beside the repeater        | crossing, M6 and M7     |
 +---------+------------------+---------------+--------------------------------+-------------------------+
-| 3       | delay chain      | BUFx16f at    | middle crossing                | along the middle        |
-|         |                  | its head,     |                                | channel to the root of  |
-|         |                  | BUFx4 for     |                                | the register tree, M6   |
+| 3       | delay chain      | BUFx16f at    | middle crossing                | to the root of the      |
+|         |                  | its head,     |                                | register tree beside    |
+|         |                  | BUFx4 for     |                                | it, M6 and M7           |
 |         |                  | each buffer   |                                |                         |
 |         |                  | that the      |                                |                         |
 |         |                  | match adds    |                                |                         |
 +---------+------------------+---------------+--------------------------------+-------------------------+
-| 4 to 12 | register tree    | BUFx4 to      | root and first levels at       | the L's 15,512 flops,   |
+| 4 to 14 | register tree    | BUFx4 to      | root and first levels at       | the L's 15,512 flops,   |
 |         |                  | BUFx24, and   | crossings of the array, lower  | M4 to M7                |
 |         |                  | the 97 clock  | levels in the arms among their |                         |
 |         |                  | gates         | flops                          |                         |
@@ -715,12 +714,13 @@ buffer delay of the mean arrival at the tiles' flops. The tiles' arrival is
 taken as each clock pin's arrival plus the tile's own insertion from its SS
 Liberty at that pin's slew. The match is made on placement estimates of the
 wires, before routing, and is checked on the routed layout only afterwards.
-The chain is never shorter than its head buffer, and in the present layout
-that buffer alone already put the L after the tiles, so the match added none.
-Before the branch was moved one buffer ahead of the H-tree and the clock
-buffers were made LVT, the L was clocked 87 ps after the tiles, with 753 ps of
-insertion at SS on placement estimates (run record *Engine clock tree, routing
-and first sign-off*).
+The chain is never shorter than its head buffer. In the present layout that
+buffer alone put the L's mean arrival 4.8 ps ahead of the tiles' at the match,
+within half a buffer delay, so the match added none. Before the branch was
+moved one buffer ahead of the H-tree and the clock buffers were made LVT, the
+L was clocked 87 ps after the tiles, with 753 ps of insertion at SS on
+placement estimates (run record *Engine clock tree, routing and first
+sign-off*).
 
 The SRAM is clocked by a buffer of its own, driven from the same net as the
 leaf buffer beside it, so that it is clocked like that leaf's flops. The leaf
@@ -730,99 +730,100 @@ registers to 70.9 ps of clock slew at TT, against the limit of 60 ps (run
 engine-signoff-first).
 
 Every measured figure of the tree is listed below with the run that gave it.
-The top's figures come from the layout of run engine-signoff-second, which
-sign-off judged. Its arrivals were measured by the clock check across both
-levels (make target ``clock-check``) over all 54,872 flops, with the routed
-tiles' netlists and parasitics and the top's own, and each arrival is taken
-midway between the early and late analyses, so the 5% derates are left out.
-The two rows of the L against the tiles come from the layout flow's own clock
-report, which adds the tile's Liberty insertion to each tile pin's arrival.
-Wire lengths were measured on the routed wires of the same layout. Rows marked
-as estimates rest on the tile's Liberty or on the SRAM's typical-only view,
-and the match row alone is a placement estimate. Every other figure was
-measured on the routed, extracted layout.
+All of them belong to the release layout of run release-1.0. Its arrivals
+were measured by the clock check across both levels (make target
+``clock-check``) over all 54,872 flops, with the routed tiles' netlists and
+parasitics and the top's own, and each arrival is taken midway between the
+early and late analyses, so the 5% derates are left out. The two rows of the
+L against the tiles come from the layout flow's own clock reports, which add
+the tile's Liberty insertion to each tile pin's arrival, and the clock slews
+and the rows inside the tile come from the clock checks of sign-off at each
+level. The tree's cells
+were counted and its wires measured in the routed database. Rows marked as
+estimates rest on the tile's Liberty or on the SRAM's typical-only view, and
+the row of the clock tree stage alone is a placement estimate. Every other
+figure was measured on the routed, extracted layout.
 
 +--------------------------------+--------------------------------+--------+--------------------------+
 | Figure                         | Value                          | Limit  | Run                      |
 +================================+================================+========+==========================+
-| largest insertion, ``clk`` to  | 478.8 ps SS, 321.8 ps FF       | 595 ps | clock check,             |
-| any flop                       |                                |        | engine-signoff-second    |
+| largest insertion, ``clk`` to  | 467.2 ps SS, 304.6 ps FF       | 595 ps | clock check, release-1.0 |
+| any flop                       |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| skew across both levels        | 42.9 ps SS, 37.0 ps FF         | 100 ps | clock check,             |
-|                                |                                |        | engine-signoff-second    |
+| skew across both levels        | 38.6 ps SS, 26.2 ps FF         | 100 ps | clock check, release-1.0 |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the L's flops, earliest to     | 435.9 to 478.8 ps SS, 284.8 to |        | clock check,             |
-| latest                         | 321.8 ps FF                    |        | engine-signoff-second    |
+| the L's flops, earliest to     | 428.6 to 464.9 ps SS, 278.3 to |        | clock check, release-1.0 |
+| latest                         | 304.6 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the tiles' flops, earliest to  | 450.5 to 466.6 ps SS, 286.9 to |        | clock check,             |
-| latest                         | 300.1 ps FF                    |        | engine-signoff-second    |
+| the tiles' flops, earliest to  | 453.0 to 467.2 ps SS, 287.3 to |        | clock check, release-1.0 |
+| latest                         | 300.2 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the 16 tile clock pins,        | 275.5 to 280.5 ps SS, 195.1 to |        | clock check,             |
-| earliest to latest             | 199.5 ps FF                    |        | engine-signoff-second    |
+| the 16 tile clock pins,        | 275.6 to 281.1 ps SS, 195.3 to |        | clock check, release-1.0 |
+| earliest to latest             | 199.6 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| neighbouring tile clock pins,  | 5.0 ps SS, 3.9 ps FF           | 20 ps  | clock check,             |
-| largest difference             |                                |        | engine-signoff-second    |
+| neighbouring tile clock pins,  | 5.3 ps SS, 4.0 ps FF           | 20 ps  | clock check, release-1.0 |
+| largest difference             |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| SRAM clock pin (estimate)      | 464.9 ps SS, 306.6 ps FF       |        | clock check,             |
-|                                |                                |        | engine-signoff-second    |
+| SRAM clock pin (estimate)      | 462.7 ps SS, 301.1 ps FF       |        | clock check, release-1.0 |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the L against the tiles, mean  | -2.6 ps SS, +6.1 ps FF         |        | clock report of the      |
+| the L against the tiles, mean  | -17.1 ps SS, -6.2 ps FF        |        | clock report of the      |
 | flop arrival (estimate)        |                                |        | routed layout,           |
-|                                |                                |        | engine-signoff-second    |
+|                                |                                |        | release-1.0              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the L against the tiles at the | +20.0 ps SS, +23.6 ps FF       |        | clock report of the      |
-| match (placement estimate)     |                                |        | clock tree stage,        |
-|                                |                                |        | engine-signoff-second    |
+| the L against the tiles after  | -5.3 ps SS, +3.4 ps FF         |        | clock report of the      |
+| the clock tree stage           |                                |        | clock tree stage,        |
+| (placement estimate)           |                                |        | release-1.0              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| delay chain of the L           | its head buffer alone          |        | engine-signoff-second    |
+| delay chain of the L           | its head buffer alone          |        | release-1.0              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| register tree of the L         | 848 buffers and the 97 clock   |        | engine-signoff-second    |
-|                                | gates, none copied; 8 or 9     |        |                          |
-|                                | cells from the chain to a      |        |                          |
-|                                | flop, a clock gate included    |        |                          |
+| register tree of the L         | 1,326 buffers, which are the   |        | release-1.0              |
+|                                | 1,328 built in 13 levels less  |        |                          |
+|                                | the 2 repeaters from the port, |        |                          |
+|                                | and the 97 clock gates, none   |        |                          |
+|                                | copied. 7 to 11 cells from the |        |                          |
+|                                | chain to a flop, a clock gate  |        |                          |
+|                                | included.                      |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| clock slew at the top's flops, | 47.8 ps                        | 60 ps  | sign-off,                |
-| TT                             |                                |        | engine-signoff-second    |
+| clock slew at the top's flops, | 38.5 ps                        | 60 ps  | sign-off, release-1.0    |
+| TT                             |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, port to entry     | 2.4 um                         |        | engine-signoff-second    |
+| routed wire, port to entry     | 2.4 um                         |        | release-1.0              |
 | buffer                         |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, trunk             | 158.1 um to the first crossing |        | engine-signoff-second    |
+| routed wire, trunk             | 158.1 um to the first crossing |        | release-1.0              |
 |                                | (78.4 um M6, 79.4 um M7),      |        |                          |
-|                                | 161.4 um to the middle         |        |                          |
+|                                | 161.3 um to the middle         |        |                          |
 |                                | crossing                       |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, H-tree root net   | 162.5 um, 161.1 um of it M6    |        | engine-signoff-second    |
+| routed wire, H-tree root net   | 164.1 um, 161.8 um of it M6    |        | release-1.0              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, branch nets       | 161.1 to 162.1 um, each about  |        | engine-signoff-second    |
+| routed wire, branch nets       | 161.0 to 162.0 um, each about  |        | release-1.0              |
 |                                | 81 um M6 and 80 um M7          |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, pair nets         | 80.9 to 81.9 um, 79.7 to 80.1  |        | engine-signoff-second    |
+| routed wire, pair nets         | 80.9 to 82.3 um, 79.7 to 80.1  |        | release-1.0              |
 |                                | um of it M7                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, leaf stubs        | 3.9 to 4.7 um, M4              |        | engine-signoff-second    |
+| routed wire, leaf stubs        | 3.9 to 4.5 um, M4              |        | release-1.0              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, the L's branch    | 161.4 um to the chain, 76.6 um |        | engine-signoff-second    |
-|                                | from the chain to the register |        |                          |
-|                                | tree                           |        |                          |
+| routed wire, the L's branch    | 161.1 um to the chain (81.1 um |        | release-1.0              |
+|                                | M6, 79.9 um M7), 3.4 um from   |        |                          |
+|                                | the chain to the register tree |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, SRAM buffer to    | 23.9 um                        |        | engine-signoff-second    |
+| routed wire, SRAM buffer to    | 14.4 um                        |        | release-1.0              |
 | its pin                        |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the tile's own insertion in    | 199 ps SS, 109 ps FF           |        | the tile's views, record |
-| its Liberty, 20-ps edge at     |                                |        | *Engine clock tree,      |
-| ``clk``                        |                                |        | routing and first        |
-|                                |                                |        | sign-off*                |
+| the tile's own insertion in    | 199 ps SS, 109 ps FF           |        | the tile's views,        |
+| its Liberty, 20-ps edge at     |                                |        | release-1.0              |
+| ``clk``                        |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| inside the tile, mean register | 198.1 ps SS, 103.8 ps FF       |        | tile-route-k8-hold16,    |
-| arrival                        |                                |        | the layout of            |
-|                                |                                |        | tile-signoff-pass        |
+| inside the tile, mean register | 199.2 ps SS, 104.3 ps FF       |        | the tile's sign-off,     |
+| arrival                        |                                |        | release-1.0              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| inside the tile, skew over all | 11.5 ps                        |        | tile-route-k8-hold16     |
-| registers                      |                                |        |                          |
+| inside the tile, skew over all | 8.6 ps                         |        | the tile's sign-off,     |
+| registers                      |                                |        | release-1.0              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| inside the tile, clock pin     | 38.1 ps                        | 60 ps  | tile-route-k8-hold16     |
-| slew at TT                     |                                |        |                          |
+| inside the tile, clock pin     | 38.9 ps                        | 60 ps  | the tile's sign-off,     |
+| slew at TT                     |                                |        | release-1.0              |
 +--------------------------------+--------------------------------+--------+--------------------------+
 
 6.5 Power grid
@@ -926,9 +927,10 @@ run*).
 The flat timing run of the routed engine times every hop with the tiles' routed
 netlists and parasitics and the top's own. All 48 neighbour pairs of the A,
 reset, B and drain hops meet at SS and FF in both modes, and so do the 12
-pairs of the scan chains. The least setup slack of a hop is 638 ps at SS, on a
-drain hop to the north, and the least hold slack 66 ps at FF, on an A hop to
-the east. The run's record is to come in ``runs/``.
+pairs of the scan chains. On the layout of release 1.0 the least setup slack
+of a hop is 631.8 ps at SS, on a drain hop to the north, and the least hold
+slack 66.4 ps at FF, on an A hop to the east (run record *Clean sign-off and
+release 1.0*).
 
 7.4 Clock insertion and skew
 ----------------------------
@@ -1026,16 +1028,17 @@ them as listed below, at the nominal 0.63 V.
 The routed tile drops 0.17% per rail at sign-off, with 5.81 mW from the
 activity of the tile bench (run record *Whole sign-off of the routed tile*).
 
-The history SRAM is counted at 3 mW. Its model is typical only, and the top
-has so far been analysed only with the tile's abstract and an assumed tile
-power, so every drop of the top is an estimate. The grid of section 6.5 drops
-4.26% on VDD and 4.17% on VSS with every tile at 49.7 mW, which is the placed
-tile at TT with a toggle rate of 0.2 on every input, and 1.36% and 1.22% with
-12.5 mW a tile (run record *Static drop of the engine's grid*). The top thus
-meets its share only if a tile draws well under 50 mW in the sustained
-workload, whose activity has not yet been applied to the tile. Otherwise the
-M7 straps over the tiles must be widened or the bumps brought closer than
-50 um. Sign-off's own drop check of the top has not been run.
+The history SRAM is counted at 3 mW. Its model is typical only, and each
+tile counts by the power of its own sign-off run, so every drop of the top is
+an estimate. On the layout of release 1.0 sign-off's drop check of the top
+gives 2.45% on VDD (17.2 mV) and 1.25% on VSS, with each tile at 5.86 mW and
+118.8 mW for the engine in the sustained workload at TT, so the top meets its
+share with 0.05% to spare. The worst drop lies at the SRAM in the north-west
+corner, farthest from the bumps (run record *Clean sign-off and release
+1.0*). An earlier estimate with every tile at 49.7 mW, the placed tile at TT
+with a toggle rate of 0.2 on every input, dropped 4.26% on VDD (run record
+*Static drop of the engine's grid*), so a tile workload well above that of
+the bench would need wider M7 straps or closer bumps.
 
 7.8 K and tile size
 -------------------
@@ -1158,14 +1161,14 @@ the benches leave this check out, because a bench there may not reach inside
 the design.
 
 Sign-off runs each level's bench on the RTL and on the netlists, with coverage
-and mutants. Its bench, coverage and mutant checks gave the figures below at
-commit 002376c, which strengthened both benches. Sign-off draws 30 mutants
-over all modules and 20 more in control logic. The limits are sign-off's own.
+and mutants. Its bench, coverage and mutant checks gave the figures below in
+run release-1.0 (commit d17ec8a). Sign-off draws 30 mutants over all modules
+and 20 more in control logic. The limits are sign-off's own.
 
 +--------------------------------+-----------------+------------------------+--------+
 | Figure                         | ``gemm_tile``   | ``gemm_engine``        | Limit  |
 +================================+=================+========================+========+
-| mutants caught, all modules    | 29 of 30        | 29 of 30               | 85%    |
+| mutants caught, all modules    | 30 of 30        | 29 of 30               | 85%    |
 +--------------------------------+-----------------+------------------------+--------+
 | mutants caught, control logic  | 20 of 20        | 20 of 20               | 70%    |
 +--------------------------------+-----------------+------------------------+--------+
@@ -1180,19 +1183,21 @@ over all modules and 20 more in control logic. The limits are sign-off's own.
 The workload run measured its figures over pairs 4 to 44 of its jobs, 640
 cycles in which 640 slices issued.
 
-Each level's mutant run left one survivor, on the test input (SE) of one ICG
-cell, as listed below. Neither changes an output of its level while
-``test_mode`` is low, and the tile's changes none in either mode, so only the
-gate check catches them, and sign-off still counts both as survivors. Each was
-also put by hand into a copy of its level's synthesized netlist, where the
-gate check failed the run named below, while the unchanged netlist passed it.
+The engine's mutant run left one survivor, on the test input (SE) of one ICG
+cell. The tile's run drew a mutant of the same kind, which sign-off set aside
+by its rule for changes that act only in scan mode, and drew another in its
+place, which was caught. Both mutants are listed below. Neither changes an
+output of its level while ``test_mode`` is low, and the tile's changes none
+in either mode, so only the gate check catches them. Each was also put by
+hand into a copy of its level's synthesized netlist, where the gate check
+failed the run named below, while the unchanged netlist passed it.
 
 +-----------------+--------------------------------------------+-----------------------------------+
-| Level           | Surviving mutant                           | Caught by                         |
+| Level           | Mutant                                     | Caught by                         |
 +=================+============================================+===================================+
 | ``gemm_tile``   | SE of lane (1, 1)'s product-stage gate     | the gate check in every run, here |
 |                 | (``u_p1_gate``) stuck at 1, so the gate is | ``+test=test_mode``: the test     |
-|                 | always open                                | input differs from ``test_mode``  |
+|                 | always open (set aside by sign-off)        | input differs from ``test_mode``  |
 |                 |                                            | and the gate pulses with its      |
 |                 |                                            | enable low                        |
 +-----------------+--------------------------------------------+-----------------------------------+
@@ -1206,21 +1211,25 @@ gate check failed the run named below, while the unchanged netlist passed it.
 ------------------
 
 The project's own scripts cover what the sign-off command does not measure.
-Their latest runs are listed below by make target.
+The scan shift, reset, flat timing and clock checks below passed in run
+release-1.0 (make target ``signoff-own`` of ``make signoff``) on the routed
+layouts of both levels. The floorplan and threshold voltage checks run on
+the placed databases in continuous integration (section 8.4).
 
 +------------------------------------+---------------------------------------------------------+
 | Check (make target)                | Result                                                  |
 +====================================+=========================================================+
-| scan shift simulation of the tile  | the placed tile's four chains shift with no error at    |
-| (``scan-sim-tile``)                | the outputs or in any flop                              |
+| scan shift simulation of the tile  | the routed tile's four chains of 615 flops shift with   |
+| (``scan-sim-tile``)                | no error at the outputs or in any flop                  |
 +------------------------------------+---------------------------------------------------------+
-| scan shift simulation of the       | all 20 chains of the placed top with the tile's         |
+| scan shift simulation of the       | all 20 chains of the routed top with the routed tile's  |
 | engine (``scan-sim-engine``)       | netlist shift with no error at the outputs or in any    |
-|                                    | flop                                                    |
+|                                    | flop, and every chain delivers its input true at its    |
+|                                    | output                                                  |
 +------------------------------------+---------------------------------------------------------+
 | four-state reset simulation        | no control output is unknown in the cycles checked      |
 | (``xcheck-tile``,                  | after reset (79 for the tile, 88 for the engine), on    |
-| ``xcheck-engine``)                 | the RTL and on the placed netlist of each level         |
+| ``xcheck-engine``)                 | the RTL and on the routed netlist of each level         |
 +------------------------------------+---------------------------------------------------------+
 | floorplan checks (``tile-check``,  | outline, utilization, channels, pin sides and tracks,   |
 | ``engine-check``)                  | tile-to-tile pin pairs, orientation of cells and        |
@@ -1231,16 +1240,17 @@ Their latest runs are listed below by make target.
 | (``tile-vt``, ``engine-vt``)       |                                                         |
 +------------------------------------+---------------------------------------------------------+
 | flat timing (``flat-timing``)      | all 16 tiles with the routed top, met at SS and FF in   |
-|                                    | both modes (section 7.3)                                |
+|                                    | both modes, setup +16.2 ps at SS and hold +13.9 ps at   |
+|                                    | FF at worst, and every hop between neighbouring tiles   |
+|                                    | met (section 7.3)                                       |
 +------------------------------------+---------------------------------------------------------+
-| clock check (``clock-check``)      | insertion, skew and neighbouring clock pins within      |
-|                                    | their limits (section 7.4)                              |
+| clock check (``clock-check``)      | insertion 467.2 ps, skew 38.6 ps and neighbouring clock |
+|                                    | pins 5.3 ps apart at SS, within their limits (section   |
+|                                    | 7.4)                                                    |
 +------------------------------------+---------------------------------------------------------+
 
-The flat timing run and the clock check were made on the routed top of the
-clock tree and routing work now under way, so they will be repeated on the
-top that lands. The top's VT share is given in the run record *First placed
-engine top* (91.5% RVT, 8.5% LVT).
+The top's VT share is given in the run record *First placed engine top*
+(91.5% RVT, 8.5% LVT).
 
 8.4 Continuous integration
 --------------------------
@@ -1275,6 +1285,9 @@ sign-off does not judge. The kit has no antenna rules and no LVS deck, so
 antennas were not checked and LVS traced metal and vias to the cells' pins
 without extracting devices.
 
-The engine has not been signed off. Its clock tree and routing are under way,
-and its whole sign-off, with the top's power and static IR drop, has not been
-run.
+The engine is signed off at release 1.0, commit d17ec8a: one clean run of
+``make signoff`` gave SIGNOFF PASS with 28 checks for ``gemm_engine`` and 26
+for ``gemm_tile``, and the project's own checks passed, and the release runs
+of both levels passed as well (run record *Clean sign-off and release 1.0*).
+The DRC deck ran on windows that sign-off draws, and the SRAM, which has no
+layout, is a black box in DRC and LVS.

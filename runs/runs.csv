@@ -35,3 +35,5 @@ engine-route-no-edge-repair,3d9cbd9+wt,gemm_engine,final,75.6,0.0,16.1,,0,9117.2
 tile-route-scan-reorder,3d9cbd9+wt,gemm_tile,signoff,32.2,0.0,14.3,,0,2976.0,22003
 clean-signoff-aca77f6,aca77f6,gemm_engine,signoff,86.8,0.0,14.9,,0,9117.2,50940
 clean-signoff-03c55e7,03c55e7,gemm_engine,signoff,35.7,0.0,14.0,,0,9157.5,53889
+release-1.0,d17ec8a,gemm_tile,signoff,32.2,0.0,14.3,,0,2976.0,22003
+release-1.0,d17ec8a,gemm_engine,signoff,104.4,0.0,13.7,,0,9405.6,54406
