@@ -37,6 +37,7 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=workload",
       "+test=tile +seed=1",
       "+test=tile +seed=2",
       "+test=tile +seed=3",

@@ -82,8 +82,8 @@ bench-one: $(BENCH_EXE)
 
 # Runs, as the tile's sign-off configuration lists them; a number is a seed
 # of +test=tile
-TILE_RUNS  := 1 2 3 test_mode
-tile_args   = $$(case $$run in test_mode) echo +test=test_mode ;; *) echo +test=tile +seed=$$run ;; esac) \
+TILE_RUNS  := workload 1 2 3 test_mode
+tile_args   = $$(case $$run in workload|test_mode) echo +test=$$run ;; *) echo +test=tile +seed=$$run ;; esac) \
               +period_ns=$(BENCH_PERIOD)
 
 bench-tile:
