@@ -38,34 +38,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and form chains 16 to 19, stitched along the control L after global placement; the RTL ties scan_out[19:16] low and leaves scan_in[19:16] unread"
 
-# Bumps on the M9 straps, 50 um apart on each rail, the two rails offset
-# by half a pitch in both directions
+# Bumps of the chip's 50 um grid, the two rails offset by half a pitch in
+# both directions: VDD at (28.14 + 50i, 5 + 50j) um and VSS at
+# (3.14 + 50i, 30 + 50j) um from the outline's lower left corner, each fed
+# at one point on the west strap of its rail's M9 band
 [power]
 sources.VDD = [
-  ["M9", 35.54, 25.0], ["M9", 35.54, 75.0], ["M9", 35.54, 125.0], ["M9", 35.54, 175.0],
-  ["M9", 35.54, 225.0], ["M9", 35.54, 275.0], ["M9", 35.54, 325.0], ["M9", 85.54, 25.0],
-  ["M9", 85.54, 75.0], ["M9", 85.54, 125.0], ["M9", 85.54, 175.0], ["M9", 85.54, 225.0],
-  ["M9", 85.54, 275.0], ["M9", 85.54, 325.0], ["M9", 135.54, 25.0], ["M9", 135.54, 75.0],
-  ["M9", 135.54, 125.0], ["M9", 135.54, 175.0], ["M9", 135.54, 225.0], ["M9", 135.54, 275.0],
-  ["M9", 135.54, 325.0], ["M9", 185.54, 25.0], ["M9", 185.54, 75.0], ["M9", 185.54, 125.0],
-  ["M9", 185.54, 175.0], ["M9", 185.54, 225.0], ["M9", 185.54, 275.0], ["M9", 185.54, 325.0],
-  ["M9", 235.54, 25.0], ["M9", 235.54, 75.0], ["M9", 235.54, 125.0], ["M9", 235.54, 175.0],
-  ["M9", 235.54, 225.0], ["M9", 235.54, 275.0], ["M9", 235.54, 325.0], ["M9", 285.54, 25.0],
-  ["M9", 285.54, 75.0], ["M9", 285.54, 125.0], ["M9", 285.54, 175.0], ["M9", 285.54, 225.0],
-  ["M9", 285.54, 275.0], ["M9", 285.54, 325.0],
+  ["M9", 28.14, 5.0], ["M9", 28.14, 55.0], ["M9", 28.14, 105.0], ["M9", 28.14, 155.0],
+  ["M9", 28.14, 205.0], ["M9", 28.14, 255.0], ["M9", 28.14, 305.0], ["M9", 28.14, 355.0],
+  ["M9", 78.14, 5.0], ["M9", 78.14, 55.0], ["M9", 78.14, 105.0], ["M9", 78.14, 155.0],
+  ["M9", 78.14, 205.0], ["M9", 78.14, 255.0], ["M9", 78.14, 305.0], ["M9", 78.14, 355.0],
+  ["M9", 128.14, 5.0], ["M9", 128.14, 55.0], ["M9", 128.14, 105.0], ["M9", 128.14, 155.0],
+  ["M9", 128.14, 205.0], ["M9", 128.14, 255.0], ["M9", 128.14, 305.0], ["M9", 128.14, 355.0],
+  ["M9", 178.14, 5.0], ["M9", 178.14, 55.0], ["M9", 178.14, 105.0], ["M9", 178.14, 155.0],
+  ["M9", 178.14, 205.0], ["M9", 178.14, 255.0], ["M9", 178.14, 305.0], ["M9", 178.14, 355.0],
+  ["M9", 228.14, 5.0], ["M9", 228.14, 55.0], ["M9", 228.14, 105.0], ["M9", 228.14, 155.0],
+  ["M9", 228.14, 205.0], ["M9", 228.14, 255.0], ["M9", 228.14, 305.0], ["M9", 228.14, 355.0],
+  ["M9", 278.14, 5.0], ["M9", 278.14, 55.0], ["M9", 278.14, 105.0], ["M9", 278.14, 155.0],
+  ["M9", 278.14, 205.0], ["M9", 278.14, 255.0], ["M9", 278.14, 305.0], ["M9", 278.14, 355.0],
+  ["M9", 328.14, 5.0], ["M9", 328.14, 55.0], ["M9", 328.14, 105.0], ["M9", 328.14, 155.0],
+  ["M9", 328.14, 205.0], ["M9", 328.14, 255.0], ["M9", 328.14, 305.0], ["M9", 328.14, 355.0],
 ]
 sources.VSS = [
-  ["M9", 10.54, 50.0], ["M9", 10.54, 100.0], ["M9", 10.54, 150.0], ["M9", 10.54, 200.0],
-  ["M9", 10.54, 250.0], ["M9", 10.54, 300.0], ["M9", 10.54, 350.0], ["M9", 60.54, 50.0],
-  ["M9", 60.54, 100.0], ["M9", 60.54, 150.0], ["M9", 60.54, 200.0], ["M9", 60.54, 250.0],
-  ["M9", 60.54, 300.0], ["M9", 60.54, 350.0], ["M9", 110.54, 50.0], ["M9", 110.54, 100.0],
-  ["M9", 110.54, 150.0], ["M9", 110.54, 200.0], ["M9", 110.54, 250.0], ["M9", 110.54, 300.0],
-  ["M9", 110.54, 350.0], ["M9", 160.54, 50.0], ["M9", 160.54, 100.0], ["M9", 160.54, 150.0],
-  ["M9", 160.54, 200.0], ["M9", 160.54, 250.0], ["M9", 160.54, 300.0], ["M9", 160.54, 350.0],
-  ["M9", 210.54, 50.0], ["M9", 210.54, 100.0], ["M9", 210.54, 150.0], ["M9", 210.54, 200.0],
-  ["M9", 210.54, 250.0], ["M9", 210.54, 300.0], ["M9", 210.54, 350.0], ["M9", 260.54, 50.0],
-  ["M9", 260.54, 100.0], ["M9", 260.54, 150.0], ["M9", 260.54, 200.0], ["M9", 260.54, 250.0],
-  ["M9", 260.54, 300.0], ["M9", 260.54, 350.0], ["M9", 310.54, 50.0], ["M9", 310.54, 100.0],
-  ["M9", 310.54, 150.0], ["M9", 310.54, 200.0], ["M9", 310.54, 250.0], ["M9", 310.54, 300.0],
-  ["M9", 310.54, 350.0],
+  ["M9", 3.14, 30.0], ["M9", 3.14, 80.0], ["M9", 3.14, 130.0], ["M9", 3.14, 180.0],
+  ["M9", 3.14, 230.0], ["M9", 3.14, 280.0], ["M9", 3.14, 330.0], ["M9", 53.14, 30.0],
+  ["M9", 53.14, 80.0], ["M9", 53.14, 130.0], ["M9", 53.14, 180.0], ["M9", 53.14, 230.0],
+  ["M9", 53.14, 280.0], ["M9", 53.14, 330.0], ["M9", 103.14, 30.0], ["M9", 103.14, 80.0],
+  ["M9", 103.14, 130.0], ["M9", 103.14, 180.0], ["M9", 103.14, 230.0], ["M9", 103.14, 280.0],
+  ["M9", 103.14, 330.0], ["M9", 153.14, 30.0], ["M9", 153.14, 80.0], ["M9", 153.14, 130.0],
+  ["M9", 153.14, 180.0], ["M9", 153.14, 230.0], ["M9", 153.14, 280.0], ["M9", 153.14, 330.0],
+  ["M9", 203.14, 30.0], ["M9", 203.14, 80.0], ["M9", 203.14, 130.0], ["M9", 203.14, 180.0],
+  ["M9", 203.14, 230.0], ["M9", 203.14, 280.0], ["M9", 203.14, 330.0], ["M9", 253.14, 30.0],
+  ["M9", 253.14, 80.0], ["M9", 253.14, 130.0], ["M9", 253.14, 180.0], ["M9", 253.14, 230.0],
+  ["M9", 253.14, 280.0], ["M9", 253.14, 330.0], ["M9", 303.14, 30.0], ["M9", 303.14, 80.0],
+  ["M9", 303.14, 130.0], ["M9", 303.14, 180.0], ["M9", 303.14, 230.0], ["M9", 303.14, 280.0],
+  ["M9", 303.14, 330.0],
 ]

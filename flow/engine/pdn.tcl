@@ -30,10 +30,12 @@ add_pdn_stripe -grid engine -layer M7 -width $grid_m7_width -spacing $grid_m7_sp
   -pitch $grid_m7_pitch -offset $grid_m7_offset
 add_pdn_stripe -grid engine -layer M8 -width $grid_m8_width -spacing $grid_m8_spacing \
   -pitch $grid_m8_pitch -offset $grid_m8_offset
-# Each rail's M9 band is four straps of 2 um, the widest the rules allow:
-# 8 um of metal, as the drop needs. The grid leaves out a strap that
-# stands closer to its neighbour than about 2.4 um, so they are 4.4 um
-# apart.
+# Each rail's M9 band is four straps of 2 um, the widest the rules allow,
+# 4.4 um apart, since the grid leaves out a strap that stands closer to its
+# neighbour than about 2.4 um. The bands start 3.1 um in from the west
+# edge, so that the east edge keeps two VDD straps and each rail has seven
+# bump columns. M8 carries the current between the bands and runs at the
+# closest pitch that its 1 um spacing rule allows.
 for {set strap 0} {$strap < $grid_m9_straps} {incr strap} {
   add_pdn_stripe -grid engine -layer M9 -width $grid_m9_width -spacing $grid_m9_spacing \
     -pitch $grid_m9_pitch -offset [expr {$grid_m9_offset + $strap * $grid_m9_step}]
@@ -66,16 +68,17 @@ foreach inst [tile_instances] {
   add_pdn_connect -grid grid_$name -layers {M6 M7} -cut_pitch $grid_cut_pitch_m6_m7
 }
 
-# The SRAM's supply pins run along M4. Its own M5 and M6 straps reach up
-# to the core's M7, as the core's lower straps stop at its halo. The
-# west arm's rows run up to half a row below it, so the halo is that deep
-# on its south side.
+# The SRAM's supply pins run along M4, 96 nm wide. Its own M5 and M6
+# straps reach up to the core's M7, as the core's lower straps stop at its
+# halo. They are twice as wide and twice as dense as the core's, because
+# the SRAM's whole current enters the grid over its 8 um width. The west arm's rows
+# run up to half a row below it, so the halo is that deep on its south side.
 define_pdn_grid -macro -cells fakeram7_256x32 -name sram -voltage_domains CORE \
   -halo [list $engine_sram_halo $engine_tile_halo_y $engine_sram_halo $engine_sram_halo]
-add_pdn_stripe -grid sram -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing \
+add_pdn_stripe -grid sram -layer M5 -width $grid_sram_m5_width -spacing $grid_sram_m5_spacing \
   -pitch $grid_sram_m5_pitch -offset $grid_sram_m5_offset
 add_pdn_stripe -grid sram -layer M6 -width $grid_m6_width -spacing $grid_m6_spacing \
-  -pitch $grid_m6_pitch -offset $grid_m6_offset
+  -pitch $grid_sram_m6_pitch -offset $grid_m6_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $grid_cut_pitch_m6_m7
