@@ -36,7 +36,7 @@ ENGINE_ENV     := FLOW_VT="$(ENGINE_VT)" FLOW_SDC=$(ENGINE_SDC) THREADS=$(THREAD
 
 .PHONY: engine-views synth-engine floorplan-engine place-engine engine-report engine-check early-engine \
         engine-vt engine-figures ci-engine engine-check-routed cts-engine route-engine final-engine \
-        gds-engine engine-signoff engine-classes
+        gds-engine engine-signoff engine-classes engine-drop engine-drop-offsets
 
 # ============================================================================
 # Content stamps
@@ -213,6 +213,37 @@ gds-engine: $(ENGINE_FLOW)/final.gds
 
 engine-signoff: $(ENGINE_FLOW)/final.gds
 	signoff run signoff/gemm_engine.toml -j $(THREADS) --out $(ENGINE_DIR)/signoff $(SIGNOFF_FLAGS)
+
+# ============================================================================
+# Static drop estimate
+# ============================================================================
+
+# A stage's drop at the bump points of the sign-off configuration, with each
+# tile at its own sign-off power and the cells at those of the last engine
+# sign-off where it exists. Judges a grid before routing.
+DROP_STAGE  ?= $(ENGINE_FLOW)/7_place.odb
+DROP_POWERS ?= $(wildcard $(ENGINE_DIR)/signoff/power/instances.tsv)
+DROP_OUT    ?= $(ENGINE_DIR)/drop
+DROP_TILE   ?= $(BUILD)/tile/signoff/report.json
+DROP_CONFIG ?= signoff/gemm_engine.toml
+
+engine-drop: $(DROP_STAGE)
+	$(PYTHON) scripts/bump_sources.py $(DROP_CONFIG) --supply 0.7 --out $(DROP_OUT)
+	$(call engine_logged,$(ENGINE_ENV) DROP_STAGE=$(DROP_STAGE) DROP_POWERS=$(DROP_POWERS) DROP_OUT=$(DROP_OUT) \
+	  DROP_TILE_MW=$$($(PYTHON) -c 'import json; print(json.load(open("$(DROP_TILE)"))["figures"]["power_mw"])') \
+	  $(PNR_RUN) flow/engine/drop.tcl,$(DROP_OUT)/drop.log)
+	@grep -e '^drop:' -e 'Worstcase IR' -e 'Percentage' $(DROP_OUT)/drop.log
+
+# The same at ten offsets of the bump rows along the M9 straps, over one
+# pitch, against the top's drop limit
+DROP_OFFSETS ?= 0 5 10 15 20 25 30 35 40 45
+
+engine-drop-offsets: $(ENGINE_FLOW)/final.odb
+	$(PYTHON) scripts/drop_offsets.py --config $(DROP_CONFIG) --limits signoff/gemm_engine.limits.toml \
+	  --supply 0.7 --offsets $(DROP_OFFSETS) --out $(ENGINE_DIR)/drop_offsets \
+	  --command '$(ENGINE_ENV) DROP_STAGE=$(ENGINE_FLOW)/final.odb DROP_POWERS=$(DROP_POWERS) \
+	    DROP_TILE_MW=$$($(PYTHON) -c "import json; print(json.load(open(\"$(DROP_TILE)\"))[\"figures\"][\"power_mw\"])") \
+	    $(PNR_RUN) flow/engine/drop.tcl'
 
 # ============================================================================
 # Cells of the top by class

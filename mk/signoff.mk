@@ -15,7 +15,8 @@ signoff: tile-signoff
 	$(MAKE) engine-signoff SIGNOFF_FLAGS=--record
 	$(MAKE) signoff-own
 
-# Checks that the sign-off command does not make, on the routed netlists
-signoff-own: flat-timing clock-check
+# Checks that the sign-off command does not make, on the routed netlists,
+# and the tile workload's activity against the engine's tiles
+signoff-own: flat-timing clock-check engine-drop-offsets tile-activity
 	$(MAKE) scan-sim-tile scan-sim-engine xcheck-tile xcheck-engine $(ROUTED_NETLISTS)
-	@echo "signoff-own: flat timing, clock tree, scan shift and reset checks passed"
+	@echo "signoff-own: flat timing, clock tree, bump rows, tile activity, scan shift and reset checks passed"

@@ -67,6 +67,11 @@ set grid_m9_step           4.4
 set grid_cut_pitch_m6_m7   0.078
 set grid_cut_pitch_m8_m9   0.114
 
+# Drop estimate, at the TT supply
+set drop_supply            0.7
+set drop_input_activity    0.1
+set drop_sram_extra_w      0.003
+
 # Placement
 set place_density          0.60
 set route_signal_layers    M2-M7
