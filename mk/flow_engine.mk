@@ -61,8 +61,10 @@ endef
 
 # The routed tile's hand-off views: its abstract and its SS and FF Liberty
 # are copied, and the typical view, which the tile does not hand off, is
-# written here from the routed database, in a session of its own.
-$(ENGINE_VIEWS)/inputs.sha: FORCE
+# written here from the routed database, in a session of its own. The
+# tile's views must exist before the stamp hashes them: a stamp of missing
+# files changes once they appear, and would rebuild the top a second time.
+$(ENGINE_VIEWS)/inputs.sha: FORCE | $(ENGINE_TILE_VIEWS)/gemm_tile_ss.lib $(ENGINE_TILE_DB)
 	$(call engine_stamp,$(ENGINE_TILE_VIEWS)/gemm_tile_ss.lib $(ENGINE_TILE_VIEWS)/gemm_tile_ff.lib \
 	  $(ENGINE_TILE_VIEWS)/gemm_tile.lef $(ENGINE_TILE_DB) $(ENGINE_TILE_SDC) flow/engine/tile_views.tcl,$(ENGINE_VT))
 
