@@ -37,3 +37,17 @@ clean-signoff-aca77f6,aca77f6,gemm_engine,signoff,86.8,0.0,14.9,,0,9117.2,50940
 clean-signoff-03c55e7,03c55e7,gemm_engine,signoff,35.7,0.0,14.0,,0,9157.5,53889
 release-1.0,d17ec8a,gemm_tile,signoff,32.2,0.0,14.3,,0,2976.0,22003
 release-1.0,d17ec8a,gemm_engine,signoff,104.4,0.0,13.7,,0,9405.6,54406
+tile-power-seed1,d17ec8a,gemm_tile,power,,,,,,2976.0,22003
+tile-power-workload,15bb1fc,gemm_tile,power,,,,,,2976.0,22003
+tile-activity-workload,51cc27c,gemm_tile,activity,,,,,,,
+drop-a0-release,d17ec8a,gemm_engine,drop estimate,,,,,,9405.6,54406
+drop-a1b-m9-five,d17ec8a+grid,gemm_engine,drop estimate,,,,,,9405.6,54406
+drop-a1-m8,d17ec8a+grid,gemm_engine,drop estimate,,,,,,9405.6,54406
+drop-a2-sram,d17ec8a+grid,gemm_engine,drop estimate,,,,,,9405.6,54406
+drop-a3-bands,d17ec8a+grid,gemm_engine,drop estimate,,,,,,9405.6,54406
+engine-route-grid-1.1,6876fe5,gemm_engine,final,85.2,0.0,14.0,,0,9383.0,54293
+drop-routed-1.1,e89eecb,gemm_engine,drop estimate,,,,,,9383.0,54293
+clean-signoff-e89eecb,e89eecb,gemm_tile,signoff,32.2,0.0,14.3,,0,2976.0,22003
+clean-signoff-e89eecb,e89eecb,gemm_engine,signoff,102.5,0.0,13.8,,0,9383.0,54293
+release-runs-6ae2978,6ae2978,gemm_tile,signoff,32.2,0.0,14.3,,0,2976.0,22003
+release-runs-6ae2978,6ae2978,gemm_engine,signoff,102.5,0.0,13.8,,0,9383.0,54293
