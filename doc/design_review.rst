@@ -308,7 +308,8 @@ are cited by their titles, and their results are kept in ``runs/``, not here.
 | ``+test=random +seed=1``, ``+test=random       |                                          |
 | +seed=2``, ``+test=test_mode``                 |                                          |
 +------------------------------------------------+------------------------------------------+
-| tile bench: ``+test=tile``, seeds 1 to 3       | passing in the same checks               |
+| tile bench: ``+test=workload``, ``+test=tile``,| passing in the same checks               |
+| seeds 1 to 3, ``+test=test_mode``              |                                          |
 +------------------------------------------------+------------------------------------------+
 | model unit tests (``tests/test_model.py``) and | passing in CI                            |
 | lane vectors (``tests/cases``)                 |                                          |
@@ -323,9 +324,9 @@ are cited by their titles, and their results are kept in ``runs/``, not here.
 | *First routed tile and its sign-off run* and   | made. The routed tile ends in SIGNOFF    |
 | *Whole sign-off of the routed tile*            | PASS.                                    |
 +------------------------------------------------+------------------------------------------+
-| *First placed engine top* and *Static drop of  | made. Every timing and drop figure of    |
-| the engine's grid*                             | the top rests on the tile's abstract and |
-|                                                | the typical-only SRAM, so it is an       |
+| *First placed engine top*, *Static drop of the | made. Every timing and drop figure of    |
+| engine's grid* and *Static drop at the         | the top rests on the tile's abstract and |
+| sustained workload*                            | the typical-only SRAM, so it is an       |
 |                                                | estimate.                                |
 +------------------------------------------------+------------------------------------------+
 | floorplan checks                               | passing on the placed tile and the       |
@@ -340,12 +341,12 @@ are cited by their titles, and their results are kept in ``runs/``, not here.
 |                                                | netlists of both levels. CI runs both of |
 |                                                | the tile and the engine's RTL run.       |
 +------------------------------------------------+------------------------------------------+
-| flat timing run of the routed engine and the   | passing on the routed top of the clock   |
-| clock check across both levels                 | tree and routing work now under way.     |
-|                                                | Their run record is to come.             |
+| flat timing run of the routed engine and the   | passing on the layout of release 1.1     |
+| clock check across both levels                 | (``make signoff``)                       |
 +------------------------------------------------+------------------------------------------+
-| the top's clock tree and routing               | under way, with no run record yet        |
+| the top's clock tree and routing               | made (*Engine clock tree, routing and    |
+|                                                | first sign-off*)                         |
 +------------------------------------------------+------------------------------------------+
-| the engine's whole sign-off, with the power    | a plan only                              |
-| and static IR drop of the top                  |                                          |
+| the engine's whole sign-off, with the power    | SIGNOFF PASS at both levels in release   |
+| and static IR drop of the top                  | 1.1 (*Clean sign-off and release 1.1*)   |
 +------------------------------------------------+------------------------------------------+

@@ -16,9 +16,12 @@ between its operand buffers and its output scratchpad, and the chip places
 the interface specification.
 
 Every figure below names the run or make target that produced it. Figures of
-the release layout come from run release-1.0, the clean sign-off run
-(``make signoff``) of commit d17ec8a, in which both levels and the project's
-own checks passed. Figures that rest on the tile's Liberty or abstract, or
+the release layout come from run release-1.1, the clean sign-off run
+(``make signoff``) of commit be23cf8, in which both levels and the project's
+own checks passed. Release 1.1 keeps the placement and the clock
+tree of release 1.0 cell for cell and differs from it in the power grid and
+the routing, so a few figures of release 1.0 that routing does not move are
+kept with that run's name. Figures that rest on the tile's Liberty or abstract, or
 on the SRAM's typical-only view, are marked as estimates.
 
 ===================
@@ -33,7 +36,8 @@ lower-left corner. All coordinates in these notes are in um from that origin.
 Every copy is placed in R0, so that the command and A pins face west, the B
 pins north and the bank write pins east, and the clock pin lies at the
 south-east corner, where the chip's clock spine taps the engine. The 1,024
-copies cover 123.1 mm² of the die.
+copies cover 123.1 mm² of the die, or 128.5 mm² at the x pitch of 350 um
+that the bump grid sets (section 6.3).
 
 The abstract written by ``make handoff`` blocks M1 to M9 over the whole
 outline, and no signal of the chip may cross the engine. Signal pins lie on
@@ -59,7 +63,8 @@ M6      horizontal  y = 0.016    0.064 um
 ---------------
 
 The 1,828 signal pins are placed by edge as listed below, from the routed
-layout of run release-1.0 (commit d17ec8a, ``make final-engine``). A span is
+layout of run release-1.1 (``make final-engine``), whose signal pins are those
+of release 1.0. A span is
 the range of pin centres along the edge, in y on the west and east edges and
 in x on the north and south edges.
 
@@ -114,7 +119,7 @@ section 6.4.
 
 The clock arrivals at the engine's flops after an edge at ``clk`` are listed
 below, in ps. They were measured by the clock check across both levels
-(``make clock-check``) on the layout of run release-1.0, over all 54,872 flops
+(``make clock-check``) on the layout of run release-1.1, over all 54,872 flops
 with the routed netlists and parasitics of both levels. Each arrival lies
 midway between the early and late analyses and leaves out the 5% derates,
 except in the last row.
@@ -122,19 +127,19 @@ except in the last row.
 =========================================  ======  ======  =====
 Figure                                     SS      FF      Limit
 =========================================  ======  ======  =====
-earliest flop                              428.6   278.3
-mean of all 54,872 flops                   456.6   293.3
-mean of the top's 15,512 flops             443.6   289.2
-latest flop (insertion)                    467.2   304.6   595
-skew across both levels                    38.6    26.2    100
-latest flop with the 5% late derate        505.9   327.5
+earliest flop                              433.1   282.0
+mean of all 54,872 flops                   459.9   295.6
+mean of the top's 15,512 flops             448.4   292.6
+latest flop (insertion)                    469.3   305.2   595
+skew across both levels                    36.2    23.2    100
+latest flop with the 5% late derate        508.1   327.5
 =========================================  ======  ======  =====
 
 The chip's tree must treat ``clk`` as a sink that carries this insertion. The
 port budgets of section 3 count from the engine's mean register arrival, so
 they hold as written when that arrival coincides with the clock at the
 neighbours' registers. The spine tap must therefore reach ``clk`` about
-456.6 ps (SS) or 293.3 ps (FF) before it reaches the neighbours' registers.
+459.9 ps (SS) or 295.6 ps (FF) before it reaches the neighbours' registers.
 
 The engine's timing model (section 8.2) counts every arc from the edge at
 ``clk``, with the engine's tree inside the arcs, and states the insertion as
@@ -192,11 +197,11 @@ the margin keeps the outputs met there. The sign-off modes ``func`` and
 in the hand-off constraints (section 8.1).
 
 The reference edge is the clock at the register nearest the mean arrival of
-the engine's registers. In flat timing of the layout of run release-1.0
-(``make flat-timing``) that register is clocked 456.6 ps (SS) and 293.3 ps
+the engine's registers. In flat timing of the layout of run release-1.1
+(``make flat-timing``) that register is clocked 459.9 ps (SS) and 295.6 ps
 (FF) after the edge at ``clk``. Sign-off of the top alone sees the tiles
 through their Liberty and takes its reference among the top's flops, whose
-mean is 443.6 ps and 289.2 ps (section 2).
+mean is 448.4 ps and 292.6 ps (section 2).
 
 3.2 Traffic
 -----------
@@ -251,7 +256,7 @@ The engine keeps its configuration and history across a change of
 ----------
 
 Every flop is a scan flop, and the 20 chains hold all 54,872 flops, as listed
-below for the layout of run release-1.0 (``make final-engine``). The chains
+below for the layout of run release-1.1 (``make final-engine``). The chains
 are stitched by location after global placement and reordered by clock leaf
 after the clock tree at both levels, which keeps each chain's flops, ports
 and length. The history SRAM is not on a chain. The interface specification,
@@ -273,7 +278,7 @@ section 12, gives the chain map.
 The kit's scan flop (SDFH) has only an inverting output, so the data inverts
 at every flop along a chain. The pattern generator must take each chain's
 order, and the polarity at each flop, from the routed netlist of the hand-off
-(section 8.1). On the routed netlists of run release-1.0 every chain of the
+(section 8.1). On the routed netlists of run release-1.1 every chain of the
 engine delivered its input true at ``scan_out`` (``make signoff-own``).
 
 4.3 Shift and capture
@@ -333,68 +338,99 @@ again.
 6. Power
 ========
 
+Every percentage of supply in these notes is of 0.7 V, the supply of the TT
+corner at which the power and the static drop are counted. A millivolt
+figure beside it is of the same 0.7 V.
+
 6.1 Grid and bumps
 ------------------
 
 The engine's supply mesh on M8 and M9 covers the whole outline, and its M9
 straps are the supply pins. The straps are listed below by the coordinates of
-their centres, from the routed layout of run release-1.0 and the grid's
+their centres, from the routed layout of run release-1.1 and the grid's
 settings. Signals keep to M1 to M7.
 
 +-------+------------------+--------------------------+-----------------------------+-----------------------------+
 | Layer | Direction        | Straps                   | VDD                         | VSS                         |
 +=======+==================+==========================+=============================+=============================+
-| M8    | horizontal       | 2 um wide, every 10 um   | y = 10.54 + 10k, 35 straps, | y = 5.54 + 10k, 36 straps,  |
-|       |                  | on each rail             | x 3.292 to 333.236          | x 2.268 to 332.212          |
+| M8    | horizontal       | 2 um wide, every 6 um    | y = 8.54 + 6k, 59 straps,   | y = 5.54 + 6k, 59 straps,   |
+|       |                  | on each rail             | x 3.292 to 333.54           | x 2.14 to 332.212           |
 +-------+------------------+--------------------------+-----------------------------+-----------------------------+
-| M9    | vertical, y      | bands of four straps,    | x = 35.54 + 50k + 4.4j,     | x = 10.54 + 50k + 4.4j,     |
+| M9    | vertical, y      | bands of four straps,    | x = 28.14 + 50k + 4.4j,     | x = 3.14 + 50k + 4.4j,      |
 |       | 0.531 to 358.029 | 2 um wide and 4.4 um     | k = 0 to 5, j = 0 to 3,     | k = 0 to 6, j = 0 to 3,     |
-|       |                  | apart, one band every    | 24 straps                   | 28 straps                   |
-|       |                  | 50 um on each rail       |                             |                             |
+|       |                  | apart, one band every    | and k = 6, j = 0 to 1,      | 28 straps                   |
+|       |                  | 50 um on each rail       | 26 straps                   |                             |
 +-------+------------------+--------------------------+-----------------------------+-----------------------------+
 
 The chip feeds each rail at bump points on the westmost strap of each of its
 M9 bands, 50 um apart in both directions, with the two rails offset by half a
 pitch. The points are listed below. They are the sources of the engine's
-sign-off configuration, from which its static drop is counted.
+sign-off configuration, from which its static drop is counted, and each is
+taken as a point of 2 um on that one strap.
 
 ======  ======  =============================  ===========================
 Rail    Points  x (um)                         y (um)
 ======  ======  =============================  ===========================
-VDD     42      35.54 + 50i, i = 0 to 5        25 + 50j, j = 0 to 6
-VSS     49      10.54 + 50i, i = 0 to 6        50 + 50j, j = 0 to 6
+VDD     56      28.14 + 50i, i = 0 to 6        5 + 50j, j = 0 to 7
+VSS     49      3.14 + 50i, i = 0 to 6         30 + 50j, j = 0 to 6
 ======  ======  =============================  ===========================
 
 6.2 Static IR drop
 ------------------
 
-The engine's static drop is limited to 3% of 0.63 V per rail, counted from
-the bump points down to the cells. The chip must leave the engine this whole
-3% (18.9 mV) and budget the chip's drop down to the bump points outside it.
-The drops of the two levels add, and the 3% is shared between them by their
-sign-off limits, as listed below with the latest measured figures.
+The engine's static drop is limited to 3% (21 mV) per rail, counted from the
+bump points down to the cells. The chip must leave the engine this whole 3%
+and budget its own drop down to the bump points outside it. The drops of the
+two levels add, and the 3% is shared between them by their sign-off limits,
+as listed below with the measured figures.
 
-+-------+-------+----------+------------------------------+---------------------------------+
-| Level | Share | Limit    | Measured                     | Run                             |
-+=======+=======+==========+==============================+=================================+
-| tile  | 0.5%  | 3.15 mV  | 0.17% per rail (1.17 mV VDD, | release-1.0, the tile's         |
-|       |       |          | 1.19 mV VSS)                 | sign-off                        |
-+-------+-------+----------+------------------------------+---------------------------------+
-| top   | 2.5%  | 15.75 mV | 2.45% VDD (17.2 mV), 1.25%   | release-1.0, the engine's       |
-|       |       |          | VSS (8.76 mV), estimate      | sign-off                        |
-+-------+-------+----------+------------------------------+---------------------------------+
-| total | 3.0%  | 18.9 mV  |                              |                                 |
-+-------+-------+----------+------------------------------+---------------------------------+
++-------+-------+----------+-----------------------------------+------------------------------+
+| Level | Share | Limit    | Measured                          | Run                          |
++=======+=======+==========+===================================+==============================+
+| tile  | 0.5%  | 3.5 mV   | 0.25% (1.73 mV), worst rail       | release-1.1, the tile's      |
+|       |       |          |                                   | sign-off                     |
++-------+-------+----------+-----------------------------------+------------------------------+
+| top   | 2.5%  | 17.5 mV  | 0.96% VDD (6.72 mV), 0.80% VSS    | release-1.1, the engine's    |
+|       |       |          | (5.63 mV), estimate               | sign-off                     |
++-------+-------+----------+-----------------------------------+------------------------------+
+| total | 3.0%  | 21 mV    |                                   |                              |
++-------+-------+----------+-----------------------------------+------------------------------+
 
-Both figures were measured by sign-off in run release-1.0. The top's figure
-was taken with the activity of the sustained workload, at which the engine
-drew 118.8 mW at TT, and it is an estimate, because the tiles and the SRAM
-count as their models state. Each tile counts with the 5.86 mW of its own
-run and the SRAM at 3 mW. The worst drop of both rails lies at the history
-SRAM in the north-west corner. The tile's figure was taken with the activity
-of the tile's testbench (``+test=tile``, seed 1). The previous sign-off, on
-the layout of commit aca77f6 (run clean-signoff-aca77f6), gave 2.43% on VDD
-and 1.24% on VSS, with each tile counted at 5.77 mW.
+Both figures were measured by sign-off in run release-1.1 at TT. The top's
+figure was taken with the activity of the engine's sustained workload, at
+which the engine drew 173.6 mW, and it is an estimate, because the
+tiles and the SRAM count as their models state. Each tile counts with the
+9.28 mW of the tile's own sustained run (``+test=workload`` of the
+tile bench, whose toggle rates agree with those of the engine's tiles
+within 2%, ``make tile-activity``), and the SRAM with the power of its
+typical view plus 3 mW. The tile's figure was taken with the activity of
+that same run. The worst VDD drop lies at the history SRAM's pin in the
+north-west corner and the worst VSS drop at the tiles of the south row. With
+every tile at 20 mW the router's own analysis of the same layout gives 0.98%
+on VDD and 1.15% on VSS, and at 30 mW 1.35% and 1.58% (run record *Static
+drop at the sustained workload*), so the top keeps its share well beyond the
+tile power of the workload.
+
+6.3 Placement on the bump grid
+------------------------------
+
+The M9 bands lie under the bump columns of section 6.1, so every copy must
+be placed with its outline's x origin on the chip's 50 um bump grid at the
+offset that section 6.1 states: a VDD bump column 28.14 um and a VSS column
+3.14 um east of the origin. Copies side by side therefore stand a multiple
+of 50 um apart in x, at least 350 um. At 350 um the engine takes 125,496 um²
+a copy instead of 120,201 um² (4.4% more), and the 1,024 copies take
+128.5 mm² instead of 123.1 mm². The 14.77 um between copies can take the
+chip's own wiring on M1 to M7, but no bump of the engine.
+
+In y a copy may stand at any offset, because a row offset only moves the
+bump points along the M9 straps. ``make engine-drop-offsets`` counts the
+top's drop with the router's own analysis at ten row offsets over one pitch,
+5 um apart, on the routed layout with the powers of the engine's sign-off
+run, and fails when any offset exceeds the top's 2.5%. In run release-1.1
+the worst offset gave 1.45% on VDD, 5 um north of the nominal one, where the
+eighth VDD row no longer fits on the straps. Sign-off counts the nominal
+offset of section 6.1.
 
 ===============
 7. History SRAM
@@ -409,17 +445,17 @@ estimate.
 +----------------+------------------------------------------+----------------------------------------+
 | Item           | How the SRAM is counted                  | Figures                                |
 +================+==========================================+========================================+
-| timing through | typical view at both SS and FF, with a   | worst slack in ``func``, setup 412.7   |
-| it             | derate of 0.90 early and 1.10 late,      | ps SS and 787.1 ps FF, hold 116.2 ps   |
-|                | twice that of the cells                  | SS and 24.9 ps FF (``make              |
-|                |                                          | flat-timing``, release-1.0)            |
+| timing through | typical view at both SS and FF, with a   | worst slack in ``func``, setup 384.3   |
+| it             | derate of 0.90 early and 1.10 late,      | ps SS and 778.5 ps FF, hold 107.5 ps   |
+|                | twice that of the cells                  | SS and 21.1 ps FF (``make              |
+|                |                                          | flat-timing``, release-1.1)            |
 +----------------+------------------------------------------+----------------------------------------+
-| clock pin      | pin load from the typical view           | 462.7 ps SS, 301.1 ps FF (``make       |
-|                |                                          | clock-check``, release-1.0)            |
+| clock pin      | pin load from the typical view           | 467.7 ps SS, 304.3 ps FF (``make       |
+|                |                                          | clock-check``, release-1.1)            |
 +----------------+------------------------------------------+----------------------------------------+
-| power and IR   | 3 mW                                     | 118.8 mW for the engine in the         |
+| power and IR   | its typical view's power plus 3 mW       | 5.3 mW of the engine's 173.6 mW in the |
 |                |                                          | workload, and the drop of section 6.2  |
-|                |                                          | (release-1.0)                          |
+|                |                                          | (release-1.1)                          |
 +----------------+------------------------------------------+----------------------------------------+
 | layout         | an empty cell in the GDS, and a black    |                                        |
 |                | box in DRC and LVS                       |                                        |
@@ -492,7 +528,7 @@ outputs and the drivers.
 
 ``make handoff`` holds the model against flat timing at seven ports and
 writes the result to ``build/handoff/engine_model_check.txt``. Its run on the
-layout of release 1.0 gave the figures below, in ps. An input's figure is the
+layout of release 1.1 gave the figures below, in ps. An input's figure is the
 setup or hold that it needs around the edge at ``clk``, and an output's the
 latest or earliest arrival after that edge. The flat figure is flat timing as
 signed off in ``func``, with the drivers, 5% OCV and the clock uncertainty.
@@ -501,20 +537,20 @@ The difference is flat minus model.
 =============  ======  ========  =======  =======  ========  =======  =======
 Port           Check   SS model  SS flat  SS diff  FF model  FF flat  FF diff
 =============  ======  ========  =======  =======  ========  =======  =======
-a_data[0]      setup   -83.6     -53.9    +29.8    -122.3    -87.4    +34.9
-a_data[0]      hold    301.6     318.9    +17.3    230.1     241.9    +11.8
-b_data[0]      setup   -178.2    -143.3   +34.8    -156.7    -120.5   +36.2
-b_data[0]      hold    312.6     326.2    +13.6    228.0     238.9    +10.8
-cmd_data[0]    setup   -157.2    -123.8   +33.5    -154.6    -118.8   +35.8
-cmd_data[0]    hold    296.1     309.7    +13.6    225.8     236.6    +10.8
-wr_ready[0]    setup   18.0      52.7     +34.8    -30.5     5.7      +36.2
-wr_ready[0]    hold    335.8     349.3    +13.5    234.5     245.3    +10.8
-rsp_data[0]    late    711.5     752.1    +40.6    411.1     434.2    +23.1
-rsp_data[0]    early   666.2     636.2    -30.0    394.4     376.6    -17.8
-wr_data[0]     late    874.9     923.7    +48.8    511.9     540.1    +28.2
-wr_data[0]     early   684.8     654.0    -30.7    402.9     384.7    -18.1
-a_ready        late    890.6     939.8    +49.2    515.1     543.2    +28.1
-a_ready        early   663.6     633.6    -30.0    398.4     380.3    -18.1
+a_data[0]      setup   -93.8     -63.4    +30.4    -128.7    -93.8    +34.9
+a_data[0]      hold    312.2     328.7    +16.5    236.3     248.2    +11.9
+b_data[0]      setup   -182.5    -147.7   +34.9    -160.7    -124.5   +36.2
+b_data[0]      hold    319.1     332.6    +13.6    231.2     242.0    +10.8
+cmd_data[0]    setup   -160.9    -127.7   +33.3    -157.3    -121.5   +35.8
+cmd_data[0]    hold    300.4     314.0    +13.6    228.8     239.6    +10.8
+wr_ready[0]    setup   9.7       44.4     +34.8    -34.7     1.5      +36.2
+wr_ready[0]    hold    343.2     356.8    +13.5    238.6     249.4    +10.8
+rsp_data[0]    late    713.6     754.3    +40.7    412.4     435.6    +23.2
+rsp_data[0]    early   668.4     638.3    -30.1    395.8     377.9    -17.8
+wr_data[0]     late    876.3     925.1    +48.9    513.1     541.3    +28.2
+wr_data[0]     early   690.8     659.8    -31.0    405.2     386.9    -18.2
+a_ready        late    888.5     937.6    +49.1    516.1     544.3    +28.2
+a_ready        early   660.9     631.1    -29.8    398.5     380.4    -18.1
 =============  ======  ========  =======  =======  ========  =======  =======
 
 The clock uncertainty, the output derate and the drivers account for these
@@ -538,12 +574,12 @@ The release is open on the items below.
 | DRC                | and vias to the cells' pins without extracting devices, and    |
 |                    | the engine's run traces the tiles to their pins only.          |
 |                    | Antennas were not checked. The DRC deck runs on windows that   |
-|                    | sign-off samples, 245 of 1,224 in release-1.0.                 |
+|                    | sign-off samples, 245 of 1,224 in release-1.1.                 |
 +--------------------+----------------------------------------------------------------+
-| size of the top    | The routed top holds 54,406 cells on the layout of run         |
-|                    | release-1.0 (``make final-engine``), against the plan's        |
+| size of the top    | The routed top holds 54,293 cells on the layout of run         |
+|                    | release-1.1 (``make final-engine``), against the plan's        |
 |                    | 17,000, or 22,000 with the bank queues. With 16 tiles of       |
-|                    | 22,003 cells (``make tile-final``) the engine holds 406,454    |
+|                    | 22,003 cells (``make tile-final``) the engine holds 406,341    |
 |                    | cells against the planned 417,000.                             |
 +--------------------+----------------------------------------------------------------+
 | IR drop and power  | estimates, with the tiles and the SRAM counted as their models |

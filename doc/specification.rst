@@ -43,7 +43,7 @@ sign-off configuration.
 
 The cell counts of each level, taps aside, are listed below against the plan
 of the requirements. All of them belong to the release layout of run
-release-1.0 (commit d17ec8a). The synthesis counts are those of the
+release-1.1. The synthesis counts are those of the
 synthesis report, and the others are counts of the placed and routed
 databases.
 
@@ -52,9 +52,9 @@ databases.
 +==================+============+============+============+================+
 | tile, each       | 20,033     | 21,693     | 22,003     | about 25,000   |
 +------------------+------------+------------+------------+----------------+
-| top              | 36,186     | 48,265     | 54,406     | about 17,000   |
+| top              | 36,186     | 48,265     | 54,293     | about 17,000   |
 +------------------+------------+------------+------------+----------------+
-| engine, 16 tiles | 356,714    | 395,353    | 406,454    | about 417,000  |
+| engine, 16 tiles | 356,714    | 395,353    | 406,341    | about 417,000  |
 | and the top      |            |            |            |                |
 +------------------+------------+------------+------------+----------------+
 
@@ -70,9 +70,9 @@ times the 22,000 that the plan reaches with the 5,000 cells of the bank queues
 come close to the planned 17,000. Among them are the 4,864 flops of the bank
 queues (section 7.5) and the feeders' beat buffers of three 512-bit beats a
 stream (section 2.2). Placement adds 12,079 cells, the ports' buffers and the
-buffers of repair, and the clock tree and routing add 6,141 more. The routed
-top holds 7,845 hold buffers, most of them on the operand port registers
-(3,288) and between registers (3,084), and 1,364 clock tree cells, which are
+buffers of repair, and the clock tree and routing add 6,028 more. The routed
+top holds 7,735 hold buffers, most of them on the operand port registers
+(3,277) and between registers (3,075), and 1,364 clock tree cells, which are
 the hand-placed buffers and the L's register tree of section 6.4 (make target
 ``engine-classes``). The earlier layout of run engine-signoff-second routed
 the top at 80,278 cells, and the count fell because the scan chains are now
@@ -81,11 +81,11 @@ takes the kit's delay cells, and repair on global routes no longer buffers
 nets where no limit fails (run record *Top cells by class and hold buffer
 causes*).
 
-The engine thus holds 406,454 cells, 2.5% fewer than the 417,000 of the
+The engine thus holds 406,341 cells, 2.6% fewer than the 417,000 of the
 requirements, because each tile lies 12% below its share. Sign-off's size
 check counts 36,163 cells of the synthesized top, buffers and ties aside,
 against its limit of 51,000, which is one and a half times the 34,000-cell
-setting (run release-1.0).
+setting (run release-1.1).
 
 K is a parameter of the RTL package (``gemm_pkg::K``). Only 2, 4 and 8 are
 supported, so that a 512-bit beat holds whole slices. The first synthesis set
@@ -133,7 +133,8 @@ with the ports in the interface specification, section 1.
 | threshold voltage | SLVT at most 28% of cells at each level and overall, LVT     |
 |                   | open                                                         |
 +-------------------+--------------------------------------------------------------+
-| static IR drop    | at most 3% per rail, the history SRAM counted at 3 mW        |
+| static IR drop    | at most 3% of the 0.7 V TT supply (21 mV) per rail, the      |
+|                   | history SRAM counted at 3 mW                                 |
 +-------------------+--------------------------------------------------------------+
 | throughput        | 64·K MACs a cycle (512 at K = 8) at reduction length 8·K,    |
 |                   | with no array stall                                          |
@@ -377,7 +378,7 @@ low and ``scan_in`` unread. After the clock tree, the chains of both levels
 are stitched again by clock leaf (``flow/common/scan_reorder.tcl``), so that
 consecutive flops share a leaf wherever they can and their shift paths see
 no skew between branches of the tree. Each chain keeps its flops, its ports
-and its length. In the layout of run release-1.0 the top's chains change
+and its length. In the layout of run release-1.1 the top's chains change
 leaf 1,121 times instead of 12,307, and the tile's 95 times instead of 740.
 The interface specification, section 12, gives the chain map and the chain
 lengths. The history SRAM is a macro and is not on a chain. Shift runs at
@@ -730,7 +731,11 @@ registers to 70.9 ps of clock slew at TT, against the limit of 60 ps (run
 engine-signoff-first).
 
 Every measured figure of the tree is listed below with the run that gave it.
-All of them belong to the release layout of run release-1.0. Its arrivals
+Release 1.1 keeps the placement and the clock tree of release 1.0 cell for
+cell, because only the grid above M6 and the SRAM's straps changed before the
+top was routed again. The arrivals, the slew and the clock reports below are
+those of release 1.1, while the tree's cells, the stage estimate, the routed
+wire lengths and the tile's own figures were taken on release 1.0. The arrivals
 were measured by the clock check across both levels (make target
 ``clock-check``) over all 54,872 flops, with the routed tiles' netlists and
 parasitics and the top's own, and each arrival is taken midway between the
@@ -747,28 +752,28 @@ figure was measured on the routed, extracted layout.
 +--------------------------------+--------------------------------+--------+--------------------------+
 | Figure                         | Value                          | Limit  | Run                      |
 +================================+================================+========+==========================+
-| largest insertion, ``clk`` to  | 467.2 ps SS, 304.6 ps FF       | 595 ps | clock check, release-1.0 |
+| largest insertion, ``clk`` to  | 469.3 ps SS, 305.2 ps FF       | 595 ps | clock check, release-1.1 |
 | any flop                       |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| skew across both levels        | 38.6 ps SS, 26.2 ps FF         | 100 ps | clock check, release-1.0 |
+| skew across both levels        | 36.2 ps SS, 23.2 ps FF         | 100 ps | clock check, release-1.1 |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the L's flops, earliest to     | 428.6 to 464.9 ps SS, 278.3 to |        | clock check, release-1.0 |
-| latest                         | 304.6 ps FF                    |        |                          |
+| the L's flops, earliest to     | 433.1 to 466.2 ps SS, 282.0 to |        | clock check, release-1.1 |
+| latest                         | 305.2 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the tiles' flops, earliest to  | 453.0 to 467.2 ps SS, 287.3 to |        | clock check, release-1.0 |
-| latest                         | 300.2 ps FF                    |        |                          |
+| the tiles' flops, earliest to  | 455.7 to 469.3 ps SS, 289.1 to |        | clock check, release-1.1 |
+| latest                         | 301.4 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the 16 tile clock pins,        | 275.6 to 281.1 ps SS, 195.3 to |        | clock check, release-1.0 |
-| earliest to latest             | 199.6 ps FF                    |        |                          |
+| the 16 tile clock pins,        | 278.3 to 283.2 ps SS, 197.1 to |        | clock check, release-1.1 |
+| earliest to latest             | 200.8 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| neighbouring tile clock pins,  | 5.3 ps SS, 4.0 ps FF           | 20 ps  | clock check, release-1.0 |
+| neighbouring tile clock pins,  | 4.8 ps SS, 3.6 ps FF           | 20 ps  | clock check, release-1.1 |
 | largest difference             |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| SRAM clock pin (estimate)      | 462.7 ps SS, 301.1 ps FF       |        | clock check, release-1.0 |
+| SRAM clock pin (estimate)      | 467.7 ps SS, 304.3 ps FF       |        | clock check, release-1.1 |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the L against the tiles, mean  | -17.1 ps SS, -6.2 ps FF        |        | clock report of the      |
+| the L against the tiles, mean  | -15.1 ps SS, -4.7 ps FF        |        | clock report of the      |
 | flop arrival (estimate)        |                                |        | routed layout,           |
-|                                |                                |        | release-1.0              |
+|                                |                                |        | release-1.1              |
 +--------------------------------+--------------------------------+--------+--------------------------+
 | the L against the tiles after  | -5.3 ps SS, +3.4 ps FF         |        | clock report of the      |
 | the clock tree stage           |                                |        | clock tree stage,        |
@@ -784,7 +789,7 @@ figure was measured on the routed, extracted layout.
 |                                | chain to a flop, a clock gate  |        |                          |
 |                                | included.                      |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| clock slew at the top's flops, | 38.5 ps                        | 60 ps  | sign-off, release-1.0    |
+| clock slew at the top's flops, | 38.7 ps                        | 60 ps  | sign-off, release-1.1    |
 | TT                             |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
 | routed wire, port to entry     | 2.4 um                         |        | release-1.0              |
@@ -832,23 +837,29 @@ figure was measured on the routed, extracted layout.
 The top's grid is listed below, with the pitch of each rail. The M7 straps run
 over the whole die at the 5.4-um pitch of the tiles' M6 supply pins and land
 on them. The top's own rows get M1 and M2 rails and M5 and M6 straps as in the
-tile. The M9 straps are the top's supply pins.
+tile. The M9 straps are the top's supply pins, and M8 and M9 carry no signal.
 
 ======  ========  =======  =================
 Layer   Width     Pitch    Share of layer
 ======  ========  =======  =================
 M7      0.544 um  5.4 um   20%
-M8      2 um      10 um    40%
+M8      2 um      6 um     67%
 M9      8 um      50 um    32%
 ======  ========  =======  =================
 
 Each rail is fed at bump points on its M9 straps, 50 um apart in both
-directions, 42 for VDD and 49 for VSS, with the two rails offset by half a
-pitch. The SRAM's supply pins run along M4, and its own M5 and M6 straps
-reach up to the top's M7. The first grid, with M7 straps every 10.8 um and
-1.6-um M8 and M9 straps every 50 um, dropped up to 29.1%, most of it in M8
-between the bumps and the M7 straps (run record *Static drop of the
-engine's grid*). Section 7.7 gives the drop of the present grid.
+directions, 56 for VDD and 49 for VSS, with the two rails offset by half a
+pitch. The bands start 3.14 um from the west edge, so that each rail has
+seven bump columns, the seventh VDD band having room for two straps at the
+east edge. M8 runs at the closest pitch that its 1 um spacing rule allows,
+because it carries the current between the bands.
+
+The SRAM's supply pins run along M4, 96 nm wide and 0.768 um apart. Its own
+M5 straps, 0.216 um wide every 1.35 um, and M6 straps every 2.7 um join every
+pin over its length and reach up to the top's M7. The integration notes
+(section 6) bind the chip to the bump grid's offset in x. Section 7.7 gives
+the drop, and the run record *Static drop at the sustained workload* the
+grids that led here.
 
 ====================
 7. Sizes and margins
@@ -927,10 +938,10 @@ run*).
 The flat timing run of the routed engine times every hop with the tiles' routed
 netlists and parasitics and the top's own. All 48 neighbour pairs of the A,
 reset, B and drain hops meet at SS and FF in both modes, and so do the 12
-pairs of the scan chains. On the layout of release 1.0 the least setup slack
-of a hop is 631.8 ps at SS, on a drain hop to the north, and the least hold
-slack 66.4 ps at FF, on an A hop to the east (run record *Clean sign-off and
-release 1.0*).
+pairs of the scan chains. On the layout of release 1.1 the least setup slack
+of a hop is 632.9 ps at SS, on a drain hop to the north, and the least hold
+slack 66.8 ps at FF, on an A hop to the east (run record *Clean sign-off and
+release 1.1*).
 
 7.4 Clock insertion and skew
 ----------------------------
@@ -1012,33 +1023,35 @@ A stall on one bank therefore slows the array without losing any word.
 -----------------
 
 The static drops of the two levels add, so the 3% per rail is shared between
-them as listed below, at the nominal 0.63 V.
+them as listed below. The percentages are of 0.7 V, the TT supply at which
+sign-off counts power and drop.
 
 +-------+-------+----------+------------------------------------------------+
 | Level | Share | Drop     | Reason                                         |
 +=======+=======+==========+================================================+
-| tile  | 0.5%  | 3.15 mV  | a small local grid under the top's M7 straps   |
+| tile  | 0.5%  | 3.5 mV   | a small local grid under the top's M7 straps   |
 +-------+-------+----------+------------------------------------------------+
-| top   | 2.5%  | 15.75 mV | the M8 and M9 mesh carries the whole engine's  |
-|       |       |          | current from the supply points                 |
+| top   | 2.5%  | 17.5 mV  | the M8 and M9 mesh carries the whole engine's  |
+|       |       |          | current from the bump points                   |
 +-------+-------+----------+------------------------------------------------+
-| total | 3.0%  | 18.9 mV  | the limit per rail                             |
+| total | 3.0%  | 21 mV    | the limit per rail                             |
 +-------+-------+----------+------------------------------------------------+
 
-The routed tile drops 0.17% per rail at sign-off, with 5.81 mW from the
-activity of the tile bench (run record *Whole sign-off of the routed tile*).
+Each level's drop is counted with the activity of a sustained workload. The
+tile's comes from its own bench run ``+test=workload``, whose toggle rates at
+the pins and registers agree with those of tiles (1, 1) and (3, 3) in the
+engine's workload within 2% for every group of signals (``make
+tile-activity``). On the layout of release 1.1 sign-off gives the tile 0.25%
+(1.73 mV) at 9.28 mW, and the top 0.96% on VDD (6.72 mV, at the SRAM's pin)
+and 0.80% on VSS (5.63 mV, at the tiles of the south row) with the engine at
+173.6 mW in its sustained workload, so the top keeps 1.54 points of its share
+(run record *Static drop at the sustained workload*). Release 1.0, with each
+tile counted at the 5.86 mW of a ``+test=tile`` run and a sparser M8, dropped
+2.45% on VDD at the SRAM.
 
-The history SRAM is counted at 3 mW. Its model is typical only, and each
-tile counts by the power of its own sign-off run, so every drop of the top is
-an estimate. On the layout of release 1.0 sign-off's drop check of the top
-gives 2.45% on VDD (17.2 mV) and 1.25% on VSS, with each tile at 5.86 mW and
-118.8 mW for the engine in the sustained workload at TT, so the top meets its
-share with 0.05% to spare. The worst drop lies at the SRAM in the north-west
-corner, farthest from the bumps (run record *Clean sign-off and release
-1.0*). An earlier estimate with every tile at 49.7 mW, the placed tile at TT
-with a toggle rate of 0.2 on every input, dropped 4.26% on VDD (run record
-*Static drop of the engine's grid*), so a tile workload well above that of
-the bench would need wider M7 straps or closer bumps.
+The history SRAM counts with the power of its typical view plus 3 mW, and
+each tile with the power of its own sign-off run, so every drop of the top is
+an estimate.
 
 7.8 K and tile size
 -------------------
@@ -1140,10 +1153,15 @@ as listed below.
 +--------------------------+--------------------------------------------------------------+
 
 The tile has a self-checking bench of its own for fast runs on RTL and
-netlists, with four runs, ``+test=tile`` with seeds 1, 2 and 3 and
-``+test=test_mode``. It puts every operand class on every element of every
-lane, carries infinities through finite steps and sweeps a reset across each
-pair's capture. In every run it checks that the operand pin registers and the
+netlists, with five runs, ``+test=workload``, ``+test=tile`` with seeds 1, 2
+and 3 and ``+test=test_mode``. The run ``+test=workload`` gives the tile what
+tile (1, c) of the array sees in the engine's sustained workload: 48 pairs of
+n = 8 back to back, 16 cycles apart, both blocks interleaved, random finite
+E4M3 operands at full rate, as the engine's workload run uses, and behind the
+tile's own four drain words the eight results of tile rows 2 and 3. It gives
+the tile's activity for power. The ``+test=tile`` runs put every operand
+class on every element of every lane, carry infinities through finite steps
+and sweep a reset across each pair's capture. In every run it checks that the operand pin registers and the
 drain data register hold between the loads that section 5.1 allows. The run
 ``+test=test_mode`` places pairs, holds ``test_mode`` high for 40 cycles with
 noise on the data inputs and every valid bit low, so that these registers must
@@ -1162,13 +1180,16 @@ the design.
 
 Sign-off runs each level's bench on the RTL and on the netlists, with coverage
 and mutants. Its bench, coverage and mutant checks gave the figures below in
-run release-1.0 (commit d17ec8a). Sign-off draws 30 mutants over all modules
-and 20 more in control logic. The limits are sign-off's own.
+the clean run of release 1.1 (``make signoff`` at commit be23cf8). Sign-off
+draws 30 mutants over all modules and 20 more in control logic, at random,
+and the draw may differ from run to run, so each figure is that of the run
+named. The release runs of both levels at the same commit drew the same
+mutants and caught the same counts. The limits are sign-off's own.
 
 +--------------------------------+-----------------+------------------------+--------+
 | Figure                         | ``gemm_tile``   | ``gemm_engine``        | Limit  |
 +================================+=================+========================+========+
-| mutants caught, all modules    | 30 of 30        | 29 of 30               | 85%    |
+| mutants caught, all modules    | 29 of 30        | 29 of 30               | 85%    |
 +--------------------------------+-----------------+------------------------+--------+
 | mutants caught, control logic  | 20 of 20        | 20 of 20               | 70%    |
 +--------------------------------+-----------------+------------------------+--------+
@@ -1183,10 +1204,10 @@ and 20 more in control logic. The limits are sign-off's own.
 The workload run measured its figures over pairs 4 to 44 of its jobs, 640
 cycles in which 640 slices issued.
 
-The engine's mutant run left one survivor, on the test input (SE) of one ICG
-cell. The tile's run drew a mutant of the same kind, which sign-off set aside
-by its rule for changes that act only in scan mode, and drew another in its
-place, which was caught. Both mutants are listed below. Neither changes an
+Each level's draw left one survivor, on the test input (SE) of one ICG cell.
+Release 1.0's draw of the tile had held the same tile mutant and set it aside
+by sign-off's rule for changes that act only in scan mode, while release
+1.1's counted it. Both mutants are listed below. Neither changes an
 output of its level while ``test_mode`` is low, and the tile's changes none
 in either mode, so only the gate check catches them. Each was also put by
 hand into a copy of its level's synthesized netlist, where the gate check
@@ -1197,7 +1218,7 @@ failed the run named below, while the unchanged netlist passed it.
 +=================+============================================+===================================+
 | ``gemm_tile``   | SE of lane (1, 1)'s product-stage gate     | the gate check in every run, here |
 |                 | (``u_p1_gate``) stuck at 1, so the gate is | ``+test=test_mode``: the test     |
-|                 | always open (set aside by sign-off)        | input differs from ``test_mode``  |
+|                 | always open                                | input differs from ``test_mode``  |
 |                 |                                            | and the gate pulses with its      |
 |                 |                                            | enable low                        |
 +-----------------+--------------------------------------------+-----------------------------------+
@@ -1211,9 +1232,9 @@ failed the run named below, while the unchanged netlist passed it.
 ------------------
 
 The project's own scripts cover what the sign-off command does not measure.
-The scan shift, reset, flat timing and clock checks below passed in run
-release-1.0 (make target ``signoff-own`` of ``make signoff``) on the routed
-layouts of both levels. The floorplan and threshold voltage checks run on
+The scan shift, reset, flat timing, clock, bump row and tile activity checks
+below passed in run release-1.1 (make target ``signoff-own`` of ``make
+signoff``) on the routed layouts of both levels. The floorplan and threshold voltage checks run on
 the placed databases in continuous integration (section 8.4).
 
 +------------------------------------+---------------------------------------------------------+
@@ -1240,13 +1261,24 @@ the placed databases in continuous integration (section 8.4).
 | (``tile-vt``, ``engine-vt``)       |                                                         |
 +------------------------------------+---------------------------------------------------------+
 | flat timing (``flat-timing``)      | all 16 tiles with the routed top, met at SS and FF in   |
-|                                    | both modes, setup +16.2 ps at SS and hold +13.9 ps at   |
+|                                    | both modes, setup +16.2 ps at SS and hold +14.0 ps at   |
 |                                    | FF at worst, and every hop between neighbouring tiles   |
 |                                    | met (section 7.3)                                       |
 +------------------------------------+---------------------------------------------------------+
-| clock check (``clock-check``)      | insertion 467.2 ps, skew 38.6 ps and neighbouring clock |
-|                                    | pins 5.3 ps apart at SS, within their limits (section   |
+| clock check (``clock-check``)      | insertion 469.3 ps, skew 36.2 ps and neighbouring clock |
+|                                    | pins 4.8 ps apart at SS, within their limits (section   |
 |                                    | 7.4)                                                    |
++------------------------------------+---------------------------------------------------------+
+| drop at each bump row offset       | the top's static drop at ten row offsets of the bump    |
+| (``engine-drop-offsets``)          | grid along the M9 straps, 5 um apart, within the top's  |
+|                                    | 2.5%, worst 1.45% on VDD (integration notes, section    |
+|                                    | 6.3)                                                    |
++------------------------------------+---------------------------------------------------------+
+| tile activity (``tile-activity``)  | toggle rates of the tile run ``+test=workload`` within  |
+|                                    | 10% of those of tile (1, 1) in the engine's workload    |
+|                                    | for the A hop, B hop, drain, lane and accumulator       |
+|                                    | registers, and of tile (3, 3) for all but the drain;    |
+|                                    | ratios 0.984 to 1.018                                   |
 +------------------------------------+---------------------------------------------------------+
 
 The top's VT share is given in the run record *First placed engine top*
@@ -1285,9 +1317,11 @@ sign-off does not judge. The kit has no antenna rules and no LVS deck, so
 antennas were not checked and LVS traced metal and vias to the cells' pins
 without extracting devices.
 
-The engine is signed off at release 1.0, commit d17ec8a: one clean run of
+The engine is signed off at release 1.1, commit be23cf8: one clean run of
 ``make signoff`` gave SIGNOFF PASS with 28 checks for ``gemm_engine`` and 26
-for ``gemm_tile``, and the project's own checks passed, and the release runs
-of both levels passed as well (run record *Clean sign-off and release 1.0*).
+for ``gemm_tile``, the project's own checks passed, and the release runs of
+both levels at the same commit passed as well (run record *Clean sign-off
+and release 1.1*). Release 1.0 is commit d17ec8a (run record *Clean sign-off and release
+1.0*).
 The DRC deck ran on windows that sign-off draws, and the SRAM, which has no
 layout, is a black box in DRC and LVS.
