@@ -51,3 +51,5 @@ clean-signoff-e89eecb,e89eecb,gemm_tile,signoff,32.2,0.0,14.3,,0,2976.0,22003
 clean-signoff-e89eecb,e89eecb,gemm_engine,signoff,102.5,0.0,13.8,,0,9383.0,54293
 release-runs-6ae2978,6ae2978,gemm_tile,signoff,32.2,0.0,14.3,,0,2976.0,22003
 release-runs-6ae2978,6ae2978,gemm_engine,signoff,102.5,0.0,13.8,,0,9383.0,54293
+release-1.1,be23cf8,gemm_tile,signoff,32.2,0.0,14.3,,0,2976.0,22003
+release-1.1,be23cf8,gemm_engine,signoff,102.5,0.0,13.8,,0,9383.0,54293
