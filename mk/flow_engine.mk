@@ -34,7 +34,7 @@ ENGINE_ENV     := FLOW_VT="$(ENGINE_VT)" FLOW_SDC=$(ENGINE_SDC) THREADS=$(THREAD
                   TILE_VIEWS=$(ENGINE_VIEWS) ENGINE_HOOK=$(ENGINE_PNR_HOOK) \
                   PNR_REPORT_HOOK=$(PNR_REPORT_HOOK)
 
-.PHONY: engine-views synth-engine floorplan-engine place-engine engine-report engine-check early-engine \
+.PHONY: engine-power engine-views synth-engine floorplan-engine place-engine engine-report engine-check early-engine \
         engine-vt engine-figures ci-engine engine-check-routed cts-engine route-engine final-engine \
         gds-engine engine-signoff engine-classes engine-drop engine-drop-offsets
 
@@ -215,6 +215,13 @@ gds-engine: $(ENGINE_FLOW)/final.gds
 
 engine-signoff: $(ENGINE_FLOW)/final.gds
 	signoff run signoff/gemm_engine.toml -j $(THREADS) --out $(ENGINE_DIR)/signoff $(SIGNOFF_FLAGS)
+
+# Sign-off's power of the routed top by unit and kind
+ENGINE_POWER_RUN ?= $(ENGINE_DIR)/signoff
+engine-power:
+	$(PYTHON) scripts/power_breakdown.py --level engine --instances $(ENGINE_POWER_RUN)/power/instances.tsv \
+	  --def $(ENGINE_FLOW)/final.def $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(ENGINE_LEFS))) \
+	  --out $(ENGINE_DIR)/power_breakdown.txt
 
 # ============================================================================
 # Static drop estimate

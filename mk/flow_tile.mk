@@ -23,7 +23,7 @@ TILE_ENV      := FLOW_VT="$(TILE_VT)" FLOW_SDC=$(TILE_SDC) THREADS=$(THREADS) \
                  TILE_OUT=$(TILE_FLOW) TILE_NETLIST=$(TILE_SYNTH)/gemm_tile.v \
                  PNR_REPORT_HOOK=$(PNR_REPORT_HOOK)
 
-.PHONY: FORCE ci-tile tile-synth tile-place tile-report tile-check tile-equiv tile-early \
+.PHONY: tile-power FORCE ci-tile tile-synth tile-place tile-report tile-check tile-equiv tile-early \
         tile-vt tile-k-sweep tile-figures tile-cts tile-route tile-final tile-gds tile-views \
         tile-signoff
 
@@ -179,6 +179,12 @@ tile-views: $(TILE_VIEWS)/gemm_tile_ss.lib
 
 tile-signoff: $(TILE_FLOW)/final.gds
 	signoff run signoff/gemm_tile.toml -j $(THREADS) --out $(TILE_DIR)/signoff $(SIGNOFF_FLAGS)
+
+# Sign-off's power of the routed tile by unit and kind
+TILE_POWER_RUN ?= $(TILE_DIR)/signoff
+tile-power:
+	$(PYTHON) scripts/power_breakdown.py --level tile --instances $(TILE_POWER_RUN)/power/instances.tsv \
+	  --def $(TILE_FLOW)/final.def $(addprefix --lef ,$(TILE_LEFS)) --out $(TILE_DIR)/power_breakdown.txt
 
 # ============================================================================
 # Checks of the placed tile

@@ -17,6 +17,6 @@ signoff: tile-signoff
 
 # Checks that the sign-off command does not make, on the routed netlists,
 # and the tile workload's activity against the engine's tiles
-signoff-own: flat-timing clock-check engine-drop-offsets tile-activity
+signoff-own: flat-timing clock-check engine-drop-offsets tile-activity tile-power engine-power
 	$(MAKE) scan-sim-tile scan-sim-engine xcheck-tile xcheck-engine $(ROUTED_NETLISTS)
-	@echo "signoff-own: flat timing, clock tree, bump rows, tile activity, scan shift and reset checks passed"
+	@echo "signoff-own: flat timing, clock tree, bump rows, tile activity, power breakdown, scan shift and reset checks passed"

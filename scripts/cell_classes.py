@@ -87,6 +87,89 @@ def cell_class(name, master):
     return "synthesis"
 
 
+def hold_paths(components, nets, lef_outputs):
+    driver = {}
+    sinks = collections.defaultdict(list)
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                continue
+            master = components.get(inst, "")
+            bare = re.sub(r"\[\d+\]$", "", pin)
+            if pin in CELL_OUTPUTS or bare in lef_outputs.get(master, ()):
+                driver[net] = (inst, pin)
+            else:
+                sinks[net].append((inst, pin))
+    pin_of = collections.defaultdict(dict)
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst != "PIN":
+                pin_of[inst][pin] = net
+    ports = {net: pin for net, pins in nets.items() for inst, pin in pins if inst == "PIN"}
+
+    def is_hold(inst):
+        return re.match(r"hold\d+$", inst) is not None
+
+    def start_of(net):
+        while True:
+            if net not in driver:
+                port = ports.get(net, "")
+                return "port " + re.sub(r"\[\d+\]$", "", port) if port else "undriven"
+            inst, pin = driver[net]
+            master = components[inst]
+            if is_hold(inst) or master.startswith(("BUF", "INV")):
+                net = pin_of[inst]["A"]
+                continue
+            if master.startswith("gemm_tile"):
+                return "tile pin"
+            if master.startswith("fakeram"):
+                return "SRAM"
+            if master.startswith(SCAN_FLOPS):
+                return "flop"
+            return "logic"
+
+    def ends_of(net, seen):
+        found = set()
+        for inst, pin in sinks.get(net, []):
+            master = components[inst]
+            if is_hold(inst) and inst not in seen:
+                seen.add(inst)
+                found |= ends_of(pin_of[inst]["Y"], seen)
+            elif master.startswith("gemm_tile"):
+                found.add("tile pin")
+            elif master.startswith(SCAN_FLOPS):
+                found.add("scan input" if pin == "SI" else "flop D")
+            elif master.startswith("fakeram"):
+                found.add("SRAM")
+            else:
+                found.add("logic")
+        if net in ports:
+            found.add("output port")
+        return found
+
+    groups = {}
+    for inst in components:
+        if not is_hold(inst):
+            continue
+        start = start_of(pin_of[inst]["A"])
+        ends = ends_of(pin_of[inst]["Y"], {inst})
+        if "scan input" in ends:
+            group = "scan shift"
+        elif start.startswith("port a_data") or start.startswith("port b_data") or \
+                start.startswith("port a_valid") or start.startswith("port b_valid"):
+            group = "operand port registers"
+        elif start.startswith("port"):
+            group = "command and other port registers"
+        elif start == "tile pin" or "tile pin" in ends:
+            group = "tile pins"
+        elif start in ("flop", "logic") and ends <= {"flop D", "logic"}:
+            group = "register to register"
+        else:
+            group = "other"
+        groups[inst] = group
+    return groups
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", action="append", default=[])
@@ -121,85 +204,7 @@ def main():
     # Hold buffers by the path they stand on
     if args.paths:
         components, nets = read_def(args.paths)
-        driver = {}
-        sinks = collections.defaultdict(list)
-        for net, pins in nets.items():
-            for inst, pin in pins:
-                if inst == "PIN":
-                    continue
-                master = components.get(inst, "")
-                bare = re.sub(r"\[\d+\]$", "", pin)
-                if pin in CELL_OUTPUTS or bare in lef_outputs.get(master, ()):
-                    driver[net] = (inst, pin)
-                else:
-                    sinks[net].append((inst, pin))
-        pin_of = collections.defaultdict(dict)
-        for net, pins in nets.items():
-            for inst, pin in pins:
-                if inst != "PIN":
-                    pin_of[inst][pin] = net
-        ports = {net: pin for net, pins in nets.items() for inst, pin in pins if inst == "PIN"}
-
-        def is_hold(inst):
-            return re.match(r"hold\d+$", inst) is not None
-
-        def start_of(net):
-            while True:
-                if net not in driver:
-                    port = ports.get(net, "")
-                    return "port " + re.sub(r"\[\d+\]$", "", port) if port else "undriven"
-                inst, pin = driver[net]
-                master = components[inst]
-                if is_hold(inst) or master.startswith(("BUF", "INV")):
-                    net = pin_of[inst]["A"]
-                    continue
-                if master.startswith("gemm_tile"):
-                    return "tile pin"
-                if master.startswith("fakeram"):
-                    return "SRAM"
-                if master.startswith(SCAN_FLOPS):
-                    return "flop"
-                return "logic"
-
-        def ends_of(net, seen):
-            found = set()
-            for inst, pin in sinks.get(net, []):
-                master = components[inst]
-                if is_hold(inst) and inst not in seen:
-                    seen.add(inst)
-                    found |= ends_of(pin_of[inst]["Y"], seen)
-                elif master.startswith("gemm_tile"):
-                    found.add("tile pin")
-                elif master.startswith(SCAN_FLOPS):
-                    found.add("scan input" if pin == "SI" else "flop D")
-                elif master.startswith("fakeram"):
-                    found.add("SRAM")
-                else:
-                    found.add("logic")
-            if net in ports:
-                found.add("output port")
-            return found
-
-        groups = collections.Counter()
-        for inst in components:
-            if not is_hold(inst):
-                continue
-            start = start_of(pin_of[inst]["A"])
-            ends = ends_of(pin_of[inst]["Y"], {inst})
-            if "scan input" in ends:
-                group = "scan shift"
-            elif start.startswith("port a_data") or start.startswith("port b_data") or \
-                    start.startswith("port a_valid") or start.startswith("port b_valid"):
-                group = "operand port registers"
-            elif start.startswith("port"):
-                group = "command and other port registers"
-            elif start == "tile pin" or "tile pin" in ends:
-                group = "tile pins"
-            elif start in ("flop", "logic") and ends <= {"flop D", "logic"}:
-                group = "register to register"
-            else:
-                group = "other"
-            groups[group] += 1
+        groups = collections.Counter(hold_paths(components, nets, lef_outputs).values())
         total = sum(groups.values())
         lines.append("%-34s %8s" % ("hold buffers by path", "count"))
         for group, count in groups.most_common():
