@@ -33,13 +33,20 @@ $(ACTIVITY_BUILD)/engine/dump: $(ACTIVITY_SOURCES)
 # Runs and comparison
 # ----------------------------------------------------------------------------
 
-# A dump counts only from a run that passed
-tile-activity: $(ACTIVITY_BUILD)/tile/dump $(ACTIVITY_BUILD)/engine/dump
-	$(ACTIVITY_BUILD)/tile/dump $(ACTIVITY_TILE_RUN) +period_ns=$(BENCH_PERIOD) \
-		+dump=$(ACTIVITY_BUILD)/tile/run.vcd > $(ACTIVITY_BUILD)/tile/run.log 2>&1
-	grep -qx 'BENCH PASS' $(ACTIVITY_BUILD)/tile/run.log
-	$(ACTIVITY_BUILD)/engine/dump $(ACTIVITY_ENGINE_RUN) +period_ns=$(BENCH_PERIOD) \
-		+dump=$(ACTIVITY_BUILD)/engine/run.vcd > $(ACTIVITY_BUILD)/engine/run.log 2>&1
-	grep -qx 'BENCH PASS' $(ACTIVITY_BUILD)/engine/run.log
-	$(PYTHON) scripts/tile_activity.py --tile-dump $(ACTIVITY_BUILD)/tile/run.vcd \
-		--engine-dump $(ACTIVITY_BUILD)/engine/run.vcd
+# A dump counts only from a run that passed. The tile's workload dump also
+# prices power in the tile's synthesis and layout.
+ACTIVITY_TILE_VCD   := $(ACTIVITY_BUILD)/tile/run.vcd
+ACTIVITY_ENGINE_VCD := $(ACTIVITY_BUILD)/engine/run.vcd
+
+$(ACTIVITY_TILE_VCD): $(ACTIVITY_BUILD)/tile/dump
+	$< $(ACTIVITY_TILE_RUN) +period_ns=$(BENCH_PERIOD) +dump=$@.part > $(@D)/run.log 2>&1
+	grep -qx 'BENCH PASS' $(@D)/run.log
+	mv $@.part $@
+
+$(ACTIVITY_ENGINE_VCD): $(ACTIVITY_BUILD)/engine/dump
+	$< $(ACTIVITY_ENGINE_RUN) +period_ns=$(BENCH_PERIOD) +dump=$@.part > $(@D)/run.log 2>&1
+	grep -qx 'BENCH PASS' $(@D)/run.log
+	mv $@.part $@
+
+tile-activity: $(ACTIVITY_TILE_VCD) $(ACTIVITY_ENGINE_VCD)
+	$(PYTHON) scripts/tile_activity.py --tile-dump $(ACTIVITY_TILE_VCD) --engine-dump $(ACTIVITY_ENGINE_VCD)

@@ -18,10 +18,16 @@ TILE_TAG_LVT    := L
 TILE_TAG_SLVT   := SL
 TILE_LEFS     := $(foreach vt,$(TILE_VT),$(TILE_KIT)/lef/asap7sc7p5t_28_$(TILE_TAG_$(vt))_1x_220121a.lef)
 
-TILE_COMMON   := flow/common/setup.tcl flow/tile/settings.tcl $(TILE_SDC)
+# The router's hook names the messages that may pass and prices the
+# workload's power from the tile's dump
+TILE_PNR_HOOK ?= tools/hooks/tile_layout.tcl
+TILE_ACTIVITY := $(ACTIVITY_TILE_VCD)
+
+TILE_COMMON   := flow/common/setup.tcl flow/tile/settings.tcl $(TILE_SDC) $(TILE_PNR_HOOK)
 TILE_ENV      := FLOW_VT="$(TILE_VT)" FLOW_SDC=$(TILE_SDC) THREADS=$(THREADS) \
                  TILE_OUT=$(TILE_FLOW) TILE_NETLIST=$(TILE_SYNTH)/gemm_tile.v \
-                 PNR_REPORT_HOOK=$(PNR_REPORT_HOOK)
+                 PNR_REPORT_HOOK=$(PNR_REPORT_HOOK) PNR_TILE_HOOK=$(TILE_PNR_HOOK) \
+                 TILE_ACTIVITY=$(TILE_ACTIVITY)
 
 .PHONY: tile-power FORCE ci-tile tile-synth tile-place tile-report tile-check tile-equiv tile-early \
         tile-vt tile-k-sweep tile-figures tile-cts tile-route tile-final tile-gds tile-views \
@@ -48,12 +54,15 @@ endef
 # Synthesis
 # ============================================================================
 
-$(TILE_SYNTH)/inputs.sha: FORCE
-	$(call tile_stamp,$(TILE_SOURCES) $(TILE_SDC) tools/synth_tile.tcl,$(TILE_VT))
+# Synthesis prices the power of the tile's workload run, so its dump is
+# one of the inputs
+$(TILE_SYNTH)/inputs.sha: $(TILE_ACTIVITY) FORCE
+	$(call tile_stamp,$(TILE_SOURCES) $(TILE_SDC) tools/synth_tile.tcl $(TILE_ACTIVITY),$(TILE_VT))
 
 $(TILE_SYNTH)/gemm_tile.v: $(TILE_SYNTH)/inputs.sha
 	@rm -rf $(TILE_SYNTH)/stages
-	$(call tile_logged,THREADS=$(THREADS) $(SYNTH_TILE) $(TILE_SYNTH) "$(TILE_VT)" $(TILE_SDC) $(TILE_SOURCES),$(TILE_SYNTH)/synth.log)
+	$(call tile_logged,THREADS=$(THREADS) TILE_ACTIVITY=$(TILE_ACTIVITY) $(SYNTH_TILE) $(TILE_SYNTH) "$(TILE_VT)" \
+	  $(TILE_SDC) $(TILE_SOURCES),$(TILE_SYNTH)/synth.log)
 
 tile-synth: $(TILE_SYNTH)/gemm_tile.v
 	@$(PYTHON) scripts/vt_share.py $<
@@ -101,11 +110,9 @@ tile-place: $(TILE_FLOW)/7_place.odb
 # Clock tree and routing
 # ============================================================================
 
-# Stages behind placement time SS and FF in one session, and their hook
-# names the router's messages that may pass.
-TILE_PNR_HOOK   ?= tools/hooks/tile_layout.tcl
+# Stages behind placement time SS and FF in one session
 TILE_LATE       := flow/tile/corners.tcl flow/tile/settings.tcl flow/common/scan_reorder.tcl $(TILE_SDC) $(TILE_PNR_HOOK)
-TILE_LATE_ENV   := $(TILE_ENV) PNR_TILE_HOOK=$(TILE_PNR_HOOK)
+TILE_LATE_ENV   := $(TILE_ENV)
 
 # $(call tile_late_stage,STAGE,SCRIPT,STAGE BEFORE,DATABASE)
 define tile_late_stage
@@ -223,7 +230,7 @@ tile-k-sweep:
 	  dir=$(TILE_DIR)/k$$k; rm -rf $$dir; mkdir -p $$dir/rtl $$dir/synth; \
 	  cp $(TILE_SOURCES) $$dir/rtl/; \
 	  sed -i -E "s/(localparam int K +=) [0-9]+;/\1 $$k;/" $$dir/rtl/gemm_pkg.sv; \
-	  THREADS=$(THREADS) $(SYNTH_TILE) $$dir/synth "$(TILE_VT)" $(TILE_SDC) \
+	  THREADS=$(THREADS) TILE_ACTIVITY= $(SYNTH_TILE) $$dir/synth "$(TILE_VT)" $(TILE_SDC) \
 	    $(addprefix $$dir/rtl/,$(notdir $(TILE_SOURCES))) > $$dir/synth.log 2>&1 || { tail $$dir/synth.log; exit 1; }; \
 	  echo "K = $$k: $$($(PYTHON) scripts/vt_share.py $$dir/synth/gemm_tile.v | head -1)"; \
 	done

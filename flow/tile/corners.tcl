@@ -30,6 +30,17 @@ foreach vt $::env(FLOW_VT) {
 # Cells barred from repair, as in placement
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
+# Hold repair, and only hold repair, may take the kit's delay cells, which
+# the bar on thin cells leaves out. One delay cell holds as long as two
+# buffers, and the hop paths that it pads toggle with the operands.
+set hold_cells [get_lib_cells {*/HB*}]
+
+proc repair_hold {args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_cells
+}
+
 # ============================================================================
 # Stage loading
 # ============================================================================

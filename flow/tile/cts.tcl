@@ -8,6 +8,7 @@ source flow/tile/settings.tcl
 read_db $::env(TILE_OUT)/7_place.odb
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
+layout_power_test
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
@@ -57,11 +58,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Repair at both corners
+# Repair at both corners, then power recovery on paths with slack in hand
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_timing -recover_power 100 -setup_margin $power_setup_margin
+repair_hold -hold_margin $repair_hold_margin
 
 detailed_placement
 check_placement -verbose

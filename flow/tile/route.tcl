@@ -5,6 +5,7 @@
 source flow/tile/corners.tcl
 source flow/tile/settings.tcl
 load_clocked_stage $::env(TILE_OUT)/8_cts.odb
+layout_power_test
 
 set out $::env(TILE_OUT)
 
@@ -14,12 +15,13 @@ set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
 # Global route
 global_route -congestion_report_file $out/9_route.congestion.rpt -verbose
 
-# Repair on global routes
+# Repair on global routes, then power recovery on paths with slack in hand
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_timing -recover_power 100 -setup_margin $power_setup_margin
+repair_hold -hold_margin $repair_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

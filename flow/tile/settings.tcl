@@ -54,3 +54,4 @@ set fill_cells            {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLE
 # Repair behind the tree (ps)
 set repair_setup_margin   0
 set repair_hold_margin    16
+set power_setup_margin    15
