@@ -13,13 +13,14 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 # Placement with the stitched chains
 global_placement -incremental -timing_driven -density $place_density
 
-# Output buffers and electrical repair
-# Inputs get no buffer: each drives its hop register and the lanes of its
-# row, and a buffer in front of them drew 0.2 mW in the workload for no
-# gain in timing. The fanout bound makes repair build a tree on scan_en,
-# which reaches every flop and has no other limit that binds before the
-# tree.
-buffer_ports -outputs
+# Port buffers and electrical repair
+# Each input keeps its buffer. Without it the input's own wire and the
+# lanes' pins hang on the neighbouring tile's output, whose power counts
+# only the load of the port budget, so the tile's report fell by 0.12 mW
+# of which most was charge moved out of sight, not saved. The fanout
+# bound makes repair build a tree on scan_en, which reaches every flop
+# and has no other limit that binds before the tree.
+buffer_ports -inputs -outputs
 set_max_fanout $place_max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
