@@ -28,3 +28,13 @@ proc engine_clock_routing {nets matched layers slack} {
 proc engine_routed_repair {rules hold_margin} {
   repair_routed_timing -hold_margin $hold_margin -skip_antennas -extract_args [list -ext_model_file $rules]
 }
+
+# Power of the sustained workload
+# Repair prices the power of the engine's workload run, from the port
+# activity of its dump. The setting ends with each session.
+proc layout_power_test {} {
+  if {![info exists ::env(ENGINE_ACTIVITY)] || ![file isfile $::env(ENGINE_ACTIVITY)]} {
+    error "engine_layout: ENGINE_ACTIVITY names no workload dump"
+  }
+  set_power_test -input_vcd $::env(ENGINE_ACTIVITY) -scope gemm_activity_dump/bench/dut
+}
