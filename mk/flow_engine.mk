@@ -153,10 +153,13 @@ place-engine: $(ENGINE_FLOW)/7_place.odb
 # more threads where the machine's memory allows.
 ENGINE_LAYOUT_HOOK   ?= tools/hooks/engine_layout.tcl
 ENGINE_ROUTE_THREADS ?= 8
+# Repair there prices the power of the engine's workload run, so its dump
+# is one of their inputs.
+ENGINE_ACTIVITY      := $(ACTIVITY_ENGINE_VCD)
 ENGINE_LATE          := flow/engine/corners.tcl flow/engine/clock_lib.tcl flow/engine/settings.tcl flow/common/scan_reorder.tcl \
-                        $(ENGINE_SDC) $(ENGINE_PNR_HOOK) $(ENGINE_LAYOUT_HOOK)
+                        $(ENGINE_SDC) $(ENGINE_PNR_HOOK) $(ENGINE_LAYOUT_HOOK) $(ENGINE_ACTIVITY)
 ENGINE_LATE_ENV      := $(ENGINE_ENV) ENGINE_LAYOUT_HOOK=$(ENGINE_LAYOUT_HOOK) \
-                        ROUTE_THREADS=$(ENGINE_ROUTE_THREADS)
+                        ROUTE_THREADS=$(ENGINE_ROUTE_THREADS) ENGINE_ACTIVITY=$(ENGINE_ACTIVITY)
 
 # $(call engine_late_stage,STAGE,SCRIPT,STAGE BEFORE,DATABASE)
 define engine_late_stage

@@ -289,9 +289,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Power recovery spends what setup slack the paths have beyond the margin,
+# priced by the workload's power
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
+layout_power_test
+repair_timing -recover_power 100 -setup_margin $power_setup_margin
 repair_hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
 
 detailed_placement

@@ -6,6 +6,7 @@ source flow/engine/corners.tcl
 source flow/engine/settings.tcl
 source flow/engine/clock_lib.tcl
 load_clocked_stage $::env(ENGINE_OUT)/8_cts.odb
+layout_power_test
 
 set out $::env(ENGINE_OUT)
 
@@ -44,6 +45,7 @@ if {[regexp {VIOLATED} $limits]} {
 }
 
 repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -recover_power 100 -setup_margin $power_setup_margin
 repair_hold -hold_margin $route_global_hold_margin -max_buffer_percent $repair_hold_buffers
 detailed_placement
 check_placement -verbose

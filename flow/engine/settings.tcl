@@ -97,6 +97,9 @@ set cts_wire_layer         M5
 set repair_setup_margin    0
 set repair_hold_margin     4
 set repair_hold_buffers    50
+# Setup slack that power recovery leaves on every path (ps): flat timing
+# read the array 16 ps worse than the tile alone at release 1.1
+set power_setup_margin     30
 
 # Routing
 set route_low_layers       M2-M5
