@@ -236,6 +236,7 @@ module gemm_command
   logic [7:0]  packet_error;
   logic        packet_last;
   logic        target_state;
+  logic        header_clk;
 
   assign packet_last  = packet_left == 8'd1;
   assign target_state = packet_target[7:4] == 4'h1;
@@ -251,14 +252,26 @@ module gemm_command
 
   always_ff @(posedge clk) begin
     if (consume && !packet_active) begin
-      packet_opcode <= header_opcode;
       packet_target <= header_index;
-      packet_tag    <= header_tag;
       packet_left   <= header_length;
-      packet_error  <= header_error;
     end else if (consume) begin
       packet_target <= packet_target + 8'd1;
       packet_left   <= packet_left - 8'd1;
+    end
+  end
+
+  gemm_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (consume && !packet_active),
+    .test_mode (test_mode),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (consume && !packet_active) begin
+      packet_opcode <= header_opcode;
+      packet_tag    <= header_tag;
+      packet_error  <= header_error;
     end
   end
 
@@ -356,9 +369,18 @@ module gemm_command
   // Staged configuration
   // ---------------------------------------------------------------------------
 
+  logic config_clk;
+
   assign run_refused = config_steps == 12'd0 || config_pairs == 16'd0;
 
-  always_ff @(posedge clk) begin
+  gemm_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (!rst_n || config_write),
+    .test_mode (test_mode),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       config_format     <= '0;
       config_scale_a    <= '0;

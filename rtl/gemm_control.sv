@@ -161,6 +161,7 @@ module gemm_control
   gemm_history u_history (
     .clk           (clk),
     .rst_n         (engine_rst_n),
+    .test_mode     (test_mode),
     .commit_valid  (commit_valid),
     .commit_tensor (commit_tensor),
     .commit_amax   (commit_amax),

@@ -110,6 +110,7 @@ module gemm_engine
   gemm_issue u_issue (
     .clk           (clk),
     .rst_n         (engine_rst_n),
+    .test_mode     (test_mode),
     .job_valid     (job_valid),
     .job           (job),
     .job_ready     (job_ready),

@@ -5,6 +5,7 @@
 module gemm_history (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        commit_valid,
   input  logic [3:0]  commit_tensor,
@@ -102,6 +103,7 @@ module gemm_history (
   logic [7:0]  issue_initial;
   logic [3:0]  issue_slot;
   logic [4:0]  issue_reads;
+  logic        issue_clk;
 
   logic        can_start;
   logic        start_commit;
@@ -175,20 +177,32 @@ module gemm_history (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      issue_first         <= 1'b1;
-      issue_write         <= start_commit || start_entry;
-      issue_tensor        <= start_tensor;
-      issue_write_address <= start_commit ? {commit_tensor, pointer_source} : request_address;
-      issue_write_data    <= start_commit ? commit_amax : request_data;
-      issue_initial       <= start_commit ? magnitude_key(commit_amax) : 8'd0;
-      issue_slot          <= pointer_source - 4'd1;
-      issue_reads         <= start_reads;
+      issue_first <= 1'b1;
+      issue_slot  <= pointer_source - 4'd1;
+      issue_reads <= start_reads;
     end else if (issue_active) begin
       issue_first <= 1'b0;
       if (!issue_first) begin
         issue_slot  <= issue_slot - 4'd1;
         issue_reads <= issue_reads - 5'd1;
       end
+    end
+  end
+
+  gemm_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (start) begin
+      issue_write         <= start_commit || start_entry;
+      issue_tensor        <= start_tensor;
+      issue_write_address <= start_commit ? {commit_tensor, pointer_source} : request_address;
+      issue_write_data    <= start_commit ? commit_amax : request_data;
+      issue_initial       <= start_commit ? magnitude_key(commit_amax) : 8'd0;
     end
   end
 
@@ -240,6 +254,7 @@ module gemm_history (
   logic [7:0] merge_base;
   logic [7:0] merge_candidate;
   logic [7:0] merged_key;
+  logic       running_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,7 +283,14 @@ module gemm_history (
   assign merge_candidate = read_data_used[1] ? magnitude_key(read_data) : 8'd0;
   assign merged_key      = (merge_candidate > merge_base) ? merge_candidate : merge_base;
 
-  always_ff @(posedge clk) begin
+  gemm_clock_gate u_running_gate (
+    .clk       (clk),
+    .enable    (read_valid[1]),
+    .test_mode (test_mode),
+    .gated_clk (running_clk)
+  );
+
+  always_ff @(posedge running_clk) begin
     if (read_valid[1])
       running_key <= merged_key;
   end
@@ -279,20 +301,19 @@ module gemm_history (
   // State updates
   // ---------------------------------------------------------------------------
 
+  logic key_clk;
+  logic window_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 0; t < TENSORS; t++) begin
         slot_pointer[t] <= 4'd0;
         valid_count[t]  <= 5'd0;
-        window_field[t] <= 4'd15;
-        maximum_key[t]  <= 8'd0;
       end
       stale <= '0;
     end else begin
-      if (read_valid[1] && read_last[1]) begin
-        maximum_key[read_tensor[1]] <= merged_key;
-        stale[read_tensor[1]]       <= 1'b0;
-      end
+      if (read_valid[1] && read_last[1])
+        stale[read_tensor[1]] <= 1'b0;
       if (start)
         stale[start_tensor] <= 1'b1;
       if (state_write)
@@ -306,8 +327,39 @@ module gemm_history (
       if (start_state) begin
         slot_pointer[start_tensor] <= request_data[3:0];
         valid_count[start_tensor]  <= written_count;
-        window_field[start_tensor] <= request_data[19:16];
       end
+    end
+  end
+
+  gemm_clock_gate u_key_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (read_valid[1] && read_last[1])),
+    .test_mode (test_mode),
+    .gated_clk (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TENSORS; t++)
+        maximum_key[t] <= 8'd0;
+    end else if (read_valid[1] && read_last[1]) begin
+      maximum_key[read_tensor[1]] <= merged_key;
+    end
+  end
+
+  gemm_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (!rst_n || start_state),
+    .test_mode (test_mode),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TENSORS; t++)
+        window_field[t] <= 4'd15;
+    end else if (start_state) begin
+      window_field[start_tensor] <= request_data[19:16];
     end
   end
 

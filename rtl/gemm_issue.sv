@@ -7,6 +7,7 @@ module gemm_issue
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   // Started jobs
   input  logic                   job_valid,
@@ -93,10 +94,20 @@ module gemm_issue
       write_ptr <= write_ptr + 3'd1;
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++)
+  for (genvar index = 0; index < 4; index++) begin : g_table
+    logic entry_clk;
+
+    gemm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (table_write && write_ptr[1:0] == 2'(index)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (table_write && (write_ptr[1:0] == 2'(index)))
         table_q[index] <= entry_in;
+    end
   end
 
   always_comb begin

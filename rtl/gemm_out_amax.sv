@@ -7,6 +7,7 @@ module gemm_out_amax
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic [3:0]       peak_valid,
   input  logic [3:0][1:0]  peak_ctx,
@@ -43,7 +44,16 @@ module gemm_out_amax
     assign raise   = peak_valid[column] && (peak_value[column] > current);
 
     for (genvar ctx = 0; ctx < CONTEXTS; ctx++) begin : g_ctx
-      always_ff @(posedge clk) begin
+      logic partial_clk;
+
+      gemm_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (!rst_n || (job_accept && job_done_ctx == ctx) || (raise && peak_ctx[column] == ctx)),
+        .test_mode (test_mode),
+        .gated_clk (partial_clk)
+      );
+
+      always_ff @(posedge partial_clk) begin
         if (!rst_n)
           partial[column][ctx] <= 31'd0;
         else if (job_accept && (job_done_ctx == ctx))
@@ -64,6 +74,7 @@ module gemm_out_amax
   logic [1:0]  merge_ctx_held;
   logic [30:0] low_max;
   logic [30:0] high_max;
+  logic        merge_clk;
 
   assign low_pick  = (partial[1][merge_ctx] > partial[0][merge_ctx]) ? partial[1][merge_ctx] : partial[0][merge_ctx];
   assign high_pick = (partial[3][merge_ctx] > partial[2][merge_ctx]) ? partial[3][merge_ctx] : partial[2][merge_ctx];
@@ -77,7 +88,14 @@ module gemm_out_amax
       merge_valid <= merge_start;
   end
 
-  always_ff @(posedge clk) begin
+  gemm_clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (merge_start),
+    .test_mode (test_mode),
+    .gated_clk (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
     if (merge_start) begin
       merge_ctx_held <= merge_ctx;
       low_max        <= low_pick;
@@ -88,6 +106,8 @@ module gemm_out_amax
   // --------------------------------------------------------------------------
   // Completion report
   // --------------------------------------------------------------------------
+
+  logic report_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -100,7 +120,14 @@ module gemm_out_amax
 
   assign job_done_valid = rst_n && report_valid;
 
-  always_ff @(posedge clk) begin
+  gemm_clock_gate u_report_gate (
+    .clk       (clk),
+    .enable    (merge_valid),
+    .test_mode (test_mode),
+    .gated_clk (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
     if (merge_valid) begin
       job_done_ctx  <= merge_ctx_held;
       job_done_amax <= {1'b0, (high_max > low_max) ? high_max : low_max};

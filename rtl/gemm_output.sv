@@ -265,6 +265,7 @@ module gemm_output
   gemm_out_amax u_amax (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .peak_valid     (peak_valid),
     .peak_ctx       (peak_ctx),
     .peak_value     (peak_value),
