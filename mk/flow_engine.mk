@@ -157,6 +157,7 @@ ENGINE_ROUTE_THREADS ?= 8
 # is one of their inputs.
 ENGINE_ACTIVITY      := $(ACTIVITY_ENGINE_VCD)
 ENGINE_LATE          := flow/engine/corners.tcl flow/engine/clock_lib.tcl flow/engine/settings.tcl flow/common/scan_reorder.tcl \
+                        flow/common/recover_power.tcl \
                         $(ENGINE_SDC) $(ENGINE_PNR_HOOK) $(ENGINE_LAYOUT_HOOK) $(ENGINE_ACTIVITY)
 ENGINE_LATE_ENV      := $(ENGINE_ENV) ENGINE_LAYOUT_HOOK=$(ENGINE_LAYOUT_HOOK) \
                         ROUTE_THREADS=$(ENGINE_ROUTE_THREADS) ENGINE_ACTIVITY=$(ENGINE_ACTIVITY)

@@ -9,7 +9,10 @@ TILE_JSON     := designs/gemm_tile.json
 TILE_SOURCES      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TILE_JSON)"))["files"]))')
 TILE_SDC      := constraints/gemm_tile.sdc
 TILE_VT       ?= RVT LVT
-TILE_SIDE     ?=
+# The outline is frozen with the RTL at 71.28 um. The power-priced
+# synthesis maps to 58.6% of that core, and the rule of 58% would round
+# the side up one step, to 73.44 um.
+TILE_SIDE     ?= 71.28
 
 TILE_KIT       := $(FLOW_HOME)/platforms/asap7
 TILE_TRACKS    := $(TILE_KIT)/openRoad/make_tracks.tcl
@@ -111,7 +114,7 @@ tile-place: $(TILE_FLOW)/7_place.odb
 # ============================================================================
 
 # Stages behind placement time SS and FF in one session
-TILE_LATE       := flow/tile/corners.tcl flow/tile/settings.tcl flow/common/scan_reorder.tcl $(TILE_SDC) $(TILE_PNR_HOOK)
+TILE_LATE       := flow/tile/corners.tcl flow/tile/settings.tcl flow/common/scan_reorder.tcl flow/common/recover_power.tcl $(TILE_SDC) $(TILE_PNR_HOOK)
 TILE_LATE_ENV   := $(TILE_ENV)
 
 # $(call tile_late_stage,STAGE,SCRIPT,STAGE BEFORE,DATABASE)

@@ -11,6 +11,7 @@ set sram_name    fakeram7_256x32
 set_thread_count $::env(THREADS)
 source $::env(ENGINE_HOOK)
 source $::env(ENGINE_LAYOUT_HOOK)
+source flow/common/recover_power.tcl
 
 # Corners
 # Both stay loaded from the clock tree on, so that each repair sees setup

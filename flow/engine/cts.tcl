@@ -295,7 +295,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
 layout_power_test
-repair_timing -recover_power 100 -setup_margin $power_setup_margin
+recover_power $power_setup_margin
 repair_hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
 
 detailed_placement

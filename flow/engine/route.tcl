@@ -45,7 +45,7 @@ if {[regexp {VIOLATED} $limits]} {
 }
 
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -recover_power 100 -setup_margin $power_setup_margin
+recover_power $power_setup_margin
 repair_hold -hold_margin $route_global_hold_margin -max_buffer_percent $repair_hold_buffers
 detailed_placement
 check_placement -verbose

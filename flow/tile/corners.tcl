@@ -8,6 +8,7 @@ set lef_dir      $platform_dir/lef
 
 set_thread_count $::env(THREADS)
 source $::env(PNR_TILE_HOOK)
+source flow/common/recover_power.tcl
 
 # Corners
 # Both corners stay loaded from the clock tree on, so that every repair

@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -recover_power 100 -setup_margin $power_setup_margin
+recover_power $power_setup_margin
 repair_hold -hold_margin $repair_hold_margin
 detailed_placement
 check_placement -verbose
