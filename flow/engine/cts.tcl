@@ -199,6 +199,18 @@ foreach iterm $l_roots {
   $iterm connect [$block findNet clk_l_tap]
 }
 
+# The builder put the L's first branching buffer where its tree came in
+# from the port. It moves beside the chain, or the L's clock can run out
+# to it and back again: 126 um east of the crossing, it came 60 ps late.
+set units [$block getDbUnitsPerMicron]
+foreach iterm $l_roots {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($chain_x * $units - [$master getWidth] / 2.0)}] \
+    [expr {round($middle_channel * $units - [$master getHeight] / 2.0)}]
+  puts [format "cts: %s moved beside the chain" [$inst getName]]
+}
+
 # Legal places for the hand-placed cells, which then stay
 detailed_placement
 foreach inst [clock_cells] {
