@@ -52,8 +52,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Power is priced by the port activity of the tile's workload run, when
 # the flow gives its dump. Clock gates stay those of the RTL wrapper, so
-# none is inferred. The higher effort gave 6% fewer cells and 2.5% less
-# power after layout.
+# none is inferred. A weight of 5 on power drew 0.7% more area, which took
+# the frozen outline to 58.3% starting utilization; at a weight of 2 the
+# netlist holds 57.9% and the routed tile draws less, 8.37 mW against
+# 8.44 mW. The higher effort gave 6% fewer cells after layout.
 set_clock_gating -off
 # An empty TILE_ACTIVITY, as in the sweep of K, builds without the price.
 set power_args {}
@@ -62,7 +64,7 @@ if {![info exists ::env(TILE_ACTIVITY)]} {
 }
 if {$::env(TILE_ACTIVITY) ne ""} {
   read_activity -scope gemm_activity_dump.bench.dut $::env(TILE_ACTIVITY)
-  set power_args {-power 5 -effort high}
+  set power_args {-power 2 -effort high}
 }
 
 synthesize -stages $out_dir/stages {*}$power_args
