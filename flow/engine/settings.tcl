@@ -97,9 +97,9 @@ set cts_wire_layer         M5
 set repair_setup_margin    0
 set repair_hold_margin     4
 set repair_hold_buffers    50
-# Setup slack that power recovery leaves on every path (ps): flat timing
-# read the array 16 ps worse than the tile alone at release 1.1
-set power_setup_margin     30
+# Setup slack that power recovery leaves on every path (ps). At 30 the
+# routed top kept 10 ps on the tiles' drain paths into the dequantizer.
+set power_setup_margin     45
 
 # Routing
 set route_low_layers       M2-M5
