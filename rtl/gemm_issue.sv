@@ -94,8 +94,11 @@ module gemm_issue
       write_ptr <= write_ptr + 3'd1;
   end
 
+  // Each entry is a register of its own block, so that the four gated
+  // clocks never meet on one array.
   for (genvar index = 0; index < 4; index++) begin : g_table
-    logic entry_clk;
+    logic       entry_clk;
+    job_entry_t entry_q;
 
     gemm_clock_gate u_gate (
       .clk       (clk),
@@ -106,8 +109,10 @@ module gemm_issue
 
     always_ff @(posedge entry_clk) begin
       if (table_write && (write_ptr[1:0] == 2'(index)))
-        table_q[index] <= entry_in;
+        entry_q <= entry_in;
     end
+
+    assign table_q[index] = entry_q;
   end
 
   always_comb begin
