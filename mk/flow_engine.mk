@@ -164,7 +164,7 @@ ENGINE_LATE_ENV      := $(ENGINE_ENV) ENGINE_LAYOUT_HOOK=$(ENGINE_LAYOUT_HOOK) \
 
 # $(call engine_late_stage,STAGE,SCRIPT,STAGE BEFORE,DATABASE)
 define engine_late_stage
-$(ENGINE_FLOW)/$(1).sha: FORCE $(ENGINE_FLOW)/$(3).odb
+$(ENGINE_FLOW)/$(1).sha: FORCE $(ENGINE_FLOW)/$(3).odb $(ENGINE_ACTIVITY)
 	$$(call engine_stamp,flow/engine/$(2).tcl $(ENGINE_LATE) $(ENGINE_FLOW)/$(3).sha)
 
 $(ENGINE_FLOW)/$(4).odb: $(ENGINE_FLOW)/$(1).sha
