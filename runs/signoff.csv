@@ -5,19 +5,19 @@ gemm_engine,bench_macs_per_cycle,512
 gemm_engine,bench_stall_cycles,0
 gemm_engine,bench_steady_end_ns,942.5
 gemm_engine,bench_steady_start_ns,142.5
-gemm_engine,cell_area_um2,9312.73
+gemm_engine,cell_area_um2,9262
 gemm_engine,core_area_um2,119453
 gemm_engine,die_area_um2,120201
 gemm_engine,excepted_endpoints,0
 gemm_engine,exceptions,4
-gemm_engine,hold_slack_ns,0.013631
+gemm_engine,hold_slack_ns,0.009831
 gemm_engine,mac_rate_ratio,1
 gemm_engine,period_ns,1.25
-gemm_engine,power_mw,157.02
-gemm_engine,setup_slack_ns,0.010588
+gemm_engine,power_mw,157.034
+gemm_engine,setup_slack_ns,0.022831
 gemm_engine,synth_cells,36181
 gemm_engine,timed_endpoints,73894
-gemm_engine,wire_length_um,458552
+gemm_engine,wire_length_um,474383
 gemm_tile,cell_area_um2,2958.35
 gemm_tile,core_area_um2,4928.04
 gemm_tile,die_area_um2,5080.84
