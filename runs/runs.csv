@@ -53,3 +53,19 @@ release-runs-6ae2978,6ae2978,gemm_tile,signoff,32.2,0.0,14.3,,0,2976.0,22003
 release-runs-6ae2978,6ae2978,gemm_engine,signoff,102.5,0.0,13.8,,0,9383.0,54293
 release-1.1,be23cf8,gemm_tile,signoff,32.2,0.0,14.3,,0,2976.0,22003
 release-1.1,be23cf8,gemm_engine,signoff,102.5,0.0,13.8,,0,9383.0,54293
+power-base-1.1,be23cf8,gemm_tile,final,32.2,0.0,14.3,,0,2976.0,22003
+power-base-1.1,be23cf8,gemm_engine,final,85.2,0.0,14.0,,0,9383.0,54293
+power-t1-no-input-buffers,a61a81b+place,gemm_tile,final,34.0,0.0,14.8,,0,2990.3,22647
+power-t2-tile,3a0b4d2,gemm_tile,final,31.5,0.0,15.9,,0,2983.7,22774
+power-e2-top-recovery,3a0b4d2+engine,gemm_engine,final,15.5,0.0,16.7,,0,9338.0,55071
+power-e3-top-synthesis,3a0b4d2+engine+synth,gemm_engine,final,27.9,0.0,14.6,,0,9616.2,58711
+power-t3-frozen-side,482b27d,gemm_tile,signoff,58.4,0.0,14.7,,0,2980.4,22638
+power-e4-clock-gates,482b27d,gemm_engine,final,7.7,0.0,11.9,,0,9327.1,54799
+power-cts-move-cluster18,3141315+cts,gemm_engine,clock tree,28.4,0.0,8.0,,,,49777
+power-e5-margin30,3141315,gemm_engine,final,10.3,0.0,12.3,,0,9293.9,54294
+power-t4-weight2,3141315+synth,gemm_tile,final,31.6,0.0,15.2,,0,2958.4,22145
+power-e6-working-build,a2808a1,gemm_engine,signoff,10.6,0.0,13.6,,0,9312.7,53184
+clean-signoff-a2808a1,a2808a1,gemm_engine,clock tree,,,,,,,
+routed-setup-margin,7a7ea41+route,gemm_engine,final,25.4,0.0,14.7,,0,9261.9,52240
+release-1.2,7a7ea41,gemm_tile,signoff,43.6,0.0,14.1,,0,2958.4,22145
+release-1.2,7a7ea41,gemm_engine,signoff,22.8,0.0,9.8,,0,9262.0,52240
