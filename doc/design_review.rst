@@ -20,7 +20,7 @@ or the arithmetic specification.
 ===============
 
 The findings of the review of the plan are listed below with their fixes and
-the tests or runs that cover them. Section 4 gives the state of each test and
+the tests or runs that cover them. Section 5 gives the state of each test and
 run.
 
 +--------+-----------------------------+----------+-----------------------------+--------------------------------+
@@ -290,8 +290,60 @@ changed so that a RUN waits for the command holding register.
 |      | shift                        |          |                                    | shift are not checked.       |
 +------+------------------------------+----------+------------------------------------+------------------------------+
 
+==================================
+4. Review of the top's clock gates
+==================================
+
+Release 1.2 gives 28 clock gates to 1,314 of the top's flops that were
+clocked in every cycle of the sustained workload and load once a job or
+less (the specification, section 5.1). The changed plan was reviewed in the
+same way as the architecture, by a reviewer who had no part in it and saw
+only the requirements and the changed plan. The cases that the review
+reported are listed below with the fix, or the reason for none, and the
+test or run that covers them.
+
++------+------------------------------+----------+------------------------------+--------------------------------+
+| ID   | Failing case                 | Severity | Fix, or reason for none      | Covered by                     |
++======+==============================+==========+==============================+================================+
+| LM-1 | The merge, report and job    | serious  | None needed. These registers | four-state reset check of the  |
+|      | table gates have no reset    |          | have no reset in either RTL, | RTL (``make                    |
+|      | term. After a reset in mid   |          | and ``job_accept`` stays low | xcheck-engine-rtl``), engine   |
+|      | job a stale or unknown       |          | after a reset until a merge  | bench ``+test=reset``, and the |
+|      | ``job_done_ctx`` would reach |          | has loaded a new report, so  | equivalence of each changed    |
+|      | the partial maxima's gate    |          | no unloaded value reaches an | module to the old RTL, which   |
+|      | enables at the first         |          | enable. Gates of registers   | fails when a load term is      |
+|      | ``job_accept``.              |          | with a reset take            | left out of an enable (seen    |
+|      |                              |          | ``!rst_n`` into their enable.| with ``!rst_n`` taken out)     |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| LM-2 | The partial maxima's enable  | moderate | The exact enable stays:      | the engine's sign-off at SS    |
+|      | runs through the 31-bit      |          | ``peak_valid`` is high in    | (clock gating checks of every  |
+|      | compare and must settle      |          | most cycles of the workload, | gate) and flat timing          |
+|      | before the gate's own clock  |          | so a coarser enable would    |                                |
+|      | edge, which comes ahead of   |          | save nothing. The layout and |                                |
+|      | its flops' edge.             |          | sign-off time every enable   |                                |
+|      |                              |          | as a gating check at SS.     |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| BU-1 | With an exact enable, a      | moderate | The hold branches stay, so a | sign-off's coverage check      |
+|      | gated register's hold branch |          | register behaves as before   | (99.55% of lines, 99.51% of    |
+|      | is reached only with         |          | while ``test_mode`` holds    | branches, the misses all in    |
+|      | ``test_mode`` high, which    |          | its gate open. Coverage was  | the tile's round stage)        |
+|      | takes branch coverage.       |          | measured, not assumed.       |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| BU-2 | Each new gate adds mutants   | moderate | None in the design. The      | sign-off's mutant check (29 of |
+|      | that no RTL bench can kill,  |          | bar is checked by every      | 30 in the first draw after the |
+|      | such as a test input stuck   |          | sign-off draw, and each      | change)                        |
+|      | at 1, so a draw of 30 may    |          | survivor is listed in the    |                                |
+|      | fall under the bar of 85%.   |          | README.                      |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| BU-3 | The plan's saving of about   | minor    | The saving is measured on    | run record *Power recovery at  |
+|      | 1.5 mW leaves out the new    |          | the routed top by sign-off's | the sustained workload*        |
+|      | gates' own power and counts  |          | power check, net of the      |                                |
+|      | groups that might not be     |          | gates and their enables.     |                                |
+|      | gated.                       |          |                              |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+
 =================
-4. Tests and runs
+5. Tests and runs
 =================
 
 The tests and runs named above are listed below with their state. Run records
@@ -347,6 +399,14 @@ are cited by their titles, and their results are kept in ``runs/``, not here.
 | the top's clock tree and routing               | made (*Engine clock tree, routing and    |
 |                                                | first sign-off*)                         |
 +------------------------------------------------+------------------------------------------+
-| the engine's whole sign-off, with the power    | SIGNOFF PASS at both levels in release   |
-| and static IR drop of the top                  | 1.1 (*Clean sign-off and release 1.1*)   |
+| the engine's whole sign-off, with the power    | SIGNOFF PASS at both levels in releases  |
+| and static IR drop of the top                  | 1.1 and 1.2 (*Clean sign-off and release |
+|                                                | 1.2*)                                    |
++------------------------------------------------+------------------------------------------+
+| equivalence of the gated RTL to the RTL before | proven for each changed module and the   |
+| its clock gates                                | whole top (*Power recovery at the        |
+|                                                | sustained workload*, section 4)          |
++------------------------------------------------+------------------------------------------+
+| *Power recovery at the sustained workload*     | made. The engine draws 157.0 mW against  |
+|                                                | the aim of 156 mW.                       |
 +------------------------------------------------+------------------------------------------+
