@@ -342,6 +342,26 @@ Every percentage of supply in these notes is of 0.7 V, the supply of the TT
 corner at which the power and the static drop are counted. A millivolt
 figure beside it is of the same 0.7 V.
 
+In the sustained workload at R = 8K and TT, release 1.2 of the engine draws
+157.0 mW, or 0.38 pJ per multiply-accumulate, as listed below against
+release 1.1. Each tile counts at the power of its own workload run and the
+history SRAM at its typical view plus 3 mW, so the figures are estimates,
+from the sign-off of each level (runs release-1.2 and release-1.1).
+
++--------------------------------+-------------+-------------+
+| Part                           | Release 1.1 | Release 1.2 |
++================================+=============+=============+
+| 16 tiles                       | 148.4 mW    | 134.0 mW    |
++--------------------------------+-------------+-------------+
+| the top's cells                | 19.9 mW     | 17.8 mW     |
++--------------------------------+-------------+-------------+
+| history SRAM                   | 5.3 mW      | 5.3 mW      |
++--------------------------------+-------------+-------------+
+| engine                         | 173.6 mW    | 157.0 mW    |
++--------------------------------+-------------+-------------+
+
+A chip of 1,024 copies draws about 161 W in the workload on this count.
+
 6.1 Grid and bumps
 ------------------
 
@@ -387,20 +407,21 @@ as listed below with the measured figures.
 +-------+-------+----------+-----------------------------------+------------------------------+
 | Level | Share | Limit    | Measured                          | Run                          |
 +=======+=======+==========+===================================+==============================+
-| tile  | 0.5%  | 3.5 mV   | 0.25% (1.73 mV), worst rail       | release-1.1, the tile's      |
+| tile  | 0.5%  | 3.5 mV   | 0.19% (1.34 mV), worst rail       | release-1.2, the tile's      |
 |       |       |          |                                   | sign-off                     |
 +-------+-------+----------+-----------------------------------+------------------------------+
-| top   | 2.5%  | 17.5 mV  | 0.96% VDD (6.72 mV), 0.80% VSS    | release-1.1, the engine's    |
-|       |       |          | (5.63 mV), estimate               | sign-off                     |
+| top   | 2.5%  | 17.5 mV  | 0.92% VDD (6.44 mV), 0.73% VSS    | release-1.2, the engine's    |
+|       |       |          | (5.09 mV), estimate               | sign-off                     |
 +-------+-------+----------+-----------------------------------+------------------------------+
 | total | 3.0%  | 21 mV    |                                   |                              |
 +-------+-------+----------+-----------------------------------+------------------------------+
 
-Both figures were measured by sign-off in run release-1.1 at TT. The top's
+Both figures were measured by sign-off in run release-1.2 at TT. The top's
 figure was taken with the activity of the engine's sustained workload, at
-which the engine drew 173.6 mW, and it is an estimate, because the
+which the engine drew 157.0 mW (173.6 mW in release 1.1, whose drop was
+0.96% on VDD and 0.80% on VSS), and it is an estimate, because the
 tiles and the SRAM count as their models state. Each tile counts with the
-9.28 mW of the tile's own sustained run (``+test=workload`` of the
+8.37 mW of the tile's own sustained run (``+test=workload`` of the
 tile bench, whose toggle rates agree with those of the engine's tiles
 within 2%, ``make tile-activity``), and the SRAM with the power of its
 typical view plus 3 mW. The tile's figure was taken with the activity of
@@ -427,8 +448,9 @@ In y a copy may stand at any offset, because a row offset only moves the
 bump points along the M9 straps. ``make engine-drop-offsets`` counts the
 top's drop with the router's own analysis at ten row offsets over one pitch,
 5 um apart, on the routed layout with the powers of the engine's sign-off
-run, and fails when any offset exceeds the top's 2.5%. In run release-1.1
-the worst offset gave 1.45% on VDD, 5 um north of the nominal one, where the
+run, and fails when any offset exceeds the top's 2.5%. In run release-1.2
+the worst offset gave 1.37% on VDD (1.45% in release 1.1), 5 um north of the
+nominal one, where the
 eighth VDD row no longer fits on the straps. Sign-off counts the nominal
 offset of section 6.1.
 
@@ -453,9 +475,9 @@ estimate.
 | clock pin      | pin load from the typical view           | 467.7 ps SS, 304.3 ps FF (``make       |
 |                |                                          | clock-check``, release-1.1)            |
 +----------------+------------------------------------------+----------------------------------------+
-| power and IR   | its typical view's power plus 3 mW       | 5.3 mW of the engine's 173.6 mW in the |
+| power and IR   | its typical view's power plus 3 mW       | 5.3 mW of the engine's 157.0 mW in the |
 |                |                                          | workload, and the drop of section 6.2  |
-|                |                                          | (release-1.1)                          |
+|                |                                          | (release-1.2)                          |
 +----------------+------------------------------------------+----------------------------------------+
 | layout         | an empty cell in the GDS, and a black    |                                        |
 |                | box in DRC and LVS                       |                                        |

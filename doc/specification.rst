@@ -43,36 +43,36 @@ sign-off configuration.
 
 The cell counts of each level, taps aside, are listed below against the plan
 of the requirements. All of them belong to the release layout of run
-release-1.1. The synthesis counts are those of the
+release-1.2. The synthesis counts are those of the
 synthesis report, and the others are counts of the placed and routed
 databases.
 
 +------------------+------------+------------+------------+----------------+
 | Level            | Synthesis  | Placement  | Routing    | Plan           |
 +==================+============+============+============+================+
-| tile, each       | 20,033     | 21,693     | 22,003     | about 25,000   |
+| tile, each       | 20,288     | 21,966     | 22,145     | about 25,000   |
 +------------------+------------+------------+------------+----------------+
-| top              | 36,186     | 48,265     | 54,293     | about 17,000   |
+| top              | 36,198     | 48,541     | 52,240     | about 17,000   |
 +------------------+------------+------------+------------+----------------+
-| engine, 16 tiles | 356,714    | 395,353    | 406,341    | about 417,000  |
+| engine, 16 tiles | 360,806    | 399,997    | 406,560    | about 417,000  |
 | and the top      |            |            |            |                |
 +------------------+------------+------------+------------+----------------+
 
 The tile has 2,460 flops, and its routed outline is 71.28 x 71.28 um
 (section 6.2). It lies 12% below its planned 25,000 cells, because K = 8 is
-the value whose count lies nearest (section 7.8). Layout adds 1,970 cells to
-it: port buffers and repair in placement, then the clock tree's 104 buffers
+the value whose count lies nearest (section 7.8). Layout adds 1,857 cells to
+it: port buffers and repair in placement, then the clock tree's 117 cells
 and hold buffers.
 
-The routed top holds 3.2 times the 17,000 cells of the requirements, and 2.5
+The routed top holds 3.1 times the 17,000 cells of the requirements, and 2.4
 times the 22,000 that the plan reaches with the 5,000 cells of the bank queues
-(section 7.5). Of its 36,186 synthesized cells, 15,512 are flops, which alone
+(section 7.5). Of its 36,198 synthesized cells, 15,512 are flops, which alone
 come close to the planned 17,000. Among them are the 4,864 flops of the bank
 queues (section 7.5) and the feeders' beat buffers of three 512-bit beats a
-stream (section 2.2). Placement adds 12,079 cells, the ports' buffers and the
-buffers of repair, and the clock tree and routing add 6,028 more. The routed
-top holds 7,735 hold buffers, most of them on the operand port registers
-(3,277) and between registers (3,075), and 1,364 clock tree cells, which are
+stream (section 2.2). Placement adds 12,343 cells, the ports' buffers and the
+buffers of repair, and the clock tree and routing add 3,699 more. The routed
+top holds 5,128 hold buffers, most of them on the operand port registers
+(3,178) and between registers (1,019), and 1,005 clock tree cells, which are
 the hand-placed buffers and the L's register tree of section 6.4 (make target
 ``engine-classes``). The earlier layout of run engine-signoff-second routed
 the top at 80,278 cells, and the count fell because the scan chains are now
@@ -81,11 +81,11 @@ takes the kit's delay cells, and repair on global routes no longer buffers
 nets where no limit fails (run record *Top cells by class and hold buffer
 causes*).
 
-The engine thus holds 406,341 cells, 2.6% fewer than the 417,000 of the
-requirements, because each tile lies 12% below its share. Sign-off's size
-check counts 36,163 cells of the synthesized top, buffers and ties aside,
+The engine thus holds 406,560 cells, 2.5% fewer than the 417,000 of the
+requirements, because each tile lies 11% below its share. Sign-off's size
+check counts 36,175 cells of the synthesized top, buffers and ties aside,
 against its limit of 51,000, which is one and a half times the 34,000-cell
-setting (run release-1.1).
+setting (run release-1.2).
 
 K is a parameter of the RTL package (``gemm_pkg::K``). Only 2, 4 and 8 are
 supported, so that a 512-bit beat holds whole slices. The first synthesis set
@@ -330,7 +330,15 @@ every rule of order.
 The whole engine runs on ``clk``. Clock gates are instances of the wrapper
 ``gemm_clock_gate`` around the kit's ICG cell, with the test enable on
 ``test_mode``, so every gate is open in the ``shift`` mode. A tile has 26 clock
-gates (operand pin registers, drain data and six in each lane).
+gates (operand pin registers, drain data and six in each lane). The top has
+125. Of these, 97 clock the beat buffer entries, the output queue entries,
+the transpose rows, the output slots, the response queue entries and the job
+contexts. The other 28 clock the registers that load once a job or less in
+the sustained workload: the partial maxima and the merge and report
+registers of the amax unit, the job table entries, the history unit's issue,
+running, maximum and window registers, and the command unit's packet header
+and staged configuration. Each of these gates is enabled by its registers'
+own load condition, with the reset where the registers have one.
 
 A gated register loads at a rising edge of ``clk`` only when its gate's enable
 was high before that edge, or at every edge while ``test_mode`` is high, which
@@ -378,8 +386,8 @@ low and ``scan_in`` unread. After the clock tree, the chains of both levels
 are stitched again by clock leaf (``flow/common/scan_reorder.tcl``), so that
 consecutive flops share a leaf wherever they can and their shift paths see
 no skew between branches of the tree. Each chain keeps its flops, its ports
-and its length. In the layout of run release-1.1 the top's chains change
-leaf 1,121 times instead of 12,307, and the tile's 95 times instead of 740.
+and its length. In the layout of run release-1.2 the top's chains change
+leaf 839 times instead of 12,490.
 The interface specification, section 12, gives the chain map and the chain
 lengths. The history SRAM is a macro and is not on a chain. Shift runs at
 100 MHz in the ``shift`` mode.
@@ -687,7 +695,7 @@ listed below.
 +---------+------------------+---------------+--------------------------------+-------------------------+
 | 4 to 14 | register tree    | BUFx4 to      | root and first levels at       | the L's 15,512 flops,   |
 |         |                  | BUFx24, and   | crossings of the array, lower  | M4 to M7                |
-|         |                  | the 97 clock  | levels in the arms among their |                         |
+|         |                  | the 125 clock | levels in the arms among their |                         |
 |         |                  | gates         | flops                          |                         |
 +---------+------------------+---------------+--------------------------------+-------------------------+
 |         | SRAM buffer      | BUFx4         | beside the register tree's     | the SRAM's ``clk`` pin, |
@@ -700,12 +708,16 @@ as one clock from the port and before the H-tree exists, so that the branches
 behind the clock gates are balanced against the free ones. Its skew bound is
 40 ps and its slew aim 60 ps. The repeaters by which it first reaches across
 the array from the port are then removed, and the buffer at which it first
-branches is hung on the delay chain. Built gate by gate instead, the gated
+branches is moved beside the delay chain's last buffer and hung on it. The
+builder puts that buffer where its tree came in from the port, which can
+lie far from the chain: one layout had it 126 um east of the middle
+crossing, and the L's clock ran out to it and back, 85 ps after the tiles'
+(run record *Power recovery at the sustained workload*). Built gate by gate instead, the gated
 branches were balanced against nothing, and the beat buffers' registers were
 clocked about 320 ps after the free ones (run record *Engine clock tree,
 routing and first sign-off*). The tree builder may copy a clock gate so that
 the copies stand beside their flops, but it made no copy in the present
-layout. Each of the top's 97 clock gates stands once, so a gate of a beat
+layout. Each of the top's 125 clock gates stands once, so a gate of a beat
 buffer drives the 512 flops of its beat along a whole arm through a subtree of
 its own.
 
@@ -752,28 +764,28 @@ figure was measured on the routed, extracted layout.
 +--------------------------------+--------------------------------+--------+--------------------------+
 | Figure                         | Value                          | Limit  | Run                      |
 +================================+================================+========+==========================+
-| largest insertion, ``clk`` to  | 469.3 ps SS, 305.2 ps FF       | 595 ps | clock check, release-1.1 |
+| largest insertion, ``clk`` to  | 478.1 ps SS, 313.9 ps FF       | 595 ps | clock check, release-1.2 |
 | any flop                       |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| skew across both levels        | 36.2 ps SS, 23.2 ps FF         | 100 ps | clock check, release-1.1 |
+| skew across both levels        | 53.6 ps SS, 37.7 ps FF         | 100 ps | clock check, release-1.2 |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the L's flops, earliest to     | 433.1 to 466.2 ps SS, 282.0 to |        | clock check, release-1.1 |
-| latest                         | 305.2 ps FF                    |        |                          |
+| the L's flops, earliest to     | 424.5 to 474.3 ps SS, 276.2 to |        | clock check, release-1.2 |
+| latest                         | 313.9 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the tiles' flops, earliest to  | 455.7 to 469.3 ps SS, 289.1 to |        | clock check, release-1.1 |
-| latest                         | 301.4 ps FF                    |        |                          |
+| the tiles' flops, earliest to  | 460.3 to 478.1 ps SS, 290.7 to |        | clock check, release-1.2 |
+| latest                         | 307.6 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the 16 tile clock pins,        | 278.3 to 283.2 ps SS, 197.1 to |        | clock check, release-1.1 |
-| earliest to latest             | 200.8 ps FF                    |        |                          |
+| the 16 tile clock pins,        | 280.8 to 285.2 ps SS, 199.0 to |        | clock check, release-1.2 |
+| earliest to latest             | 203.0 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| neighbouring tile clock pins,  | 4.8 ps SS, 3.6 ps FF           | 20 ps  | clock check, release-1.1 |
+| neighbouring tile clock pins,  | 4.3 ps SS, 3.9 ps FF           | 20 ps  | clock check, release-1.2 |
 | largest difference             |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| SRAM clock pin (estimate)      | 467.7 ps SS, 304.3 ps FF       |        | clock check, release-1.1 |
+| SRAM clock pin (estimate)      | 491.7 ps SS, 322.5 ps FF       |        | clock check, release-1.2 |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the L against the tiles, mean  | -15.1 ps SS, -4.7 ps FF        |        | clock report of the      |
+| the L against the tiles, mean  | -19.7 ps SS, -5.2 ps FF        |        | clock report of the      |
 | flop arrival (estimate)        |                                |        | routed layout,           |
-|                                |                                |        | release-1.1              |
+|                                |                                |        | release-1.2              |
 +--------------------------------+--------------------------------+--------+--------------------------+
 | the L against the tiles after  | -5.3 ps SS, +3.4 ps FF         |        | clock report of the      |
 | the clock tree stage           |                                |        | clock tree stage,        |
@@ -781,13 +793,12 @@ figure was measured on the routed, extracted layout.
 +--------------------------------+--------------------------------+--------+--------------------------+
 | delay chain of the L           | its head buffer alone          |        | release-1.0              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| register tree of the L         | 1,326 buffers, which are the   |        | release-1.0              |
-|                                | 1,328 built in 13 levels less  |        |                          |
-|                                | the 2 repeaters from the port, |        |                          |
-|                                | and the 97 clock gates, none   |        |                          |
-|                                | copied. 7 to 11 cells from the |        |                          |
-|                                | chain to a flop, a clock gate  |        |                          |
-|                                | included.                      |        |                          |
+| register tree of the L         | 967 buffers, which are the 971 |        | release-1.2              |
+|                                | built in 12 levels less        |        |                          |
+|                                | the 4 repeaters from the port, |        |                          |
+|                                | and the 125 clock gates, none  |        |                          |
+|                                | copied (release 1.0: 1,326     |        |                          |
+|                                | buffers and 97 gates).         |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
 | clock slew at the top's flops, | 38.7 ps                        | 60 ps  | sign-off, release-1.1    |
 | TT                             |                                |        |                          |
@@ -938,10 +949,10 @@ run*).
 The flat timing run of the routed engine times every hop with the tiles' routed
 netlists and parasitics and the top's own. All 48 neighbour pairs of the A,
 reset, B and drain hops meet at SS and FF in both modes, and so do the 12
-pairs of the scan chains. On the layout of release 1.1 the least setup slack
-of a hop is 632.9 ps at SS, on a drain hop to the north, and the least hold
-slack 66.8 ps at FF, on an A hop to the east (run record *Clean sign-off and
-release 1.1*).
+pairs of the scan chains. On the layout of release 1.2 the least setup slack
+of a hop is 523.8 ps at SS, on an A hop to the east, and the least hold
+slack 78.7 ps at FF, on a drain hop to the north (run record *Clean sign-off
+and release 1.2*).
 
 7.4 Clock insertion and skew
 ----------------------------
@@ -1041,13 +1052,34 @@ Each level's drop is counted with the activity of a sustained workload. The
 tile's comes from its own bench run ``+test=workload``, whose toggle rates at
 the pins and registers agree with those of tiles (1, 1) and (3, 3) in the
 engine's workload within 2% for every group of signals (``make
-tile-activity``). On the layout of release 1.1 sign-off gives the tile 0.25%
-(1.73 mV) at 9.28 mW, and the top 0.96% on VDD (6.72 mV, at the SRAM's pin)
-and 0.80% on VSS (5.63 mV, at the tiles of the south row) with the engine at
-173.6 mW in its sustained workload, so the top keeps 1.54 points of its share
-(run record *Static drop at the sustained workload*). Release 1.0, with each
-tile counted at the 5.86 mW of a ``+test=tile`` run and a sparser M8, dropped
-2.45% on VDD at the SRAM.
+tile-activity``). On the layout of release 1.2 sign-off gives the tile 0.19%
+(1.34 mV) at 8.37 mW, and the top 0.92% on VDD (6.44 mV, at the SRAM's pin)
+and 0.73% on VSS (5.09 mV, at a tile of the south row) with the engine at
+157.0 mW in its sustained workload, so the top keeps 1.58 points of its
+share. Release 1.1 dropped 0.25% in the tile and 0.96% on VDD at the top,
+with the engine at 173.6 mW (run record *Static drop at the sustained
+workload*). Release 1.0, with each tile counted at the 5.86 mW of a
+``+test=tile`` run and a sparser M8, dropped 2.45% on VDD at the SRAM.
+
+The power of the sustained workload at TT is listed below for both
+releases. The energy is the engine's power over 512 multiply-accumulates a
+cycle at 800 MHz (run record *Power recovery at the sustained workload*).
+
++--------------------------------+-------------+-------------+
+| Part                           | Release 1.1 | Release 1.2 |
++================================+=============+=============+
+| one tile, its workload run     | 9.28 mW     | 8.37 mW     |
++--------------------------------+-------------+-------------+
+| 16 tiles                       | 148.4 mW    | 134.0 mW    |
++--------------------------------+-------------+-------------+
+| the top's cells                | 19.9 mW     | 17.8 mW     |
++--------------------------------+-------------+-------------+
+| history SRAM                   | 5.3 mW      | 5.3 mW      |
++--------------------------------+-------------+-------------+
+| engine                         | 173.6 mW    | 157.0 mW    |
++--------------------------------+-------------+-------------+
+| energy per multiply-accumulate | 0.42 pJ     | 0.38 pJ     |
++--------------------------------+-------------+-------------+
 
 The history SRAM counts with the power of its typical view plus 3 mW, and
 each tile with the power of its own sign-off run, so every drop of the top is
@@ -1180,20 +1212,20 @@ the design.
 
 Sign-off runs each level's bench on the RTL and on the netlists, with coverage
 and mutants. Its bench, coverage and mutant checks gave the figures below in
-the clean run of release 1.1 (``make signoff`` at commit be23cf8). Sign-off
-draws 30 mutants over all modules and 20 more in control logic, at random,
-and the draw may differ from run to run, so each figure is that of the run
-named. The release runs of both levels at the same commit drew the same
-mutants and caught the same counts. The limits are sign-off's own.
+the clean run of release 1.2 (``make signoff`` at commit 7a7ea41, whose
+figures commit d5c1e90 records). Sign-off draws 30 mutants over all modules
+and 20 more in control logic, at random, and the draw may differ from run to
+run, so each figure is that of the run named. The limits are sign-off's
+own.
 
 +--------------------------------+-----------------+------------------------+--------+
 | Figure                         | ``gemm_tile``   | ``gemm_engine``        | Limit  |
 +================================+=================+========================+========+
 | mutants caught, all modules    | 29 of 30        | 29 of 30               | 85%    |
 +--------------------------------+-----------------+------------------------+--------+
-| mutants caught, control logic  | 20 of 20        | 20 of 20               | 70%    |
+| mutants caught, control logic  | 20 of 20        | 18 of 20               | 70%    |
 +--------------------------------+-----------------+------------------------+--------+
-| RTL lines covered              | 97.4%           | 99.5%                  | 90%    |
+| RTL lines covered              | 97.4%           | 99.6%                  | 90%    |
 +--------------------------------+-----------------+------------------------+--------+
 | RTL branches covered           | 96.0%           | 99.5%                  | 90%    |
 +--------------------------------+-----------------+------------------------+--------+
@@ -1204,10 +1236,10 @@ mutants and caught the same counts. The limits are sign-off's own.
 The workload run measured its figures over pairs 4 to 44 of its jobs, 640
 cycles in which 640 slices issued.
 
-Each level's draw left one survivor, on the test input (SE) of one ICG cell.
-Release 1.0's draw of the tile had held the same tile mutant and set it aside
-by sign-off's rule for changes that act only in scan mode, while release
-1.1's counted it. Both mutants are listed below. Neither changes an
+Each level's draw over all modules left one survivor, on the test input
+(SE) of one ICG cell, the same two as in release 1.1. Release 1.0's draw of
+the tile had held the same tile mutant and set it aside by sign-off's rule
+for changes that act only in scan mode. Both mutants are listed below. Neither changes an
 output of its level while ``test_mode`` is low, and the tile's changes none
 in either mode, so only the gate check catches them. Each was also put by
 hand into a copy of its level's synthesized netlist, where the gate check
@@ -1228,12 +1260,21 @@ failed the run named below, while the unchanged netlist passed it.
 |                 |                                            | is high                           |
 +-----------------+--------------------------------------------+-----------------------------------+
 
+The engine's draw in control logic left two more survivors. One ties the
+job table's write select inside a gated entry to 1, which the entry's own
+gate already holds to the same condition, so no run can tell it apart while
+``test_mode`` is low. The other ties ``job_done_ready`` to 1 in the amax
+unit's ``job_accept``, which clears a context's partial maxima while its
+report waits. By reasoning, not by proof, it is equivalent as long as a
+context is not reused before its report is taken. The benches were locked
+for release 1.2, so neither has a test of its own.
+
 8.3 Project checks
 ------------------
 
 The project's own scripts cover what the sign-off command does not measure.
 The scan shift, reset, flat timing, clock, bump row and tile activity checks
-below passed in run release-1.1 (make target ``signoff-own`` of ``make
+below passed in run release-1.2 (make target ``signoff-own`` of ``make
 signoff``) on the routed layouts of both levels. The floorplan and threshold voltage checks run on
 the placed databases in continuous integration (section 8.4).
 
@@ -1261,17 +1302,17 @@ the placed databases in continuous integration (section 8.4).
 | (``tile-vt``, ``engine-vt``)       |                                                         |
 +------------------------------------+---------------------------------------------------------+
 | flat timing (``flat-timing``)      | all 16 tiles with the routed top, met at SS and FF in   |
-|                                    | both modes, setup +16.2 ps at SS and hold +14.0 ps at   |
+|                                    | both modes, setup +11.7 ps at SS and hold +14.7 ps at   |
 |                                    | FF at worst, and every hop between neighbouring tiles   |
 |                                    | met (section 7.3)                                       |
 +------------------------------------+---------------------------------------------------------+
-| clock check (``clock-check``)      | insertion 469.3 ps, skew 36.2 ps and neighbouring clock |
-|                                    | pins 4.8 ps apart at SS, within their limits (section   |
+| clock check (``clock-check``)      | insertion 478.1 ps, skew 53.6 ps and neighbouring clock |
+|                                    | pins 4.3 ps apart at SS, within their limits (section   |
 |                                    | 7.4)                                                    |
 +------------------------------------+---------------------------------------------------------+
 | drop at each bump row offset       | the top's static drop at ten row offsets of the bump    |
 | (``engine-drop-offsets``)          | grid along the M9 straps, 5 um apart, within the top's  |
-|                                    | 2.5%, worst 1.45% on VDD (integration notes, section    |
+|                                    | 2.5%, worst 1.37% on VDD (integration notes, section    |
 |                                    | 6.3)                                                    |
 +------------------------------------+---------------------------------------------------------+
 | tile activity (``tile-activity``)  | toggle rates of the tile run ``+test=workload`` within  |
@@ -1317,11 +1358,11 @@ sign-off does not judge. The kit has no antenna rules and no LVS deck, so
 antennas were not checked and LVS traced metal and vias to the cells' pins
 without extracting devices.
 
-The engine is signed off at release 1.1, commit be23cf8: one clean run of
+The engine is signed off at release 1.2, commit d5c1e90: one clean run of
 ``make signoff`` gave SIGNOFF PASS with 28 checks for ``gemm_engine`` and 26
 for ``gemm_tile``, the project's own checks passed, and the release runs of
-both levels at the same commit passed as well (run record *Clean sign-off
-and release 1.1*). Release 1.0 is commit d17ec8a (run record *Clean sign-off and release
+both levels passed as well (run record *Clean sign-off and release 1.2*).
+Release 1.1 is commit be23cf8, and release 1.0 is commit d17ec8a (run record *Clean sign-off and release
 1.0*).
 The DRC deck ran on windows that sign-off draws, and the SRAM, which has no
 layout, is a black box in DRC and LVS.
