@@ -1212,8 +1212,8 @@ the design.
 
 Sign-off runs each level's bench on the RTL and on the netlists, with coverage
 and mutants. Its bench, coverage and mutant checks gave the figures below in
-the clean run of release 1.2 (``make signoff`` at commit 7a7ea41, whose
-figures commit d5c1e90 records). Sign-off draws 30 mutants over all modules
+the clean run of release 1.2 (``make signoff`` from a fresh clone of commit
+a75c2a4; the earlier clean run of commit 7a7ea41 drew the same). Sign-off draws 30 mutants over all modules
 and 20 more in control logic, at random, and the draw may differ from run to
 run, so each figure is that of the run named. The limits are sign-off's
 own.
@@ -1358,10 +1358,11 @@ sign-off does not judge. The kit has no antenna rules and no LVS deck, so
 antennas were not checked and LVS traced metal and vias to the cells' pins
 without extracting devices.
 
-The engine is signed off at release 1.2, commit d5c1e90: one clean run of
-``make signoff`` gave SIGNOFF PASS with 28 checks for ``gemm_engine`` and 26
-for ``gemm_tile``, the project's own checks passed, and the release runs of
-both levels passed as well (run record *Clean sign-off and release 1.2*).
+The engine is signed off at release 1.2, commit a75c2a4: one clean run of
+``make signoff`` from a fresh clone of that commit gave SIGNOFF PASS with 28
+checks for ``gemm_engine`` and 26 for ``gemm_tile``, the project's own checks
+passed, and the release runs of both levels and ``make handoff`` passed after
+it at the same commit (run record *Clean sign-off and release 1.2*).
 Release 1.1 is commit be23cf8, and release 1.0 is commit d17ec8a (run record *Clean sign-off and release
 1.0*).
 The DRC deck ran on windows that sign-off draws, and the SRAM, which has no

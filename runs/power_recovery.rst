@@ -240,8 +240,9 @@ reset check passed.
 5. After
 ========
 
-Release 1.2's layouts, from the clean run of commit 7a7ea41 (run record
-*Clean sign-off and release 1.2*, figures in ``runs/signoff.csv``), compare
+Release 1.2's layouts, from the clean runs of commits 7a7ea41 and a75c2a4,
+which gave the same figures (run record *Clean sign-off and release 1.2*,
+figures in ``runs/signoff.csv``), compare
 with release 1.1 as follows.
 
 +---------------------------------+--------------+--------------+

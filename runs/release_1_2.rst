@@ -9,35 +9,34 @@ Clean sign-off and release 1.2
 1. Run
 ======
 
-Release 1.2 is commit d5c1e90. It holds the power recovery of both levels
+Release 1.2 is commit a75c2a4. It holds the power recovery of both levels
 and the top's new clock gates (run record *Power recovery at the sustained
-workload*). A fresh clone of commit 7a7ea41 with an empty build folder ran
+workload*). A fresh clone of that commit with an empty build folder ran
 ``make signoff THREADS=8``: both levels from synthesis to GDS, the whole
-sign-off of each with ``--record``, and the project's own checks. The tile's
-figures came out as ``runs/signoff.csv`` held them, but the top's did not,
-since the job table's registers had been renamed after the last recorded
-run, and ``--record`` wrote the engine's new figures. Commit d5c1e90 adds
-that file and nothing else. The release runs of the tile (``-j 4``) and the
-engine (``-j 8``) started after ``make signoff`` had ended, side by side on
-the same build with the new figures in place, and ``make handoff`` followed
-them at commit d5c1e90. The steps took the times below.
+sign-off of each with ``--record``, and the project's own checks. Every
+recorded figure came out as ``runs/signoff.csv`` held it, and the clone had
+no local change afterwards (``git status --short`` printed nothing). The
+release runs of the tile (``-j 4``) and the engine (``-j 8``) started after
+``make signoff`` had ended, side by side on the same build, and ``make
+handoff`` followed them, all at commit a75c2a4 (run release-1.2-a75c2a4).
+The steps took the times below.
 
 +----------------------------------+----------------+----------------------+
 | Step                             | Time (UTC)     | Verdict              |
 +==================================+================+======================+
-| ``make signoff``, from the clone | 14:32 to 15:31 | exit 0               |
+| ``make signoff``, from the clone | 16:53 to 17:56 | exit 0               |
 +----------------------------------+----------------+----------------------+
-| tile sign-off in it              | to 14:40       | SIGNOFF PASS         |
+| tile sign-off in it              | to 17:01       | SIGNOFF PASS         |
 +----------------------------------+----------------+----------------------+
-| engine sign-off in it            | 14:44 to 15:29 | SIGNOFF PASS         |
+| engine sign-off in it            | 17:06 to 17:53 | SIGNOFF PASS         |
 +----------------------------------+----------------+----------------------+
-| own checks in it                 | to 15:31       | all passed           |
+| own checks in it                 | to 17:56       | all passed           |
 +----------------------------------+----------------+----------------------+
-| tile release run                 | 15:31 to 15:43 | SIGNOFF PASS         |
+| tile release run                 | 17:56 to 18:08 | SIGNOFF PASS         |
 +----------------------------------+----------------+----------------------+
-| engine release run               | 15:31 to 16:16 | SIGNOFF PASS         |
+| engine release run               | 17:56 to 18:44 | SIGNOFF PASS         |
 +----------------------------------+----------------+----------------------+
-| ``make handoff``                 | 16:16 to 16:17 | exit 0, MODEL CHECK  |
+| ``make handoff``                 | 18:44 to 18:45 | exit 0, MODEL CHECK  |
 |                                  |                | PASS                 |
 +----------------------------------+----------------+----------------------+
 
@@ -52,17 +51,21 @@ The verdict lines of ``make signoff``::
     TILE ACTIVITY PASS
     signoff-own: flat timing, clock tree, bump rows, tile activity, power breakdown, scan shift and reset checks passed
 
-and of the release runs::
+and of the release runs, whose record check compared the figures with
+``runs/signoff.csv``::
 
+    PASS  record       14 of 14 items passed, 0 s
     SIGNOFF PASS gemm_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS gemm_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The clone has no copy of the locked limits beside it, so ``lock`` had nothing
 to compare there. CI compares them on every landing.
 
-The hand-off wrote 41 files with their manifest, which names commit d5c1e90
-without local changes. Its check of the engine's timing model against flat
-timing at seven ports ends::
+The hand-off wrote 41 files with their manifest, which names commit a75c2a4
+without local changes (``hand-off of gemm_engine at a75c2a4, 41 files``).
+Its check of the engine's timing model against flat timing at seven ports
+ends::
 
     On its own terms (no drivers, no clock uncertainty, outputs without derate) the model matches flat
     timing within 0.71 ps at every port above and both corners (tolerance 1 ps).
@@ -76,7 +79,21 @@ and its throughput file holds the workload's figures::
 The release runs drew the same mutants as ``make signoff``: the tile caught
 29 of 30 and 20 of 20, the engine 29 of 30 and 18 of 20.
 
-1.1 The first clean run
+1.1 The run of commit 7a7ea41
+-----------------------------
+
+The same steps had run from a fresh clone of commit 7a7ea41 (run
+release-1.2 in ``runs/runs.csv``), from 14:32 to 16:17 UTC on the same
+day as the run above. ``make signoff`` passed at both levels with every own check,
+but its ``--record`` wrote the engine's figures anew, since the job table's
+registers had been renamed after the last recorded run. Commit d5c1e90 adds
+that file and nothing else, and the release runs (SIGNOFF PASS, 27 and 29
+checks) and ``make handoff`` ran at d5c1e90 on the same build. The layouts,
+verdicts and figures equal those of the run of a75c2a4 above; only the
+commit of ``make signoff`` differed from that of the release runs, which
+the run of a75c2a4 removes.
+
+1.2 The first clean run
 -----------------------
 
 The same steps had run before from a clone of commit a2808a1 (run
@@ -94,8 +111,9 @@ clone.
 2. Figures
 ==========
 
-The sign-off figures of both levels in ``make signoff`` are listed below
-against those of release 1.1; ``runs/signoff.csv`` holds the recorded ones.
+The sign-off figures of both levels in ``make signoff`` of commit a75c2a4,
+equal to those of commit 7a7ea41, are listed below against those of release
+1.1; ``runs/signoff.csv`` holds the recorded ones.
 
 +------------------------------+-----------------------+-----------------------+
 | Figure                       | ``gemm_tile``         | ``gemm_engine``       |

@@ -69,3 +69,5 @@ clean-signoff-a2808a1,a2808a1,gemm_engine,clock tree,,,,,,,
 routed-setup-margin,7a7ea41+route,gemm_engine,final,25.4,0.0,14.7,,0,9261.9,52240
 release-1.2,7a7ea41,gemm_tile,signoff,43.6,0.0,14.1,,0,2958.4,22145
 release-1.2,7a7ea41,gemm_engine,signoff,22.8,0.0,9.8,,0,9262.0,52240
+release-1.2-a75c2a4,a75c2a4,gemm_tile,signoff,43.6,0.0,14.1,,0,2958.4,22145
+release-1.2-a75c2a4,a75c2a4,gemm_engine,signoff,22.8,0.0,9.8,,0,9262.0,52240
