@@ -25,8 +25,9 @@ proc engine_clock_routing {nets matched layers slack} {
 # changes is routed again: detailed routing took up to 12 ps of hold from
 # the scan inputs of the north row's tiles that repair on global routes
 # had left with that margin.
-proc engine_routed_repair {rules hold_margin} {
-  repair_routed_timing -hold_margin $hold_margin -skip_antennas -extract_args [list -ext_model_file $rules]
+proc engine_routed_repair {rules setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_antennas \
+    -extract_args [list -ext_model_file $rules]
 }
 
 # Power of the sustained workload
