@@ -250,6 +250,7 @@ def check_hops(checks, tiles, tile_pins, tracks):
                     if not on_grid(a[1] if across_y else a[0], offset, pitch):
                         faults.append(f"{pin} of tile {row}_{column} is off the top's {layer} track")
     checks.result("hop pins", faults, f"{pairs} tile-to-tile pin pairs on one layer and track")
+    return pairs
 
 
 # ============================================================================
@@ -306,7 +307,8 @@ def check_chains(checks, design):
                     front.extend(out_net for out, out_net in pins_of[inst].items() if out == "Y")
         return stops
 
-    flops = {name for name, cell in cell_of.items() if cell.startswith("SDFH")}
+    # Spare flops stand off the chains, their inputs tied in their islands
+    flops = {name for name, cell in cell_of.items() if cell.startswith("SDFH") and not name.startswith("spare_")}
     for name, cell in cell_of.items():
         if re.match(r"(DFF|DHL|DLL|SDFL)", cell):
             faults.append(f"{name} ({cell}) is no scan flop")
@@ -376,7 +378,7 @@ def check_chains(checks, design):
                   f"{len(tree)} nets")
 
 
-def check_hop_wires(checks, path, tracks):
+def check_hop_wires(checks, path, tracks, pairs):
     """Each tile-to-tile net of a routed DEF is one straight wire on a hop layer and track."""
     text = Path(path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -409,6 +411,8 @@ def check_hop_wires(checks, path, tracks):
                 faults.append(f"hop net {name} runs off the {layer} tracks at {across:.3f}")
     if not hops:
         faults.append("no tile-to-tile nets found")
+    elif hops != pairs:
+        faults.append(f"{hops} tile-to-tile nets for {pairs} hop pin pairs: the others carry cells")
     checks.result("hop wires", faults, f"{hops} tile-to-tile nets, each one straight wire on its pins' layer and track")
 
 
@@ -435,11 +439,11 @@ def main():
         tiles = check_macros(checks, design, plan, sizes["fakeram7_256x32"])
         check_rows(checks, design, plan, sizes)
         check_top_pins(checks, design, plan, tracks)
-        check_hops(checks, tiles, tile_pins, tracks)
+        pairs = check_hops(checks, tiles, tile_pins, tracks)
         check_layers(checks, design, settings)
         check_chains(checks, design)
         if design.signal_layers:
-            check_hop_wires(checks, args.def_file, tracks)
+            check_hop_wires(checks, args.def_file, tracks, pairs)
     except Exception as error:
         print(f"FAIL engine_check could not run: {type(error).__name__}: {error}")
         return 1

@@ -12,6 +12,7 @@ set_thread_count $::env(THREADS)
 source $::env(ENGINE_HOOK)
 source $::env(ENGINE_LAYOUT_HOOK)
 source flow/common/recover_power.tcl
+source flow/engine/hop_nets.tcl
 
 # Corners
 # Both stay loaded from the clock tree on, so that each repair sees setup
@@ -78,31 +79,6 @@ proc load_clocked_stage {database} {
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
   source $::platform_dir/setRC.tcl
-}
-
-# Nets from tile to tile stay bare wires across their channel, on the
-# layer and track of their pins: repair may neither buffer nor reroute
-# them away from it.
-proc hold_hop_nets {} {
-  set hops 0
-  foreach net [[ord::get_db_block] getNets] {
-    set iterms [$net getITerms]
-    if {[llength $iterms] < 2 || [llength [$net getBTerms]]} {
-      continue
-    }
-    set tiles_only 1
-    foreach iterm $iterms {
-      if {[[[$iterm getInst] getMaster] getName] ne "gemm_tile"} {
-        set tiles_only 0
-        break
-      }
-    }
-    if {$tiles_only} {
-      set_dont_touch [get_nets [$net getName]]
-      incr hops
-    }
-  }
-  puts "hops: $hops nets from tile to tile kept as bare wires"
 }
 
 # ============================================================================

@@ -4,6 +4,7 @@
 
 source flow/common/setup.tcl
 source $::env(ENGINE_HOOK)
+source flow/engine/hop_nets.tcl
 
 set tile_views $::env(TILE_VIEWS)
 set sram_name  fakeram7_256x32
