@@ -19,7 +19,7 @@ TILE_GROUPS := --group 'lane 0,0=gen_row\[0\]\.gen_column\[0\]' \
 .PHONY: figure-tile-units
 
 figure-tile-units: $(BUILD)/tile/flow/7_place.def
-	$(PICTURE) $< doc/figures/tile_units.png $(PICTURE_CELLS) $(TILE_GROUPS) --size 600
+	$(PICTURE) $< doc/figures/tile_units.png $(PICTURE_CELLS) $(TILE_GROUPS) --mark 'spare cells=^spare_' --size 600
 
 # Top cells coloured by unit; tiles and the SRAM as grey macros
 ENGINE_GROUPS := --group 'control=^u_control' \
@@ -35,4 +35,4 @@ ENGINE_GROUPS := --group 'control=^u_control' \
 figure-engine-units: $(BUILD)/engine/flow/final.def
 	$(PICTURE) $< doc/figures/engine_units.png $(PICTURE_CELLS) \
 	  --lef $(BUILD)/engine/views/gemm_tile.lef --lef $(KIT_LEF)/fakeram7_256x32.lef \
-	  $(ENGINE_GROUPS) --size 600
+	  $(ENGINE_GROUPS) --mark 'spare cells=^spare_' --size 600

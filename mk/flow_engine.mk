@@ -27,7 +27,8 @@ ENGINE_SOURCES := $(shell $(PYTHON) -c 'import json; \
   tile = set(json.load(open("designs/gemm_tile.json"))["files"]) - {"rtl/gemm_pkg.sv", "rtl/gemm_clock_gate.sv"}; \
   print(" ".join(f for f in json.load(open("design.json"))["files"] if f not in tile))')
 
-ENGINE_COMMON  := flow/common/setup.tcl flow/engine/setup.tcl flow/engine/settings.tcl \
+ENGINE_COMMON  := flow/common/setup.tcl flow/common/spares.tcl flow/engine/setup.tcl flow/engine/settings.tcl \
+                  flow/engine/hop_nets.tcl \
                   $(ENGINE_SDC) $(ENGINE_PNR_HOOK)
 ENGINE_ENV     := FLOW_VT="$(ENGINE_VT)" FLOW_SDC=$(ENGINE_SDC) THREADS=$(THREADS) \
                   ENGINE_OUT=$(ENGINE_FLOW) ENGINE_NETLIST=$(ENGINE_SYNTH)/gemm_engine.v \
@@ -157,7 +158,7 @@ ENGINE_ROUTE_THREADS ?= 8
 # is one of their inputs.
 ENGINE_ACTIVITY      := $(ACTIVITY_ENGINE_VCD)
 ENGINE_LATE          := flow/engine/corners.tcl flow/engine/clock_lib.tcl flow/engine/settings.tcl flow/common/scan_reorder.tcl \
-                        flow/common/recover_power.tcl \
+                        flow/common/recover_power.tcl flow/engine/hop_nets.tcl \
                         $(ENGINE_SDC) $(ENGINE_PNR_HOOK) $(ENGINE_LAYOUT_HOOK) $(ENGINE_ACTIVITY)
 ENGINE_LATE_ENV      := $(ENGINE_ENV) ENGINE_LAYOUT_HOOK=$(ENGINE_LAYOUT_HOOK) \
                         ROUTE_THREADS=$(ENGINE_ROUTE_THREADS) ENGINE_ACTIVITY=$(ENGINE_ACTIVITY)
@@ -297,7 +298,7 @@ early-engine: $(ENGINE_FLOW)/7_place.odb
 	signoff run signoff/gemm_engine.toml --early $(ENGINE_FLOW)/7_place.def --out $(ENGINE_DIR)/signoff_early \
 	  -j $(THREADS)
 
-ci-engine: engine-report engine-check engine-vt early-engine
+ci-engine: engine-report engine-check engine-spares-placed engine-vt early-engine
 
 # ============================================================================
 # Pictures

@@ -26,7 +26,7 @@ TILE_LEFS     := $(foreach vt,$(TILE_VT),$(TILE_KIT)/lef/asap7sc7p5t_28_$(TILE_T
 TILE_PNR_HOOK ?= tools/hooks/tile_layout.tcl
 TILE_ACTIVITY := $(ACTIVITY_TILE_VCD)
 
-TILE_COMMON   := flow/common/setup.tcl flow/tile/settings.tcl $(TILE_SDC) $(TILE_PNR_HOOK)
+TILE_COMMON   := flow/common/setup.tcl flow/common/spares.tcl flow/tile/settings.tcl $(TILE_SDC) $(TILE_PNR_HOOK)
 TILE_ENV      := FLOW_VT="$(TILE_VT)" FLOW_SDC=$(TILE_SDC) THREADS=$(THREADS) \
                  TILE_OUT=$(TILE_FLOW) TILE_NETLIST=$(TILE_SYNTH)/gemm_tile.v \
                  PNR_REPORT_HOOK=$(PNR_REPORT_HOOK) PNR_TILE_HOOK=$(TILE_PNR_HOOK) \
@@ -220,7 +220,7 @@ tile-early: $(TILE_FLOW)/7_place.odb
 	signoff run signoff/gemm_tile.toml --early $(TILE_FLOW)/7_place.def --out $(TILE_DIR)/signoff_early \
 	  -j $(THREADS)
 
-ci-tile: tile-report tile-check tile-vt tile-equiv tile-early
+ci-tile: tile-report tile-check tile-spares-placed tile-vt tile-equiv tile-early
 
 # ============================================================================
 # Size at each K

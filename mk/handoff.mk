@@ -43,6 +43,12 @@ HANDOFF_TILE_COPIES := gemm_tile.lef gemm_tile_ss.lib gemm_tile_ff.lib gemm_tile
 $(addprefix $(HANDOFF_TILE)/,$(HANDOFF_TILE_COPIES)): $(HANDOFF_TILE)/%: $(TILE_VIEWS)/gemm_tile_ss.lib
 	$(call handoff_copy,$(TILE_VIEWS)/$*,$@)
 
+# Routed database of the tile, the base of a metal-only change
+HANDOFF_TILE_DATABASE := gemm_tile.odb gemm_tile.def
+
+$(addprefix $(HANDOFF_TILE)/,$(HANDOFF_TILE_DATABASE)): $(HANDOFF_TILE)/gemm_tile.%: $(TILE_FLOW)/final.odb
+	$(call handoff_copy,$(TILE_FLOW)/final.$*,$@)
+
 # Constraints of each mode as read on the routed tile
 $(HANDOFF_TILE)/gemm_tile_%.sdc: $(TILE_VIEWS)/gemm_tile_ss.lib flow/handoff/constraints.tcl $(TILE_SDC)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -141,7 +147,7 @@ $(HANDOFF_DIR)/throughput.txt: $(BENCH_BUILD)/sim/workload.log FORCE
 # Hand-off
 # ============================================================================
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_TILE)/,$(HANDOFF_TILE_COPIES) gemm_tile_func.sdc gemm_tile_shift.sdc) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_TILE)/,$(HANDOFF_TILE_COPIES) $(HANDOFF_TILE_DATABASE) gemm_tile_func.sdc gemm_tile_shift.sdc) \
                  $(addprefix $(HANDOFF_ENGINE)/gemm_engine.,$(HANDOFF_ENGINE_COPIES) lef) \
                  $(addprefix $(HANDOFF_ENGINE)/,gemm_engine_func.sdc gemm_engine_shift.sdc \
                    gemm_engine_ss.lib gemm_engine_ff.lib)

@@ -12,6 +12,7 @@ CELL_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
 SCAN_FLOPS = ("SDF", "DFF")
 
 CLASSES = [
+    ("spare cells", r"spare_"),
     ("hold", r"hold\d+$"),
     ("port buffers", r"(input|output)\d+$"),
     ("electrical repair", r"(rebuffer|split|wire|max_cap|max_length|load_slew|fanout)\d+$"),

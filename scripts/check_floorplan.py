@@ -113,7 +113,14 @@ def check_utilization(checks, design, netlist, sizes, quantum):
     unplaced = [name for name, (_, status, *_) in design.components.items() if status == "UNPLACED"]
     if unplaced:
         faults.append(f"{len(unplaced)} cells unplaced, such as {unplaced[0]}")
-    checks.result("utilization", faults, f"starting {start:.3f}, placed {placed:.3f}")
+
+    # The starting figure holds the synthesized logic and the taps. Spare
+    # cells join at placement and count in the placed figure only.
+    spares = sum(sizes[cell][0] * sizes[cell][1]
+                 for name, (cell, *_) in design.components.items() if name.startswith("spare_")) / core
+    checks.result("utilization", faults,
+                  f"starting {start:.4f} (synthesized logic and taps, spare cells apart), "
+                  f"{start + spares:.4f} with the spare cells, placed {placed:.3f}")
 
 
 # ============================================================================
@@ -302,7 +309,8 @@ def check_chains(checks, design, settings):
                     front.extend(net for out, net in pins_of[inst].items() if out == "Y")
         return stops
 
-    flops = {name for name, cell in cell_of.items() if cell.startswith("SDFH")}
+    # Spare flops stand off the chains, their inputs tied in their islands
+    flops = {name for name, cell in cell_of.items() if cell.startswith("SDFH") and not name.startswith("spare_")}
     plain = [name for name, cell in cell_of.items() if re.match(r"(DFF|DHL|DLL|SDFL)", cell)]
     for name in plain:
         faults.append(f"{name} ({cell_of[name]}) is no scan flop")

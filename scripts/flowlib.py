@@ -81,6 +81,28 @@ def read_cell_sizes(lef_files):
     return sizes
 
 
+def read_pin_directions(lef_files):
+    """Direction of each signal pin of each macro: {macro: {pin: direction}}."""
+    pins = {}
+    for path in lef_files:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {}
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                pins[macro][pin] = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                pins[macro].pop(pin, None)
+                pin = None
+            elif macro and len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                pin = None
+    return pins
+
+
 def read_tracks(path):
     """Track grids of a make_tracks file: {layer: {x: (offset, pitch), y: (offset, pitch)}}."""
     tracks = {}

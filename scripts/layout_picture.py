@@ -65,12 +65,15 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--group", action="append", default=[],
                         help="LABEL=REGEX on the instance name; the first match wins")
+    parser.add_argument("--mark", help="LABEL=REGEX: instances drawn in black and grown by 1.5 um, "
+                        "so that small cells such as spares show")
     parser.add_argument("--size", type=int, default=800)
     options = parser.parse_args()
 
     sizes = macro_sizes(options.lef)
     die, components, pins = read_def(options.def_file)
     groups = [item.split("=", 1) for item in options.group]
+    mark = options.mark.split("=", 1) if options.mark else None
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -95,6 +98,9 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         label = "other"
+        if mark and re.search(mark[1], name.replace("\\", "")):
+            top.shapes(layer(mark[0])).insert(box(x - 1.5, y - 1.5, x + width + 1.5, y + height + 1.5))
+            continue
         if width * height > 100.0:
             label = "macro"
         elif master.startswith(("TAPCELL", "FILLER", "DECAP")):
@@ -123,6 +129,8 @@ def main():
     colours = {"die": "#000000", "pin": "#d00000", "macro": "#c8c8c8", "tap": "#e0e0e0", "other": "#a0a0a0"}
     for number, (group_label, _) in enumerate(groups):
         colours[group_label] = PALETTE[number % len(PALETTE)]
+    if mark:
+        colours[mark[0]] = "#000000"
     for label, layer_index in layers.items():
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layer_index + 1}/0@{index + 1}"

@@ -162,7 +162,9 @@ def main():
                  for name, group in hold_paths(components, nets, lef_outputs).items()}
     group_of = {}
     for name, master in placed.items():
-        if name in holds:
+        if name.startswith("spare_"):
+            group_of[name] = "spare cells"
+        elif name in holds:
             group_of[name] = holds[name]
         elif re.match(r"hold\d+$", name):
             group_of[name] = "hold buffers"

@@ -543,6 +543,12 @@ def chains_of(modules, top, scan_in, scan_out):
 
     flops, registers = tracer.contents(top)
     on_chains = [tuple(path) for chain in chains for path, _ in chain["flops"]]
+
+    # Spare flops stand off the chains, their inputs tied in their islands
+    spares = [path for path in flops if path[-1].startswith("spare_")]
+    flops = [path for path in flops if not path[-1].startswith("spare_")]
+    if set(spares) & set(on_chains):
+        errors.append("a spare flop is on a chain")
     missing = sorted(set(flops) - set(on_chains))
     if missing:
         errors.append(f"{len(missing)} of {len(flops)} scan flops are on no chain, such as "

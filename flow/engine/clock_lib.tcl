@@ -81,10 +81,12 @@ proc chain_buffer {x y} {
 }
 
 # Registers of the top, the L's, by their clock pins
+# Spare flops are left out: their clock pins are tied low, off the tree.
 proc l_register_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {![get_property [get_property $pin instance] is_macro]} {
+    set inst [get_property $pin instance]
+    if {![get_property $inst is_macro] && ![string match spare_* [get_full_name $inst]]} {
       lappend pins $pin
     }
   }
@@ -142,11 +144,11 @@ proc chain_length {} {
 # are added while the L is early by more than half a buffer, and taken out
 # while it is late by more than half of one. The script between runs
 # after each change, before the L is timed again.
-proc match_chain {corner library registers x y between} {
-  set tile [tile_register_arrival $corner $library]
+proc match_chain {corner library registers x y lead between} {
+  set tile [expr {[tile_register_arrival $corner $library] - $lead}]
   set arrival [mean_register_arrival $corner $registers]
-  puts [format "match: tile registers at %.1f ps, the L's at %.1f ps with %d chain buffers" \
-    $tile $arrival [chain_length]]
+  puts [format "match: tile registers at %.1f ps less a lead of %.1f ps, the L's at %.1f ps with %d chain buffers" \
+    [expr {$tile + $lead}] $lead $arrival [chain_length]]
   set step $::cts_chain_step
   while {$tile - $arrival > $step / 2 && [chain_length] < $::cts_chain_limit} {
     chain_buffer $x $y
@@ -265,13 +267,7 @@ proc report_clock_levels {file views} {
   set neighbours 0.0
   foreach corner {ss ff} {
     set library $views/gemm_tile_$corner.lib
-    set top {}
-    foreach pin [all_registers -clock_pins] {
-      if {[get_property [get_property $pin instance] is_macro]} {
-        continue
-      }
-      lappend top [pin_arrival $corner $pin]
-    }
+    set top [lmap pin [l_register_pins] {pin_arrival $corner $pin}]
     set top [lsort -real $top]
     set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
 

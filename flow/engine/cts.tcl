@@ -270,8 +270,9 @@ puts [format "cts: SRAM clock beside %s, which stands %.1f um away" [$nearest ge
 # ============================================================================
 
 # The chain is lengthened until the L's registers reach their mean
-# arrival at SS within half a buffer of the tiles' registers, which are
-# clocked the tile's own insertion after their pins. The insertion is read
+# arrival at SS within half a buffer of the tiles' registers less the L's
+# lead, the tiles' registers being clocked the tile's own insertion after
+# their pins. The insertion is read
 # from the tile's Liberty at the pins' slew. Placement estimates are used
 # on purpose: they came within 4 ps of the extracted layout's offset,
 # where estimates on global routes were up to 37 ps off.
@@ -280,7 +281,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-match_chain ss $tile_views/gemm_tile_ss.lib [l_register_pins] $chain_x $middle_channel {estimate_parasitics -placement}
+match_chain ss $tile_views/gemm_tile_ss.lib [l_register_pins] $chain_x $middle_channel $cts_l_lead \
+  {estimate_parasitics -placement}
 detailed_placement
 hold_clock_cells
 

@@ -7,9 +7,37 @@ source flow/engine/settings.tcl
 load_stage $::env(ENGINE_OUT)/6_scan_stitch.odb
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+hold_hop_nets
 
 # Placement with the stitched chains
 global_placement -incremental -timing_driven -density $place_density
+
+# Spare cells
+# The islands are fixed after the last global placement, where the
+# registers that they serve have their places, and legalization moves the
+# few cells that stood on their sites. They keep clear of each tile's
+# clock pin, where the tree's last buffers will stand, and of the west arm
+# at the middle of each horizontal channel, where the H-tree's buffers for
+# the first tile column will.
+source flow/common/spares.tcl
+set block    [ord::get_db_block]
+set units    [$block getDbUnitsPerMicron]
+set clear_x  [expr {round($spare_clock_clearance_x * $units)}]
+set clear_y  [expr {round($spare_clock_clearance_y * $units)}]
+set core     [$block getCoreArea]
+set keepouts {}
+foreach inst [tile_instances] {
+  set pin [[$inst findITerm clk] getBBox]
+  lappend keepouts [list [expr {[$pin xCenter] - $clear_x}] [expr {[$pin yCenter] - $clear_y}] \
+    [expr {[$pin xCenter] + $clear_x}] [expr {[$pin yCenter] + $clear_y}]]
+  set tile [$inst getBBox]
+  if {[$tile xMin] < [$core xMin] + round(($engine_west_arm + $engine_channel) * $units)} {
+    set middle [expr {[$tile yMax] + round($engine_channel / 2 * $units)}]
+    lappend keepouts [list [$core xMin] [expr {$middle - $clear_y}] [$tile xMin] [expr {$middle + $clear_y}]]
+  }
+}
+spare_islands $spare_units $spare_reach $spare_shared $spare_mix $spare_tie $spare_tie_loads $spare_lines \
+  $spare_excluded_rows $keepouts $::env(ENGINE_OUT)/spares.json
 
 # Port buffers and electrical repair
 # The fanout bound makes repair build trees on scan_en and test_mode, which

@@ -42,8 +42,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
 close $worst
 
 # Constraint gaps
+source flow/common/spares.tcl
 check_setup -verbose > $out/check_setup.rpt
-if {[file size $out/check_setup.rpt] > 0} {
+if {[llength [spare_constraint_gaps $out/check_setup.rpt]]} {
   lappend faults "constraints leave gaps, see check_setup.rpt"
 }
 

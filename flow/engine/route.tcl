@@ -70,7 +70,7 @@ detailed_route \
 
 # Last repair on extracted wires
 unset_dont_use $hold_cells
-engine_routed_repair $platform_dir/rcx_patterns.rules $route_hold_margin
+engine_routed_repair $platform_dir/rcx_patterns.rules $route_setup_margin $route_hold_margin
 set_dont_use $hold_cells
 
 write_db $out/9_route.odb

@@ -89,6 +89,11 @@ set cts_tree_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t
                             BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set cts_chain_limit        24
 set cts_chain_step         25
+# The L's registers are matched to lead the tiles' at SS by this much
+# (ps), as they did by 19.7 ps on the routed top of release 1.2. Matched
+# with no lead, the L came 2.5 ps after the tiles, which takes hold from
+# the paths of the tiles' drain into the top at FF.
+set cts_l_lead             15
 set cts_h_layers           M6-M7
 set cts_length_match       1.0
 set cts_max_skew           40
@@ -107,8 +112,49 @@ set route_low_adjustment   0.25
 set route_high_layers      M6-M7
 set route_high_adjustment  0.10
 set route_global_hold_margin 0
-set route_hold_margin      6
+set route_hold_margin      12
+# Setup slack that the repair on extracted wires keeps (ps). Without it the
+# routed top kept 4 ps by the router's own report.
+set route_setup_margin     20
 set fill_cells             {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
+# Spare cells
+# Islands beside each unit of the control L, each register within
+# spare_reach of one (Manhattan, um). Unit names and register prefixes
+# alternate, and each unit gets at least one island of its own. Rows in the
+# channels stay free for the clock tree and the tiles' buffers, and so do
+# the clearances around the tiles' clock pins (um).
+set spare_reach            50
+set spare_shared           0
+set spare_lines            2
+set spare_tie              TIELOx1_ASAP7_75t_R
+set spare_tie_loads        13
+set spare_mix              {
+  INVx1_ASAP7_75t_R   2
+  INVx2_ASAP7_75t_R   1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R  2
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R  1
+  XNOR2x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R   1
+  BUFx4_ASAP7_75t_R   1
+  SDFHx1_ASAP7_75t_R  2
+}
+set spare_units            {
+  command  {u_control.u_command. u_control.u_reset.}
+  issue    {u_issue. u_control.u_jobs.}
+  history  {u_control.u_history.}
+  amax     {u_output.u_amax.}
+  output   {u_output.}
+  feeders  {u_feed_a. u_feed_b.}
+}
+set spare_excluded_rows    {ISLAND_ CROSSING_}
+set spare_clock_clearance_x 4.32
+set spare_clock_clearance_y 2.7
 
 # Scan
 set scan_first_chain       16

@@ -180,12 +180,18 @@ close $hops
 
 # Arrival at every flop clock pin of both levels, early and late, at each
 # tile's clock root and at the SRAM. Clock gates are no sinks of the tree
-# and are left out. Only functional sessions with a tree write them.
+# and are left out, as are the spare flops, whose clock pins are tied low.
+# Only functional sessions with a tree write them.
 if {$mode eq "func" && $top_tree} {
   set arrivals [open $out/clock_$corner.txt w]
+  set spare_flops 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_property $pin instance]
     if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[string match spare_* [lindex [split [get_full_name $cell] /] end]]} {
+      incr spare_flops
       continue
     }
     set kind register
@@ -206,4 +212,5 @@ if {$mode eq "func" && $top_tree} {
     }
   }
   close $arrivals
+  puts "flat timing: $spare_flops spare flops, off the clock tree, left out of the arrivals"
 }

@@ -13,6 +13,14 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 # Placement with the stitched chains
 global_placement -incremental -timing_driven -density $place_density
 
+# Spare cells
+# The islands are fixed after the last global placement, where the
+# registers that they serve have their places, and legalization moves the
+# few cells that stood on their sites.
+source flow/common/spares.tcl
+spare_islands $spare_units $spare_reach $spare_shared $spare_mix $spare_tie $spare_tie_loads $spare_lines \
+  $spare_excluded_rows {} $::env(TILE_OUT)/spares.json
+
 # Port buffers and electrical repair
 # Each input keeps its buffer. Without it the input's own wire and the
 # lanes' pins hang on the neighbouring tile's output, whose power counts

@@ -28,8 +28,9 @@ set setup_total [total_negative_slack -max]
 set hold_slack  [worst_slack -min]
 
 # Constraint gaps
+source flow/common/spares.tcl
 check_setup -verbose > $out/check_setup.rpt
-if {[file size $out/check_setup.rpt] > 0} {
+if {[llength [spare_constraint_gaps $out/check_setup.rpt]]} {
   lappend faults "constraints leave gaps, see check_setup.rpt"
 }
 

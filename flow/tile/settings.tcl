@@ -36,6 +36,38 @@ set route_signal_layers   M2-M6
 set route_clock_layers    M4-M6
 set place_max_fanout      24
 
+# Spare cells
+# One island a lane, planned first, then one for the hop registers and the
+# drain, each register within spare_reach of an island (Manhattan, um).
+# Unit names and register prefixes alternate. The tile's spares are held to
+# what its starting utilization allows.
+set spare_reach           42
+set spare_shared          1
+set spare_lines           2
+set spare_tie             TIELOx1_ASAP7_75t_R
+set spare_tie_loads       15
+set spare_mix             {
+  INVx1_ASAP7_75t_R   1
+  NAND2x1_ASAP7_75t_R 1
+  NOR2x1_ASAP7_75t_R  1
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R  1
+  XNOR2x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R   1
+  BUFx4_ASAP7_75t_R   1
+  SDFHx1_ASAP7_75t_R  2
+}
+set spare_units           {
+  lane_0_0 {gen_row[0].gen_column[0].}
+  lane_0_1 {gen_row[0].gen_column[1].}
+  lane_1_0 {gen_row[1].gen_column[0].}
+  lane_1_1 {gen_row[1].gen_column[1].}
+  hops     {a_out_ b_out_ rst_n u_drain.}
+}
+set spare_excluded_rows   {}
+
 # Scan
 set scan_chains           4
 set scan_band             2.16
