@@ -20,7 +20,7 @@ or the arithmetic specification.
 ===============
 
 The findings of the review of the plan are listed below with their fixes and
-the tests or runs that cover them. Section 5 gives the state of each test and
+the tests or runs that cover them. Section 6 gives the state of each test and
 run.
 
 +--------+-----------------------------+----------+-----------------------------+--------------------------------+
@@ -342,8 +342,104 @@ test or run that covers them.
 |      | gated.                       |          |                              |                                |
 +------+------------------------------+----------+------------------------------+--------------------------------+
 
+5. Review of the spare cells
+============================
+
+Release 1.3 adds spare cell islands to both levels (the specification,
+section 6.6). The changed plan was reviewed in the same way as the
+architecture, by a reviewer who had no part in it and saw only the
+requirements and the changed plan. The cases that the review reported are
+listed below with the fix, or the reason for none, and the test or run that
+covers them.
+
++------+------------------------------+----------+------------------------------+--------------------------------+
+| ID   | Failing case                 | Severity | Fix, or reason for none      | Covered by                     |
++======+==============================+==========+==============================+================================+
+| LM-1 | A spare flop that a fix      | serious  | The plan now has the fix tie | the spare check (every spare   |
+|      | takes into use is off the    |          | the flop's ``SE`` to the     | flop off the chains with ``SE``|
+|      | chains, so the engine is no  |          | local ``scan_en`` net and    | and ``SI`` tied), and the scan |
+|      | longer full scan. Spliced    |          | splice it into the chain of  | shift simulation of the fix's  |
+|      | into a chain with ``SE``     |          | its clock leaf, with a spare | own netlist                    |
+|      | still tied low, it loads     |          | inverter or a second flop    |                                |
+|      | ``D`` in shift and the chain |          | where a top chain would      |                                |
+|      | behind it is lost. One more  |          | change polarity, and update  |                                |
+|      | SDFH flips a top chain's     |          | the chain map.               |                                |
+|      | polarity.                    |          |                              |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| BU-1 | Nine tile islands of         | moderate | Cut to five islands of 1.94  | ``make tile-check``, which     |
+|      | 1.72 um² add 15.5 um² to the |          | um², one a lane and one for  | prints the start without and   |
+|      | tile's 2,849.1 um² of logic  |          | the hop registers and the    | with the spares (57.89% and    |
+|      | and taps, a start of 58.13%  |          | drain, which may count on    | 58.09% in run spares-10)       |
+|      | against 58% on the frozen    |          | the lanes' islands. The      |                                |
+|      | outline.                     |          | spares are counted apart     |                                |
+|      |                              |          | from the 58% that sized the  |                                |
+|      |                              |          | frozen outline.              |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| BU-2 | A lane island holds one      | moderate | Two flops in every tile      | the spare check (mix of every  |
+|      | flop, but a lane keeps two   |          | island.                      | island)                        |
+|      | blocks in flight, so a fix   |          |                              |                                |
+|      | that adds a state bit needs  |          |                              |                                |
+|      | two.                         |          |                              |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| OR-1 | "The nearest leaf" may be a  | moderate | The plan now names the leaf: | the fix's own sign-off         |
+|      | gated leaf: a flag flop on a |          | one of the same clock gate,  | (equivalence and hold at FF)   |
+|      | beat buffer's gate loads     |          | or of the ungated tree, as   |                                |
+|      | only when that entry loads,  |          | the registers that the flop  |                                |
+|      | and another leaf can add up  |          | exchanges data with, timed   |                                |
+|      | to 37.7 ps of skew at FF.    |          | at both corners.             |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| OR-2 | A fix on the lane loop's     | moderate | None in the islands: the     | the tile's sign-off setup      |
+|      | first stage adds an RVT gate |          | spares stay RVT for leakage, | slack at SS                    |
+|      | and up to 68 um of wire to a |          | and the plan states that a   |                                |
+|      | path with 29.8 ps of setup   |          | fix inside the loop needs    |                                |
+|      | slack at SS.                 |          | new base layers. The lane    |                                |
+|      |                              |          | islands serve its control    |                                |
+|      |                              |          | bits.                        |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| LM-2 | The spare check fails when   | moderate | The check takes the list of  | the check's run on a layout    |
+|      | an output is connected, so   |          | spares that a fix uses       | with a connected spare output  |
+|      | it fails every fix that uses |          | (``--used``): those may be   | (run record *Spare cells*)     |
+|      | a spare.                     |          | connected but must keep      |                                |
+|      |                              |          | their place and cell, and    |                                |
+|      |                              |          | every other spare stays      |                                |
+|      |                              |          | tied, open and fixed.        |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| LM-3 | Unclocked spare flops off    | moderate | The chain checks, the scan   | continuous integration         |
+|      | the chains trip the check on |          | shift simulation, the clock  | (``tile-report``,              |
+|      | unclocked pins, the chain    |          | check and the L's matched    | ``engine-report``, the chain   |
+|      | checks and the clock check.  |          | delay leave out the          | checks) and ``make             |
+|      |                              |          | instances named ``spare_``,  | spare-check``                  |
+|      |                              |          | the layout's report accepts  |                                |
+|      |                              |          | exactly one unclocked pin    |                                |
+|      |                              |          | for each spare flop, and the |                                |
+|      |                              |          | spare check fails on any     |                                |
+|      |                              |          | ``spare_`` cell outside the  |                                |
+|      |                              |          | plan's islands.              |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| LM-5 | With the spares both levels  | moderate | Both levels are closed again | run release-1.3                |
+|      | are placed again, so release |          | and released as 1.3 from a   |                                |
+|      | 1.2's figures no longer      |          | clean checkout.              |                                |
+|      | describe what is built.      |          |                              |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| BU-3 | "Largest change" sums all of | minor    | The check prints the islands | ``make spare-check``           |
+|      | a unit's islands, though one |          | within reach of each         |                                |
+|      | register in the west arm     |          | register, and the plan gives |                                |
+|      | reaches only two or three.   |          | the least.                   |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| LM-4 | Islands may take the sites   | minor    | Keep-outs of 4.32 x 2.7 um   | the clock check across both    |
+|      | of the first tile column's   |          | around every tile's clock    | levels (insertion, skew and    |
+|      | clock buffers in the west    |          | pin and across the west arm  | neighbouring pins)             |
+|      | arm, which no channel island |          | at each horizontal channel's |                                |
+|      | keeps free.                  |          | middle.                      |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+| OR-3 | A fix changes more than the  | minor    | Text corrected: it also cuts | the fix's own sign-off         |
+|      | island's tie net: it cuts an |          | or extends the nets that it  |                                |
+|      | enable or extends a clock    |          | changes, whose slew and      |                                |
+|      | leaf.                        |          | timing its sign-off checks.  |                                |
++------+------------------------------+----------+------------------------------+--------------------------------+
+
 =================
-5. Tests and runs
+6. Tests and runs
 =================
 
 The tests and runs named above are listed below with their state. Run records

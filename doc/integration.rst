@@ -522,8 +522,9 @@ because the engine's netlist and parasitics hold the tiles as instances.
 | ``gemm_engine_func.sdc``,    | the engine's constraints of each mode as read on the    |
 | ``gemm_engine_shift.sdc``    | routed layout, with the reference register resolved     |
 +------------------------------+---------------------------------------------------------+
-| ``gemm_tile.lef``, ``.gds``, | the tile's abstract, layout, timing models at SS and FF |
-| ``_ss.lib``, ``_ff.lib``,    | and constraints of each mode                            |
+| ``gemm_tile.lef``, ``.gds``, | the tile's abstract, layout, routed database, timing    |
+| ``.def``, ``.odb``,          | models at SS and FF and constraints of each mode        |
+| ``_ss.lib``, ``_ff.lib``,    |                                                         |
 | ``_func.sdc``,               |                                                         |
 | ``_shift.sdc``               |                                                         |
 +------------------------------+---------------------------------------------------------+
@@ -581,9 +582,29 @@ differences. With none of the three, the model matches flat timing within
 ``a_data``, ``b_data``, ``cmd_data``, ``wr_ready``, ``rsp_data`` and
 ``wr_data``, and ``a_ready``, and no other port.
 
-=============
-9. Open items
-=============
+==============
+9. Spare cells
+==============
+
+Both levels carry spare cells for a metal-only fix (the specification,
+section 6.6). The top has 38 islands of 20 cells along the control L, each
+register of the L within 50 um of an island of its unit, and each tile 9
+islands of 14 cells over its lanes, hop registers and drain, each register
+within 40 um. An island holds inverters, NAND2, NOR2, AOI21, OAI21, AOI22,
+OAI22, XOR2 and XNOR2 gates, buffers of two strengths, scan flops and its
+own tie-low cells. Every spare input is tied low, every output is open, and
+the cells are fixed and dont_touch.
+
+The spare flops' clock pins are tied low. A fix that uses one connects it to
+the nearest leaf net of the clock tree, and its sign-off lists it as an added
+sink. The spares are off the scan chains, so a flop taken into use is not
+scanned unless the fix also rewires a chain through it. The routed databases
+of both levels in the hand-off (section 8.1) are the base against which such
+a fix is compared, with the base layers held.
+
+==============
+10. Open items
+==============
 
 The release is open on the items below.
 

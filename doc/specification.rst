@@ -872,6 +872,177 @@ pin over its length and reach up to the top's M7. The integration notes
 the drop, and the run record *Static drop at the sustained workload* the
 grids that led here.
 
+6.6 Spare cells
+---------------
+
+Both levels carry spare cells, so that a logic fix found after the base
+layers are made changes only metal and via layers. The spares stand in
+islands beside the registers that a fix is most likely to touch. They are
+added in the placement stage (``flow/common/spares.tcl``), after the scan
+chains are stitched and before the last global placement, which then spreads
+the logic around them.
+
+An island holds the cells below, all of the kit's RVT flavour, which leaks
+least. The kit has no 2:1 multiplexer, so an AOI22 gate with an inverter on
+its select serves as one. The x1 sizes are those that synthesis itself uses,
+since the design bars the thinner xp cells, and the two buffer strengths
+cover a short local net and a net across an island's reach. A tile island
+holds two flops, because every lane keeps two blocks in flight and a fix
+that adds a state bit needs one for each.
+
++----------------+---------------------------------+--------+--------+-------------------------------+
+| Kind           | Cell                            | Top    | Tile   | Use in a fix                  |
++================+=================================+========+========+===============================+
+| inverter       | INVx1, INVx2                    | 2, 1   | 1, 0   | polarity, mux select          |
++----------------+---------------------------------+--------+--------+-------------------------------+
+| NAND, NOR      | NAND2x1, NOR2x1                 | 2, 2   | 1, 1   | added terms of an enable or   |
+|                |                                 |        |        | a state decode                |
++----------------+---------------------------------+--------+--------+-------------------------------+
+| AOI, OAI       | AOI21x1, OAI21x1, AOI22x1,      | 1 each | 1 each,| two-level terms, 2:1 mux with |
+|                | OAI22x1                         |        | no     | an inverter                   |
+|                |                                 |        | OAI22  |                               |
++----------------+---------------------------------+--------+--------+-------------------------------+
+| XOR, XNOR      | XOR2x1, XNOR2x1                 | 1, 1   | 1, 1   | compares, parity, polarity    |
++----------------+---------------------------------+--------+--------+-------------------------------+
+| buffer         | BUFx2, BUFx4                    | 1, 1   | 1, 1   | a fix's longer nets           |
++----------------+---------------------------------+--------+--------+-------------------------------+
+| scan flop      | SDFHx1                          | 2      | 2      | a missing state bit or a      |
+|                |                                 |        |        | retimed term                  |
++----------------+---------------------------------+--------+--------+-------------------------------+
+| tie low        | TIELOx1                         | 3      | 2      | holds the island's inputs     |
++----------------+---------------------------------+--------+--------+-------------------------------+
+| total          |                                 | 20     | 14     | 15 gates and 2 flops at the   |
+|                |                                 |        |        | top, 10 gates and 2 flops in  |
+|                |                                 |        |        | the tile                      |
++----------------+---------------------------------+--------+--------+-------------------------------+
+
+Every input of a spare is tied low through a tie cell of its own island, each
+tie cell driving at most 13 inputs at the top and 15 in the tile, and every
+output is left open. The cells are fixed in place and marked dont_touch, and
+so are the tie nets, so repair, power recovery, the clock tree and filler
+neither move, resize nor remove them. A fix that uses a spare cuts its
+inputs from the tie net and wires them into the logic. Besides that tie net
+it cuts or extends the nets that it changes (an enable, a clock leaf), and
+its own sign-off checks the slew and timing of each of them.
+
+The spare flops are clocked by nothing: their clock pins are tied low with the
+other inputs. The tree builder stops at a dont_touch flop that hangs on the
+clock, and a spare flop on the tree would cost clock power in every cycle for
+a register that holds nothing. The timer lists the tied clock pins as
+unclocked, and the layout's report accepts exactly these (one for each spare
+flop) and no other gap. A fix that uses a spare flop connects its clock pin
+to a leaf net that clocks the registers it exchanges data with: a leaf of
+the same clock gate, or of the ungated tree where those registers are not
+gated, at the top or inside the tile. A leaf of another gate would load the
+flop only when that gate opens. The leaf gains one clock pin and its wire,
+and the fix's sign-off times the flop at both corners, with the 8-ps hold
+uncertainty, and lists it as an added sink of the clock tree. Until then the
+spare flops draw only leakage.
+
+The spares are off the scan chains, with ``SE`` and ``SI`` tied low. Their
+faults cannot be tested and have no effect while the spares are unused. A
+fix that takes a spare flop into use also connects its ``SE`` to the local
+``scan_en`` net and splices it into the chain of its clock leaf (its ``SI``
+from a chain flop's ``QN``, its ``QN`` to the next flop's ``SI``), so that
+the engine stays full scan. Each SDFH inverts, so at the top, where one
+added flop would change a chain's polarity, a spare inverter follows it, or
+flops are taken in pairs. In a tile, every tile of a column gains the flop,
+four in all, which keeps the polarity. The chain map of the interface
+specification, section 12, and the scan shift simulation then follow the
+changed netlist.
+
+Islands are placed by unit, from the registers' own places. The script takes
+each unit's registers by the prefixes of their names from the placed
+database. A unit's first island goes to its median, and further islands go
+to the register farthest from all islands so far, until every register lies
+within 85% of the reach below. Each island then moves to the median of the
+registers nearest to it where that keeps the bound, and takes the free sites
+of two adjoining rows nearest its centre. The 15% held back covers the
+registers' moves in the last placement and repair. At the top each unit is
+covered by islands of its own. In the tile the four lanes are planned first,
+and the hop registers and the drain get one island of their own and may
+count on the lanes' islands for the rest, which holds the tile's spares to
+what its utilization allows. At the top, the rows of the channel islands
+and crossings stay free for the clock tree and the tiles' buffers, and so do
+4.32 x 2.7 um around each tile's clock pin and the west arm at the middle of
+each horizontal channel, where the tree's last buffers and the first
+column's H-tree buffers stand. The units and the reach are listed below.
+
++----------+-----------------------------------------+---------+
+| Level    | Units, in the order planned             | Reach   |
++==========+=========================================+=========+
+| top      | command decoder, responses and reset;   | 50 um   |
+|          | issue unit and job table; history unit  |         |
+|          | and its SRAM interface; amax reduction; |         |
+|          | output path and bank queues; feeders    |         |
++----------+-----------------------------------------+---------+
+| tile     | each of the four lanes, with its        | 42 um   |
+|          | accumulate and round control; hop       |         |
+|          | registers and drain                     |         |
++----------+-----------------------------------------+---------+
+
+The reach is a Manhattan distance from a register to the nearest cell of an
+island. At the top it is a little more than the north arm's height (43.2
+um), so that an island serves both edges of the arm, and in the tile a
+little more than half the tile's side, so that one island serves a lane.
+Each island's place is a result of the registers' placement, not a
+coordinate in the script.
+
+The lane islands are not meant for a fix inside the lane's two-cycle
+accumulate loop. Such a fix would add a gate and up to the reach in wire to
+a path that keeps only the loop's setup slack, so it would need new base
+layers. The lane islands serve the lane's control bits (valid, first, last,
+block and the shadow copy), and the hop and drain island the tile's edges.
+
+The islands of the routed layouts of run spares-10 are listed below by unit.
+An island of the top holds 15 gates and 2 flops, and one of the tile 10
+gates and 2 flops. The last column gives what a fix at the unit's worst
+placed register can draw on: the islands within reach of every one of its
+registers, times an island's gates and flops.
+
++-------+--------------------------+-----------+---------+----------+----------------+----------------+
+| Level | Unit                     | Registers | Own     | Farthest | Islands in     | Within reach   |
+|       |                          |           | islands | register | reach, least   | (gates, flops) |
++=======+==========================+===========+=========+==========+================+================+
+| top   | command and reset        | 742       | 4       | 19.3 um  | 4              | 60, 8          |
++-------+--------------------------+-----------+---------+----------+----------------+----------------+
+| top   | issue and job table      | 921       | 4       | 19.2 um  | 4              | 60, 8          |
++-------+--------------------------+-----------+---------+----------+----------------+----------------+
+| top   | history                  | 530       | 2       | 18.0 um  | 6              | 90, 12         |
++-------+--------------------------+-----------+---------+----------+----------------+----------------+
+| top   | amax reduction           | 596       | 2       | 18.1 um  | 4              | 60, 8          |
++-------+--------------------------+-----------+---------+----------+----------------+----------------+
+| top   | output path and bank     | 7,047     | 10      | 29.3 um  | 2              | 30, 4          |
+|       | queues                   |           |         |          |                |                |
++-------+--------------------------+-----------+---------+----------+----------------+----------------+
+| top   | feeders                  | 5,676     | 16      | 37.4 um  | 1              | 15, 2          |
++-------+--------------------------+-----------+---------+----------+----------------+----------------+
+| tile  | each lane                | 532       | 1       | 28.9 to  | 1              | 10, 2          |
+|       |                          |           |         | 31.5 um  |                |                |
++-------+--------------------------+-----------+---------+----------+----------------+----------------+
+| tile  | hop registers and drain  | 332       | 1       | 30.3 um  | 3              | 30, 6          |
++-------+--------------------------+-----------+---------+----------+----------------+----------------+
+
+The top holds 38 islands, 760 cells and 91.4 um², which is 1.4% of its
+54,946 routed cells. The tile holds 5 islands, 70 cells and 9.7 um², 0.3% of
+its 22,155 routed cells and 0.2% of its core. The tile's outline stays at
+71.28 um. Its starting utilization counts the synthesized logic, with each
+flop as its scan twin, and the taps, which sized the outline at RTL freeze,
+and the spare cells are counted apart because they join at placement. The
+floorplan check prints both figures: 57.89% without the spares and 58.09%
+with them.
+
+The project's check (``make spare-check``) lists every spare by island, kind
+and place, and fails when an island of the plan is missing or holds another
+mix, when a spare moved, changed its cell or went away between the placed and
+the routed database, or when an output is connected or an input is not on a
+tie net of its island. A fix names the spares that it takes into use
+(``--used``), which may then be connected but must keep their place and
+cell. The check also fails when a register lies beyond the reach of every
+island in the routed layout, and prints the islands within reach of each
+unit's registers. Spare cells are a class of their own in ``make
+engine-classes``, in the tile's power breakdown and in the engine's.
+
 ====================
 7. Sizes and margins
 ====================
