@@ -126,9 +126,15 @@ set_output_delay {*}$outside -max [expr {$bank_max + $output_margin}] $bank_out
 set_output_delay {*}$outside -min $hold_min $bank_out
 
 # Reset and test ports
+# The layout keeps 10 ps of hold in hand on the scan inputs, which reach the
+# first tile row's chains through two cells. Sign-off takes the budgets
+# from a reference register of its own choosing, and it left them 6.6 ps
+# (run spares-10) where the layout saw over 11 ps.
 set control_in  [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set control_out [get_ports {scan_out[*]}]
+set scan_in_hold_margin [expr {$mode eq "flow" ? 10 : 0}]
 set_input_delay  {*}$outside -max $control_max $control_in
 set_input_delay  {*}$outside -min $hold_min    $control_in
+set_input_delay  {*}$outside -min [expr {$hold_min - $scan_in_hold_margin}] [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {$control_max + $output_margin}] $control_out
 set_output_delay {*}$outside -min $hold_min    $control_out
