@@ -32,7 +32,7 @@ TILE_ENV      := FLOW_VT="$(TILE_VT)" FLOW_SDC=$(TILE_SDC) THREADS=$(THREADS) \
                  PNR_REPORT_HOOK=$(PNR_REPORT_HOOK) PNR_TILE_HOOK=$(TILE_PNR_HOOK) \
                  TILE_ACTIVITY=$(TILE_ACTIVITY)
 
-.PHONY: tile-power FORCE ci-tile tile-synth tile-place tile-report tile-check tile-equiv tile-early \
+.PHONY: tile-power FORCE ci-tile tile-synth tile-place tile-report tile-check tile-equiv tile-early tile-classes \
         tile-vt tile-k-sweep tile-figures tile-cts tile-route tile-final tile-gds tile-views \
         tile-signoff
 
@@ -203,6 +203,11 @@ tile-power:
 tile-report: $(TILE_FLOW)/7_place.odb
 	$(call tile_logged,$(TILE_ENV) $(PNR_RUN) flow/tile/report.tcl,$(TILE_FLOW)/report.log)
 	@cat $(TILE_FLOW)/summary.txt
+
+# The tile's cells by class at each stage, spare cells apart
+tile-classes: $(TILE_FLOW)/final.odb
+	$(PYTHON) scripts/cell_classes.py --stage placement=$(TILE_FLOW)/7_place.def --stage clock_tree=$(TILE_FLOW)/8_cts.def \
+	  --stage routing=$(TILE_FLOW)/final.def --out $(TILE_FLOW)/cell_classes.txt
 
 tile-check: $(TILE_FLOW)/7_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(TILE_FLOW)/7_place.def --netlist $(TILE_SYNTH)/gemm_tile.v \

@@ -71,6 +71,8 @@ def check_layout(label, layout, plan, islands, directions, faults, used):
                         continue
                     if cells.get(load, (None,))[0] != island:
                         faults.append(f"{label}: tie net {net} reaches {load}/{load_pin} outside its island")
+                    elif directions.get(cells[load][1], {}).get(load_pin) == "OUTPUT":
+                        faults.append(f"{label}: tie net {net} is driven by {load}/{load_pin} too")
             elif direction == "OUTPUT":
                 if net is not None and len(layout.nets[net]) > 1:
                     others = [f"{instance}/{name}" for instance, name in layout.nets[net] if instance != spare]
