@@ -71,3 +71,9 @@ release-1.2,7a7ea41,gemm_tile,signoff,43.6,0.0,14.1,,0,2958.4,22145
 release-1.2,7a7ea41,gemm_engine,signoff,22.8,0.0,9.8,,0,9262.0,52240
 release-1.2-a75c2a4,a75c2a4,gemm_tile,signoff,43.6,0.0,14.1,,0,2958.4,22145
 release-1.2-a75c2a4,a75c2a4,gemm_engine,signoff,22.8,0.0,9.8,,0,9262.0,52240
+spares-3,d38185b+spares,gemm_tile,signoff,49.0,0.0,12.1,,,,22346
+spares-3,d38185b+spares,gemm_engine,signoff,37.1,0.0,7.0,,,9357.2,53157
+spares-7,d38185b+spares,gemm_engine,final,36.3,0.0,15.8,,0,9649.5,59086
+spares-8,d38185b+spares+lead,gemm_engine,final,21.7,0.0,15.6,,0,9630.2,58411
+spares-9,d38185b+spares+lead,gemm_engine,final,24.1,0.0,15.6,,0,9401.1,55209
+spares-10,1a4061b,gemm_tile,signoff,56.3,0.0,14.8,,0,2958.6,22155
