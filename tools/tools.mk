@@ -33,3 +33,6 @@ SIM_COMPILE     ?= tools/sim.sh build -j $(THREADS)
 # Four-state bench runs, on RTL or on netlists (-n) with the kit's cell
 # models and no timing
 SIM_NETLIST     ?= tools/sim_netlist.sh
+
+# Equivalence of sign-off's surviving mutants with the unchanged RTL
+EQUIV_MUTANTS   ?= tools/equiv_mutants.sh
