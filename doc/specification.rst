@@ -1336,7 +1336,9 @@ as listed below.
 |                          | with no word lost                                            |
 +--------------------------+--------------------------------------------------------------+
 | ``+test=rsp_stall``      | ``rsp_ready`` held low until the response queue fills and    |
-|                          | ``cmd_ready`` falls                                          |
+|                          | ``cmd_ready`` falls, then four jobs holding every context    |
+|                          | behind a queue full of READ_REG responses, while a fifth RUN |
+|                          | waits and may take no beat                                   |
 +--------------------------+--------------------------------------------------------------+
 | ``+test=back_to_back``   | one-pair and two-pair jobs back to back on different         |
 |                          | tensors, scales and formats                                  |
@@ -1369,7 +1371,11 @@ drain data register hold between the loads that section 5.1 allows. The run
 ``+test=test_mode`` places pairs, holds ``test_mode`` high for 40 cycles with
 noise on the data inputs and every valid bit low, so that these registers must
 load at every edge, and then places pairs again. The lane, the feeders, the
-control unit and the output path also have unit testbenches.
+control unit and the output path also have unit testbenches. The feeder
+bench's runs ``table`` (``make feed-rtl``) write the issue unit's job table
+with that unit's ``test_mode`` high, first held and then changed at random,
+while earlier entries still wait to issue. At every edge each entry but the
+one written must keep its value.
 
 Every run of both benches asserts the rules for changing ``scan_en`` and
 ``test_mode`` given in the integration notes, section 4, and the scan shift
@@ -1377,9 +1383,10 @@ simulation asserts the first of them. The project's own runs of both benches
 (``make bench``, ``make bench-tile`` and their Verilator forms) also bind a
 check into every ICG cell. At every rising edge of ``clk`` the cell's test
 input must equal the design's ``test_mode`` port, and its output must pulse
-exactly when its enable was high or ``test_mode`` is high. Sign-off's runs of
-the benches leave this check out, because a bench there may not reach inside
-the design.
+exactly when its enable was high or ``test_mode`` is high. The engine's bench
+also carries a check of the job contexts there: no job may start on a context
+whose amax report has not been taken. Sign-off's runs of the benches leave
+these checks out, because a bench there may not reach inside the design.
 
 Sign-off runs each level's bench on the RTL and on the netlists, with coverage
 and mutants. Its bench, coverage and mutant checks gave the figures below in
@@ -1408,37 +1415,77 @@ The workload run measured its figures over pairs 4 to 44 of its jobs, 640
 cycles in which 640 slices issued.
 
 Each level's draw over all modules left one survivor, on the test input
-(SE) of one ICG cell, the same two as in release 1.1. Release 1.0's draw of
-the tile had held the same tile mutant and set it aside by sign-off's rule
-for changes that act only in scan mode. Both mutants are listed below. Neither changes an
-output of its level while ``test_mode`` is low, and the tile's changes none
-in either mode, so only the gate check catches them. Each was also put by
-hand into a copy of its level's synthesized netlist, where the gate check
-failed the run named below, while the unchanged netlist passed it.
+(SE) of one ICG cell, the same two as in release 1.1, and the engine's draw
+in control logic left two more. Release 1.0's draw of the tile had held the
+same tile mutant and set it aside by sign-off's rule for changes that act
+only in scan mode. The four are listed below with what now covers each.
+``tests/cases/survivors.txt`` gives each as a change to one RTL file, and
+``make mutant-proofs`` runs the proofs. A proof compares the unit that holds
+the mutant, which stands unchanged everywhere else in its level, so a unit
+whose outputs do not change leaves every output of the level unchanged.
 
-+-----------------+--------------------------------------------+-----------------------------------+
-| Level           | Mutant                                     | Caught by                         |
-+=================+============================================+===================================+
-| ``gemm_tile``   | SE of lane (1, 1)'s product-stage gate     | the gate check in every run, here |
-|                 | (``u_p1_gate``) stuck at 1, so the gate is | ``+test=test_mode``: the test     |
-|                 | always open                                | input differs from ``test_mode``  |
-|                 |                                            | and the gate pulses with its      |
-|                 |                                            | enable low                        |
-+-----------------+--------------------------------------------+-----------------------------------+
-| ``gemm_engine`` | SE of lane (0, 1)'s first loop-stage gate  | the gate check in                 |
-|                 | (``u_r1_gate``) in tile (3, 3) stuck at 0, | ``+test=test_mode``: the gate     |
-|                 | so the gate never opens for ``test_mode``  | stays closed while ``test_mode``  |
-|                 |                                            | is high                           |
-+-----------------+--------------------------------------------+-----------------------------------+
++-----------------+-----------------------------------+-----------------------------------+-----------------------------+
+| Level           | Mutant                            | Covered by                        | Shown by                    |
++=================+===================================+===================================+=============================+
+| ``gemm_tile``   | SE of lane (1, 1)'s product-stage | a proof that no output of the     | ``make mutant-proofs``      |
+|                 | gate (``u_p1_gate``) stuck at 1,  | lane changes while ``test_mode``  | (``lane_p1_test``), and the |
+|                 | so the gate is always open        | is 0 (from a start of zeros), and | gate check in every run of  |
+|                 |                                   | the gate check                    | ``make bench-tile``         |
++-----------------+-----------------------------------+-----------------------------------+-----------------------------+
+| ``gemm_engine`` | SE of lane (0, 1)'s first         | a proof that no output of the     | ``make mutant-proofs``      |
+|                 | loop-stage gate (``u_r1_gate``)   | lane changes while ``test_mode``  | (``lane_r1_test``), and the |
+|                 | in tile (3, 3) stuck at 0, so the | is 0, and the gate check          | gate check in               |
+|                 | gate never opens for              |                                   | ``+test=test_mode``         |
+|                 | ``test_mode``                     |                                   |                             |
++-----------------+-----------------------------------+-----------------------------------+-----------------------------+
+| ``gemm_engine`` | the job table's write select of   | the feeder bench's runs           | ``make feed-rtl``           |
+|                 | entry 2 (``write_ptr[1:0] ==      | ``table``, and a proof that no    | (``table-1``, ``table-2``), |
+|                 | 2'(index)``) stuck at 1           | output of the issue unit changes  | ``make mutant-proofs``      |
+|                 |                                   | while ``test_mode`` is 0          | (``issue_table_select``)    |
++-----------------+-----------------------------------+-----------------------------------+-----------------------------+
+| ``gemm_engine`` | ``job_done_ready`` stuck at 1 in  | ``+test=rsp_stall``, which holds  | ``+test=rsp_stall``, and    |
+|                 | the amax unit's ``job_accept``    | an amax report waiting, and the   | the mutant by hand in every |
+|                 |                                   | context check; not proved         | run of the engine's bench   |
++-----------------+-----------------------------------+-----------------------------------+-----------------------------+
 
-The engine's draw in control logic left two more survivors. One ties the
-job table's write select inside a gated entry to 1, which the entry's own
-gate already holds to the same condition, so no run can tell it apart while
-``test_mode`` is low. The other ties ``job_done_ready`` to 1 in the amax
-unit's ``job_accept``, which clears a context's partial maxima while its
-report waits. By reasoning, not by proof, it is equivalent as long as a
-context is not reused before its report is taken. The benches were locked
-for release 1.2, so neither has a test of its own.
+With ``test_mode`` held at 0 the two gate mutants and the job table mutant
+change no output. The equivalence checker proves the loop-stage gate and the
+job table mutants. It gave no answer on the product-stage gate within 900 s,
+because the mutated registers differ from the RTL's while nothing reads
+them, so that mutant is proved with the open tools from a start of zeros,
+as sign-off's own mutant proofs start.
+
+With ``test_mode`` free, the equivalence checker finds a difference for each
+of the three, at a lane's ``shadow`` output or at the issue unit's
+``slice_ctrl``. Every clock gate is open while ``test_mode`` is high. The
+RTL then loads the loop register without a step, where the loop-stage
+mutant holds it, and leaves only each entry's own write select to keep the
+job table entries that are not written. The product-stage mutant loads its
+registers without a slice, which the next stage takes at the first edge with
+``test_mode`` high. Such a difference reaches the outputs of a level only when
+a pair drains or a job is written while ``test_mode`` is high. The rules of
+the integration notes, section 4.1, keep that out of functional operation.
+The ``+test=test_mode`` runs of both benches keep them and pass with each of
+the three mutants put into the RTL by hand (the gate mutants in every lane).
+The feeder bench's ``table`` runs write the job table with the issue unit's
+``test_mode`` high and fail with the job table mutant at the first write
+beside entry 2 (``job table entry 2 changed with test_mode 1, entry 0
+written``). In the benches only the gate check catches the two gate mutants.
+
+The amax mutant clears the partial maxima of a context in every cycle in
+which that context's report waits, where the RTL clears them once, when the
+report is taken. Nothing reads them in between, because the output path
+starts no merge while a report waits, and a peak of that context would only
+raise a maximum that is cleared when the report is taken. The mutant
+therefore changes no output, whether or not a context is reused early. The
+run ``+test=rsp_stall`` holds one report waiting for 327 cycles while all
+four contexts are held, the response queue is full and a fifth RUN waits.
+With the mutant, every output port of the engine carries the same value as
+with the RTL in every cycle of all twelve runs. No proof was decided. The
+equivalence checker gave no answer within 900 s on the output path and on the
+amax unit under the output path's merge rule
+(``tests/cases/amax_merge_rule.sv``), and the open tools none within 20
+minutes on the latter, so this mutant rests on that reasoning and on the runs.
 
 8.3 Project checks
 ------------------

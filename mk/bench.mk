@@ -8,9 +8,12 @@ BENCH_PERIOD    ?= 1.25
 BENCH_TIMESCALE := 1ns/1ps
 BENCH_K         := $(shell sed -n "s/^ *localparam int K *= *\([0-9]*\);.*/\1/p" rtl/gemm_pkg.sv)
 
-# Sources. The clock gate check is bound into the kit's cell, which the
-# sign-off command's bench may not do, so only these runs carry it.
-BENCH_GATES := tb/gemm_tb_gate_check.sv
+# Sources. The clock gate check is bound into the kit's cell and the context
+# check reads the design's job and amax units, which the sign-off command's
+# bench may not do, so only these runs carry them. The context check stays
+# out of the workload dump, whose every signal the engine's layout hashes.
+BENCH_GATES   := tb/gemm_tb_gate_check.sv
+BENCH_CONTEXT := tb/gemm_tb_context_check.sv
 BENCH_RTL   := rtl/gemm_pkg.sv $(filter-out rtl/gemm_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x32.sv
 BENCH_REF   := tb/gemm_tb_ref_pkg.sv
@@ -40,7 +43,7 @@ define bench_summary
 done; exit $$status
 endef
 
-.PHONY: bench bench-verilator bench-tile bench-tile-verilator bench-lane bench-one
+.PHONY: bench bench-verilator bench-tile bench-tile-verilator bench-lane bench-one mutant-proofs
 
 # ----------------------------------------------------------------------------
 # Simulator, four-state
@@ -49,10 +52,10 @@ endef
 bench: $(addprefix $(BENCH_BUILD)/sim/,$(addsuffix .log,$(BENCH_RUNS)))
 	$(call bench_summary,$^)
 
-$(BENCH_BUILD)/sim/%.log: $(BENCH_TOP)
+$(BENCH_BUILD)/sim/%.log: $(BENCH_TOP) $(BENCH_CONTEXT)
 	@mkdir -p $(@D)
 	$(SIM_RUN) -t gemm_engine_tb -T $(BENCH_TIMESCALE) -c $(BENCH_BUILD)/sim/cache \
-		$(BENCH_TOP) $(call bench_args,$*) > $@ 2>&1 || true
+		$(BENCH_TOP) $(BENCH_CONTEXT) $(call bench_args,$*) > $@ 2>&1 || true
 
 # ----------------------------------------------------------------------------
 # Verilator, two-state, as the sign-off command builds the bench
@@ -60,11 +63,11 @@ $(BENCH_BUILD)/sim/%.log: $(BENCH_TOP)
 
 BENCH_EXE := $(BENCH_BUILD)/verilator/gemm_engine_tb
 
-$(BENCH_EXE): $(BENCH_TOP)
+$(BENCH_EXE): $(BENCH_TOP) $(BENCH_CONTEXT)
 	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale $(BENCH_TIMESCALE) \
 		-j $(THREADS) --top-module gemm_engine_tb --Mdir $(@D)/obj -o $(abspath $@) \
-		$(BENCH_TOP) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+		$(BENCH_TOP) $(BENCH_CONTEXT) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
 
 bench-verilator: $(addprefix $(BENCH_BUILD)/verilator/,$(addsuffix .log,$(BENCH_RUNS)))
 	$(call bench_summary,$^)
@@ -110,3 +113,26 @@ bench-lane:
 	$(SIM_RUN) -t gemm_tb_lane_check $(BENCH_LANE) +vectors=$(ROOT)/tests/cases/lane_k$(BENCH_K).hex \
 		> $(BENCH_BUILD)/lane/lane.log 2>&1 || true
 	$(call bench_summary,$(BENCH_BUILD)/lane/lane.log)
+
+# ----------------------------------------------------------------------------
+# Proofs of the mutants that sign-off's draws left
+# ----------------------------------------------------------------------------
+
+# The equivalence checker proves the loop-stage gate and job table mutants
+# with test_mode held at 0. It gives no answer on the product-stage gate,
+# whose registers differ only while nothing reads them, so the open tools
+# prove that one from a start of zeros. Neither decides the amax mutant.
+MUTANT_BUILD  := $(BUILD)/mutants
+MUTANTS_EQUIV := lane_r1_test issue_table_select
+MUTANTS_MITER := lane_p1_test
+
+mutant-proofs:
+	@status=0; \
+	for mutant in $(MUTANTS_EQUIV); do \
+	  SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) \
+	    $(EQUIV_MUTANTS) $(MUTANT_BUILD)/equiv/$$mutant $$mutant || status=1; \
+	done; \
+	for mutant in $(MUTANTS_MITER); do \
+	  $(PYTHON) scripts/prove_mutant.py $(MUTANT_BUILD)/miter/$$mutant $$mutant || status=1; \
+	done; \
+	exit $$status

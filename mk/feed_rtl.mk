@@ -12,8 +12,8 @@ FEED_RTL_DESIGN  := rtl/gemm_clock_gate.sv \
                     rtl/gemm_issue.sv
 FEED_RTL_BENCH   := tb/gemm_feed_tb.sv
 FEED_RTL_SOURCES := rtl/gemm_pkg.sv $(FEED_RTL_DESIGN) $(FEED_RTL_BENCH)
-FEED_RTL_TESTS   := rate stalls-1 stalls-2 stalls-3 a_stall b_stall room reset
-FEED_RTL_K_TESTS := rate stalls-1 a_stall b_stall room reset
+FEED_RTL_TESTS   := rate stalls-1 stalls-2 stalls-3 a_stall b_stall room reset table-1 table-2
+FEED_RTL_K_TESTS := rate stalls-1 a_stall b_stall room reset table-1
 FEED_RTL_KS      := 2 4 8
 FEED_RTL_ENGINE  := rtl/gemm_pkg.sv $(filter-out rtl/gemm_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                     sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x32.sv
