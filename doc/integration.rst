@@ -588,19 +588,23 @@ differences. With none of the three, the model matches flat timing within
 
 Both levels carry spare cells for a metal-only fix (the specification,
 section 6.6). The top has 38 islands of 20 cells along the control L, each
-register of the L within 50 um of an island of its unit, and each tile 9
-islands of 14 cells over its lanes, hop registers and drain, each register
-within 40 um. An island holds inverters, NAND2, NOR2, AOI21, OAI21, AOI22,
-OAI22, XOR2 and XNOR2 gates, buffers of two strengths, scan flops and its
-own tie-low cells. Every spare input is tied low, every output is open, and
-the cells are fixed and dont_touch.
+register of the L within 50 um of an island of its unit, and each tile 5
+islands of 14 cells, one over each lane and one for the hop registers and
+the drain, each register within 42 um. An island holds inverters, NAND2,
+NOR2, AOI21, OAI21 and AOI22 gates (and OAI22 at the top), XOR2 and XNOR2
+gates, buffers of two strengths, two scan flops and its own tie-low cells.
+Every spare input is tied low, every output is open, and the cells are
+fixed and dont_touch.
 
-The spare flops' clock pins are tied low. A fix that uses one connects it to
-the nearest leaf net of the clock tree, and its sign-off lists it as an added
-sink. The spares are off the scan chains, so a flop taken into use is not
-scanned unless the fix also rewires a chain through it. The routed databases
-of both levels in the hand-off (section 8.1) are the base against which such
-a fix is compared, with the base layers held.
+The spare flops' clock pins are tied low, off the clock tree, and the
+spares are off the scan chains. A fix that takes a spare flop into use
+connects its clock pin to a leaf net of the same clock gate, or of the
+ungated tree, as the registers that it exchanges data with, ties its ``SE``
+to the local ``scan_en`` net and splices it into the chain of that leaf,
+and its own sign-off lists it as an added sink of the tree. The routed
+databases, netlists and GDS of both levels in the hand-off (section 8.1)
+are the base against which such a fix is compared, with the base layers
+held.
 
 ==============
 10. Open items

@@ -879,8 +879,11 @@ Both levels carry spare cells, so that a logic fix found after the base
 layers are made changes only metal and via layers. The spares stand in
 islands beside the registers that a fix is most likely to touch. They are
 added in the placement stage (``flow/common/spares.tcl``), after the scan
-chains are stitched and before the last global placement, which then spreads
-the logic around them.
+chains are stitched and after the last global placement, so the registers
+that they serve have their places, and legalization then moves the few
+cells that stood on their sites. Added before that placement, in the first
+runs, they changed the whole placement of the top (run record *Spare
+cells*).
 
 An island holds the cells below, all of the kit's RVT flavour, which leaks
 least. The kit has no 2:1 multiplexer, so an AOI22 gate with an inverter on
@@ -958,7 +961,7 @@ to the register farthest from all islands so far, until every register lies
 within 85% of the reach below. Each island then moves to the median of the
 registers nearest to it where that keeps the bound, and takes the free sites
 of two adjoining rows nearest its centre. The 15% held back covers the
-registers' moves in the last placement and repair. At the top each unit is
+registers' moves in legalization and repair. At the top each unit is
 covered by islands of its own. In the tile the four lanes are planned first,
 and the hop registers and the drain get one island of their own and may
 count on the lanes' islands for the rest, which holds the tile's spares to
@@ -994,7 +997,8 @@ a path that keeps only the loop's setup slack, so it would need new base
 layers. The lane islands serve the lane's control bits (valid, first, last,
 block and the shadow copy), and the hop and drain island the tile's edges.
 
-The islands of the routed layouts of run spares-10 are listed below by unit.
+The islands of the routed layouts of release 1.3 (run release-1.3) are
+listed below by unit.
 An island of the top holds 15 gates and 2 flops, and one of the tile 10
 gates and 2 flops. The last column gives what a fix at the unit's worst
 placed register can draw on: the islands within reach of every one of its
@@ -1024,7 +1028,7 @@ registers, times an island's gates and flops.
 +-------+--------------------------+-----------+---------+----------+----------------+----------------+
 
 The top holds 38 islands, 760 cells and 91.4 um², which is 1.4% of its
-54,946 routed cells. The tile holds 5 islands, 70 cells and 9.7 um², 0.3% of
+54,941 routed cells. The tile holds 5 islands, 70 cells and 9.7 um², 0.3% of
 its 22,155 routed cells and 0.2% of its core. The tile's outline stays at
 71.28 um. Its starting utilization counts the synthesized logic, with each
 flop as its scan twin, and the taps, which sized the outline at RTL freeze,

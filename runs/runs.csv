@@ -77,3 +77,5 @@ spares-7,d38185b+spares,gemm_engine,final,36.3,0.0,15.8,,0,9649.5,59086
 spares-8,d38185b+spares+lead,gemm_engine,final,21.7,0.0,15.6,,0,9630.2,58411
 spares-9,d38185b+spares+lead,gemm_engine,final,24.1,0.0,15.6,,0,9401.1,55209
 spares-10,1a4061b,gemm_tile,signoff,56.3,0.0,14.8,,0,2958.6,22155
+spares-10,1a4061b,gemm_engine,signoff,66.6,0.0,6.6,,0,9395.4,54929
+spares-11,0adc648,gemm_engine,signoff,55.8,0.0,9.1,,0,9398.4,54941

@@ -53,16 +53,25 @@ routed cells, with the spares.
 |            |                                    |           |             | around the islands              |
 +------------+------------------------------------+-----------+-------------+---------------------------------+
 | spares-10  | hop nets held as bare wires from   | 54,929    | 5,006       | router +37.6 / +11.3 ps, flat   |
-|            | the first placement on             |           |             | timing +44.4 / +11.2 ps         |
+|            | the first placement on             |           |             | timing +44.4 / +11.2 ps;        |
+|            |                                    |           |             | sign-off +66.6 / +6.6 ps, the   |
+|            |                                    |           |             | hold on the scan inputs into    |
+|            |                                    |           |             | the first tile row              |
++------------+------------------------------------+-----------+-------------+---------------------------------+
+| spares-11  | 10 ps of hold kept on the scan     | 54,941    | 5,007       | sign-off +55.8 / +9.1 ps, the   |
+|            | inputs in the layout's own mode    |           |             | layout of release 1.3           |
 +------------+------------------------------------+-----------+-------------+---------------------------------+
 
 The repair stage's hold padding swings by thousands of buffers between
-layouts that differ little: a few endpoints that fail hold by under 1 ps
+layouts that differ little. A few endpoints that fail hold by under 1 ps
 after setup repair on global routes make the repair pad every narrow
-endpoint, where release 1.2's layout had none and padded 1,181. Spares-9
-and spares-10 keep the placement of release 1.2 apart from the islands and
-came back to its count. The run record itself does not show which of the
-two changes of spares-8 and spares-9 removed the extra buffers.
+endpoint: 4,769 buffers in one step of spares-7, where release 1.2's layout
+had no such endpoint and its padding took 1,181. From spares-9 on the
+islands join after the last global placement, so the top's placement is
+that of its synthesis and floorplan, with legalization around the islands,
+and spares-10 came back to release 1.2's count. The L's lead of spares-8
+did not bring the count down by itself, and no run measured the lead alone
+on the later layouts.
 
 3. The top's electrical repair class
 ====================================
@@ -198,6 +207,13 @@ failed with a list naming a cell that is no spare (``spare_nothing_here,
 named as used, is no spare cell of the placed layout``), and with the used
 XOR's output put on the tie net (``tie net spare_command_0_tie_2 is driven
 by spare_command_0_xor2x1_1/Y too``).
+
+The layout's report accepts unclocked register pins only where they are the
+spare flops' tied clock pins, one for each spare flop. Run on the placed
+tile with a timer report that listed an unconstrained endpoint besides the
+ten spare clock pins, it returned both lines as gaps, and with one spare
+clock pin left out of the list it returned ``9 spare clock pins listed as
+unclocked, 10 spare flops placed``.
 
 On the first routed tile, whose islands were planned for the whole reach,
 it failed on the real layout too: ``unit hops: a register lies 36.5 um from
