@@ -16,13 +16,12 @@ between its operand buffers and its output scratchpad, and the chip places
 the interface specification.
 
 Every figure below names the run or make target that produced it. Figures of
-the release layout come from run release-1.1, the clean sign-off run
-(``make signoff``) of commit be23cf8, in which both levels and the project's
-own checks passed. Release 1.1 keeps the placement and the clock
-tree of release 1.0 cell for cell and differs from it in the power grid and
-the routing, so a few figures of release 1.0 that routing does not move are
-kept with that run's name. Figures that rest on the tile's Liberty or abstract, or
-on the SRAM's typical-only view, are marked as estimates.
+the release layout come from run release-1.3, the clean sign-off run
+(``make signoff``) of commit 5387895, in which both levels and the project's
+own checks passed. The check of the timing model in section 8.2 was taken in
+the clean run of commit d7b861f, whose layouts are the same. Figures that
+rest on the tile's Liberty or abstract, or on the SRAM's typical-only view,
+are marked as estimates.
 
 ===================
 1. Outline and pins
@@ -63,8 +62,7 @@ M6      horizontal  y = 0.016    0.064 um
 ---------------
 
 The 1,828 signal pins are placed by edge as listed below, from the routed
-layout of run release-1.1 (``make final-engine``), whose signal pins are those
-of release 1.0. A span is
+layout of run release-1.3 (``make final-engine``). A span is
 the range of pin centres along the edge, in y on the west and east edges and
 in x on the north and south edges.
 
@@ -119,7 +117,7 @@ section 6.4.
 
 The clock arrivals at the engine's flops after an edge at ``clk`` are listed
 below, in ps. They were measured by the clock check across both levels
-(``make clock-check``) on the layout of run release-1.1, over all 54,872 flops
+(``make clock-check``) on the layout of run release-1.3, over all 54,872 flops
 with the routed netlists and parasitics of both levels. Each arrival lies
 midway between the early and late analyses and leaves out the 5% derates,
 except in the last row.
@@ -127,19 +125,19 @@ except in the last row.
 =========================================  ======  ======  =====
 Figure                                     SS      FF      Limit
 =========================================  ======  ======  =====
-earliest flop                              433.1   282.0
-mean of all 54,872 flops                   459.9   295.6
-mean of the top's 15,512 flops             448.4   292.6
-latest flop (insertion)                    469.3   305.2   595
-skew across both levels                    36.2    23.2    100
-latest flop with the 5% late derate        508.1   327.5
+earliest flop                              424.9   274.3
+mean of all 54,872 flops                   460.5   294.8
+mean of the top's 15,512 flops             449.1   288.9
+latest flop (insertion)                    474.5   304.2   595
+skew across both levels                    49.6    29.9    100
+latest flop with the 5% late derate        512.4   328.2
 =========================================  ======  ======  =====
 
 The chip's tree must treat ``clk`` as a sink that carries this insertion. The
 port budgets of section 3 count from the engine's mean register arrival, so
 they hold as written when that arrival coincides with the clock at the
 neighbours' registers. The spine tap must therefore reach ``clk`` about
-459.9 ps (SS) or 295.6 ps (FF) before it reaches the neighbours' registers.
+460.5 ps (SS) or 294.8 ps (FF) before it reaches the neighbours' registers.
 
 The engine's timing model (section 8.2) counts every arc from the edge at
 ``clk``, with the engine's tree inside the arcs, and states the insertion as
@@ -197,11 +195,11 @@ the margin keeps the outputs met there. The sign-off modes ``func`` and
 in the hand-off constraints (section 8.1).
 
 The reference edge is the clock at the register nearest the mean arrival of
-the engine's registers. In flat timing of the layout of run release-1.1
-(``make flat-timing``) that register is clocked 459.9 ps (SS) and 295.6 ps
+the engine's registers. In flat timing of the layout of run release-1.3
+(``make flat-timing``) that register is clocked 460.5 ps (SS) and 294.8 ps
 (FF) after the edge at ``clk``. Sign-off of the top alone sees the tiles
 through their Liberty and takes its reference among the top's flops, whose
-mean is 448.4 ps and 292.6 ps (section 2).
+mean is 449.1 ps and 288.9 ps (section 2).
 
 3.2 Traffic
 -----------
@@ -256,7 +254,7 @@ The engine keeps its configuration and history across a change of
 ----------
 
 Every flop is a scan flop, and the 20 chains hold all 54,872 flops, as listed
-below for the layout of run release-1.1 (``make final-engine``). The chains
+below for the layout of run release-1.3 (``make final-engine``). The chains
 are stitched by location after global placement and reordered by clock leaf
 after the clock tree at both levels, which keeps each chain's flops, ports
 and length. The history SRAM is not on a chain. The interface specification,
@@ -278,7 +276,7 @@ section 12, gives the chain map.
 The kit's scan flop (SDFH) has only an inverting output, so the data inverts
 at every flop along a chain. The pattern generator must take each chain's
 order, and the polarity at each flop, from the routed netlist of the hand-off
-(section 8.1). On the routed netlists of run release-1.1 every chain of the
+(section 8.1). On the routed netlists of run release-1.3 every chain of the
 engine delivered its input true at ``scan_out`` (``make signoff-own``).
 
 4.3 Shift and capture
@@ -342,22 +340,22 @@ Every percentage of supply in these notes is of 0.7 V, the supply of the TT
 corner at which the power and the static drop are counted. A millivolt
 figure beside it is of the same 0.7 V.
 
-In the sustained workload at R = 8K and TT, release 1.2 of the engine draws
-157.0 mW, or 0.38 pJ per multiply-accumulate, as listed below against
-release 1.1. Each tile counts at the power of its own workload run and the
+In the sustained workload at R = 8K and TT, release 1.3 of the engine draws
+157.1 mW, or 0.38 pJ per multiply-accumulate, as listed below against
+release 1.2. Each tile counts at the power of its own workload run and the
 history SRAM at its typical view plus 3 mW, so the figures are estimates,
-from the sign-off of each level (runs release-1.2 and release-1.1).
+from the sign-off of each level (runs release-1.3 and release-1.2).
 
 +--------------------------------+-------------+-------------+
-| Part                           | Release 1.1 | Release 1.2 |
+| Part                           | Release 1.2 | Release 1.3 |
 +================================+=============+=============+
-| 16 tiles                       | 148.4 mW    | 134.0 mW    |
+| 16 tiles                       | 134.0 mW    | 134.3 mW    |
 +--------------------------------+-------------+-------------+
-| the top's cells                | 19.9 mW     | 17.8 mW     |
+| the top's cells                | 17.8 mW     | 17.5 mW     |
 +--------------------------------+-------------+-------------+
 | history SRAM                   | 5.3 mW      | 5.3 mW      |
 +--------------------------------+-------------+-------------+
-| engine                         | 173.6 mW    | 157.0 mW    |
+| engine                         | 157.0 mW    | 157.1 mW    |
 +--------------------------------+-------------+-------------+
 
 A chip of 1,024 copies draws about 161 W in the workload on this count.
@@ -367,7 +365,7 @@ A chip of 1,024 copies draws about 161 W in the workload on this count.
 
 The engine's supply mesh on M8 and M9 covers the whole outline, and its M9
 straps are the supply pins. The straps are listed below by the coordinates of
-their centres, from the routed layout of run release-1.1 and the grid's
+their centres, from the routed layout of run release-1.3 and the grid's
 settings. Signals keep to M1 to M7.
 
 +-------+------------------+--------------------------+-----------------------------+-----------------------------+
@@ -407,27 +405,28 @@ as listed below with the measured figures.
 +-------+-------+----------+-----------------------------------+------------------------------+
 | Level | Share | Limit    | Measured                          | Run                          |
 +=======+=======+==========+===================================+==============================+
-| tile  | 0.5%  | 3.5 mV   | 0.19% (1.34 mV), worst rail       | release-1.2, the tile's      |
+| tile  | 0.5%  | 3.5 mV   | 0.20% (1.42 mV), worst rail       | release-1.3, the tile's      |
 |       |       |          |                                   | sign-off                     |
 +-------+-------+----------+-----------------------------------+------------------------------+
-| top   | 2.5%  | 17.5 mV  | 0.92% VDD (6.44 mV), 0.73% VSS    | release-1.2, the engine's    |
-|       |       |          | (5.09 mV), estimate               | sign-off                     |
+| top   | 2.5%  | 17.5 mV  | 0.92% VDD (6.44 mV), 0.80% VSS    | release-1.3, the engine's    |
+|       |       |          | (5.57 mV), estimate               | sign-off                     |
 +-------+-------+----------+-----------------------------------+------------------------------+
 | total | 3.0%  | 21 mV    |                                   |                              |
 +-------+-------+----------+-----------------------------------+------------------------------+
 
-Both figures were measured by sign-off in run release-1.2 at TT. The top's
+Both figures were measured by sign-off in run release-1.3 at TT. The top's
 figure was taken with the activity of the engine's sustained workload, at
-which the engine drew 157.0 mW (173.6 mW in release 1.1, whose drop was
-0.96% on VDD and 0.80% on VSS), and it is an estimate, because the
+which the engine drew 157.1 mW (157.0 mW in release 1.2, whose drop was
+0.92% on VDD and 0.73% on VSS), and it is an estimate, because the
 tiles and the SRAM count as their models state. Each tile counts with the
-8.37 mW of the tile's own sustained run (``+test=workload`` of the
+8.40 mW of the tile's own sustained run (``+test=workload`` of the
 tile bench, whose toggle rates agree with those of the engine's tiles
 within 2%, ``make tile-activity``), and the SRAM with the power of its
 typical view plus 3 mW. The tile's figure was taken with the activity of
 that same run. The worst VDD drop lies at the history SRAM's pin in the
-north-west corner and the worst VSS drop at the tiles of the south row. With
-every tile at 20 mW the router's own analysis of the same layout gives 0.98%
+north-west corner and the worst VSS drop at the middle crossing of the array,
+where the L's register tree starts. With every tile at 20 mW the router's own
+analysis of an earlier layout gives 0.98%
 on VDD and 1.15% on VSS, and at 30 mW 1.35% and 1.58% (run record *Static
 drop at the sustained workload*), so the top keeps its share well beyond the
 tile power of the workload.
@@ -448,8 +447,8 @@ In y a copy may stand at any offset, because a row offset only moves the
 bump points along the M9 straps. ``make engine-drop-offsets`` counts the
 top's drop with the router's own analysis at ten row offsets over one pitch,
 5 um apart, on the routed layout with the powers of the engine's sign-off
-run, and fails when any offset exceeds the top's 2.5%. In run release-1.2
-the worst offset gave 1.37% on VDD (1.45% in release 1.1), 5 um north of the
+run, and fails when any offset exceeds the top's 2.5%. In run release-1.3
+the worst offset gave 1.39% on VDD (1.37% in release 1.2), 5 um north of the
 nominal one, where the
 eighth VDD row no longer fits on the straps. Sign-off counts the nominal
 offset of section 6.1.
@@ -467,17 +466,17 @@ estimate.
 +----------------+------------------------------------------+----------------------------------------+
 | Item           | How the SRAM is counted                  | Figures                                |
 +================+==========================================+========================================+
-| timing through | typical view at both SS and FF, with a   | worst slack in ``func``, setup 384.3   |
-| it             | derate of 0.90 early and 1.10 late,      | ps SS and 778.5 ps FF, hold 107.5 ps   |
-|                | twice that of the cells                  | SS and 21.1 ps FF (``make              |
-|                |                                          | flat-timing``, release-1.1)            |
+| timing through | typical view at both SS and FF, with a   | worst slack in ``func``, setup 277.1   |
+| it             | derate of 0.90 early and 1.10 late,      | ps SS and 721.8 ps FF, hold 133.7 ps   |
+|                | twice that of the cells                  | SS and 28.5 ps FF (``make              |
+|                |                                          | flat-timing``, release-1.3)            |
 +----------------+------------------------------------------+----------------------------------------+
-| clock pin      | pin load from the typical view           | 467.7 ps SS, 304.3 ps FF (``make       |
-|                |                                          | clock-check``, release-1.1)            |
+| clock pin      | pin load from the typical view           | 465.1 ps SS, 299.1 ps FF (``make       |
+|                |                                          | clock-check``, release-1.3)            |
 +----------------+------------------------------------------+----------------------------------------+
-| power and IR   | its typical view's power plus 3 mW       | 5.3 mW of the engine's 157.0 mW in the |
+| power and IR   | its typical view's power plus 3 mW       | 5.3 mW of the engine's 157.1 mW in the |
 |                |                                          | workload, and the drop of section 6.2  |
-|                |                                          | (release-1.2)                          |
+|                |                                          | (release-1.3)                          |
 +----------------+------------------------------------------+----------------------------------------+
 | layout         | an empty cell in the GDS, and a black    |                                        |
 |                | box in DRC and LVS                       |                                        |
@@ -551,7 +550,8 @@ outputs and the drivers.
 
 ``make handoff`` holds the model against flat timing at seven ports and
 writes the result to ``build/handoff/engine_model_check.txt``. Its run on the
-layout of release 1.1 gave the figures below, in ps. An input's figure is the
+layout of release 1.3 (run release-1.3-d7b861f) gave the figures below, in
+ps. An input's figure is the
 setup or hold that it needs around the edge at ``clk``, and an output's the
 latest or earliest arrival after that edge. The flat figure is flat timing as
 signed off in ``func``, with the drivers, 5% OCV and the clock uncertainty.
@@ -560,25 +560,25 @@ The difference is flat minus model.
 =============  ======  ========  =======  =======  ========  =======  =======
 Port           Check   SS model  SS flat  SS diff  FF model  FF flat  FF diff
 =============  ======  ========  =======  =======  ========  =======  =======
-a_data[0]      setup   -93.8     -63.4    +30.4    -128.7    -93.8    +34.9
-a_data[0]      hold    312.2     328.7    +16.5    236.3     248.2    +11.9
-b_data[0]      setup   -182.5    -147.7   +34.9    -160.7    -124.5   +36.2
-b_data[0]      hold    319.1     332.6    +13.6    231.2     242.0    +10.8
-cmd_data[0]    setup   -160.9    -127.7   +33.3    -157.3    -121.5   +35.8
-cmd_data[0]    hold    300.4     314.0    +13.6    228.8     239.6    +10.8
-wr_ready[0]    setup   9.7       44.4     +34.8    -34.7     1.5      +36.2
-wr_ready[0]    hold    343.2     356.8    +13.5    238.6     249.4    +10.8
-rsp_data[0]    late    713.6     754.3    +40.7    412.4     435.6    +23.2
-rsp_data[0]    early   668.4     638.3    -30.1    395.8     377.9    -17.8
-wr_data[0]     late    876.3     925.1    +48.9    513.1     541.3    +28.2
-wr_data[0]     early   690.8     659.8    -31.0    405.2     386.9    -18.2
-a_ready        late    888.5     937.6    +49.1    516.1     544.3    +28.2
-a_ready        early   660.9     631.1    -29.8    398.5     380.4    -18.1
+a_data[0]      setup   -202.3    -171.5   +30.8    -161.8    -126.7   +35.2
+a_data[0]      hold    318.1     335.3    +17.2    227.5     239.2    +11.7
+b_data[0]      setup   -172.0    -137.1   +34.9    -153.3    -117.1   +36.2
+b_data[0]      hold    310.3     323.8    +13.4    227.3     238.1    +10.8
+cmd_data[0]    setup   -167.1    -133.5   +33.7    -156.2    -120.4   +35.9
+cmd_data[0]    hold    305.7     319.3    +13.6    226.3     237.1    +10.8
+wr_ready[0]    setup   103.9     138.8    +34.8    13.1      49.3     +36.2
+wr_ready[0]    hold    317.5     330.9    +13.5    210.0     220.8    +10.8
+rsp_data[0]    late    716.3     757.3    +41.0    415.0     438.3    +23.3
+rsp_data[0]    early   672.9     642.6    -30.3    396.4     378.5    -17.8
+wr_data[0]     late    898.9     948.5    +49.6    518.3     546.6    +28.3
+wr_data[0]     early   741.1     707.3    -33.8    430.1     410.5    -19.7
+a_ready        late    902.5     952.2    +49.7    525.3     553.9    +28.6
+a_ready        early   697.5     665.9    -31.6    422.5     403.2    -19.3
 =============  ======  ========  =======  =======  ========  =======  =======
 
 The clock uncertainty, the output derate and the drivers account for these
 differences. With none of the three, the model matches flat timing within
-0.57 ps at every port checked and at both corners. The check covers bit 0 of
+0.67 ps at every port checked and at both corners. The check covers bit 0 of
 ``a_data``, ``b_data``, ``cmd_data``, ``wr_ready``, ``rsp_data`` and
 ``wr_data``, and ``a_ready``, and no other port.
 
@@ -621,13 +621,14 @@ The release is open on the items below.
 | DRC                | and vias to the cells' pins without extracting devices, and    |
 |                    | the engine's run traces the tiles to their pins only.          |
 |                    | Antennas were not checked. The DRC deck runs on windows that   |
-|                    | sign-off samples, 245 of 1,224 in release-1.1.                 |
+|                    | sign-off samples, 245 of 1,224 in release-1.3.                 |
 +--------------------+----------------------------------------------------------------+
-| size of the top    | The routed top holds 54,293 cells on the layout of run         |
-|                    | release-1.1 (``make final-engine``), against the plan's        |
-|                    | 17,000, or 22,000 with the bank queues. With 16 tiles of       |
-|                    | 22,003 cells (``make tile-final``) the engine holds 406,341    |
-|                    | cells against the planned 417,000.                             |
+| size of the top    | The routed top holds 54,181 cells of logic and 760 spare cells |
+|                    | on the layout of run release-1.3 (``make final-engine``),      |
+|                    | against the plan's 17,000, or 22,000 with the bank queues.     |
+|                    | With 16 tiles of 22,085 cells and 70 spare cells each          |
+|                    | (``make tile-final``) the engine holds 407,541 cells of logic  |
+|                    | and 1,880 spare cells against the planned 417,000.             |
 +--------------------+----------------------------------------------------------------+
 | IR drop and power  | estimates, with the tiles and the SRAM counted as their models |
 |                    | state (section 6.2)                                            |

@@ -43,36 +43,37 @@ sign-off configuration.
 
 The cell counts of each level, taps aside, are listed below against the plan
 of the requirements. All of them belong to the release layout of run
-release-1.2. The synthesis counts are those of the
-synthesis report, and the others are counts of the placed and routed
-databases.
+release-1.3. The synthesis counts are those of the synthesis report, and the
+others are counts of the placed and routed databases. The spare cells of
+section 6.6 join the layout at placement and are counted apart, so the
+placement and routing columns hold the logic alone.
 
-+------------------+------------+------------+------------+----------------+
-| Level            | Synthesis  | Placement  | Routing    | Plan           |
-+==================+============+============+============+================+
-| tile, each       | 20,288     | 21,966     | 22,145     | about 25,000   |
-+------------------+------------+------------+------------+----------------+
-| top              | 36,198     | 48,541     | 52,240     | about 17,000   |
-+------------------+------------+------------+------------+----------------+
-| engine, 16 tiles | 360,806    | 399,997    | 406,560    | about 417,000  |
-| and the top      |            |            |            |                |
-+------------------+------------+------------+------------+----------------+
++------------------+------------+------------+------------+-------------+----------------+
+| Level            | Synthesis  | Placement  | Routing    | Spare cells | Plan           |
++==================+============+============+============+=============+================+
+| tile, each       | 20,288     | 21,962     | 22,085     | 70          | about 25,000   |
++------------------+------------+------------+------------+-------------+----------------+
+| top              | 36,186     | 48,570     | 54,181     | 760         | about 17,000   |
++------------------+------------+------------+------------+-------------+----------------+
+| engine, 16 tiles | 360,794    | 399,962    | 407,541    | 1,880       | about 417,000  |
+| and the top      |            |            |            |             |                |
++------------------+------------+------------+------------+-------------+----------------+
 
 The tile has 2,460 flops, and its routed outline is 71.28 x 71.28 um
 (section 6.2). It lies 12% below its planned 25,000 cells, because K = 8 is
-the value whose count lies nearest (section 7.8). Layout adds 1,857 cells to
+the value whose count lies nearest (section 7.8). Layout adds 1,797 cells to
 it: port buffers and repair in placement, then the clock tree's 117 cells
 and hold buffers.
 
-The routed top holds 3.1 times the 17,000 cells of the requirements, and 2.4
+The routed top holds 3.2 times the 17,000 cells of the requirements, and 2.5
 times the 22,000 that the plan reaches with the 5,000 cells of the bank queues
-(section 7.5). Of its 36,198 synthesized cells, 15,512 are flops, which alone
+(section 7.5). Of its 36,186 synthesized cells, 15,512 are flops, which alone
 come close to the planned 17,000. Among them are the 4,864 flops of the bank
 queues (section 7.5) and the feeders' beat buffers of three 512-bit beats a
-stream (section 2.2). Placement adds 12,343 cells, the ports' buffers and the
-buffers of repair, and the clock tree and routing add 3,699 more. The routed
-top holds 5,128 hold buffers, most of them on the operand port registers
-(3,178) and between registers (1,019), and 1,005 clock tree cells, which are
+stream (section 2.2). Placement adds 12,384 cells, the ports' buffers and the
+buffers of repair, and the clock tree and routing add 5,611 more. The routed
+top holds 5,007 hold buffers, most of them on the operand port registers
+(3,078) and between registers (847), and 994 clock tree cells, which are
 the hand-placed buffers and the L's register tree of section 6.4 (make target
 ``engine-classes``). The earlier layout of run engine-signoff-second routed
 the top at 80,278 cells, and the count fell because the scan chains are now
@@ -81,11 +82,11 @@ takes the kit's delay cells, and repair on global routes no longer buffers
 nets where no limit fails (run record *Top cells by class and hold buffer
 causes*).
 
-The engine thus holds 406,560 cells, 2.5% fewer than the 417,000 of the
-requirements, because each tile lies 11% below its share. Sign-off's size
-check counts 36,175 cells of the synthesized top, buffers and ties aside,
-against its limit of 51,000, which is one and a half times the 34,000-cell
-setting (run release-1.2).
+The engine thus holds 407,541 cells of logic, 2.3% fewer than the 417,000 of
+the requirements, because each tile lies 12% below its share, and 1,880 spare
+cells besides. Sign-off's size check counts 36,163 cells of the synthesized
+top, buffers and ties aside, against its limit of 51,000, which is one and a
+half times the 34,000-cell setting (run release-1.3).
 
 K is a parameter of the RTL package (``gemm_pkg::K``). Only 2, 4 and 8 are
 supported, so that a 512-bit beat holds whole slices. The first synthesis set
@@ -386,8 +387,8 @@ low and ``scan_in`` unread. After the clock tree, the chains of both levels
 are stitched again by clock leaf (``flow/common/scan_reorder.tcl``), so that
 consecutive flops share a leaf wherever they can and their shift paths see
 no skew between branches of the tree. Each chain keeps its flops, its ports
-and its length. In the layout of run release-1.2 the top's chains change
-leaf 839 times instead of 12,490.
+and its length. In the layout of run release-1.3 the top's chains change
+leaf 843 times instead of 12,547.
 The interface specification, section 12, gives the chain map and the chain
 lengths. The history SRAM is a macro and is not on a chain. Shift runs at
 100 MHz in the ``shift`` mode.
@@ -405,9 +406,8 @@ placed engine top*).
 =========================
 
 The floorplan follows the data flow and the engine's edges. The tile's figures
-come from its routed layout (run record *First routed tile and its sign-off
-run*), and the top's from its first placement (run record *First placed engine
-top*).
+come from its routed layout in run release-1.3, and the top's from its first
+placement (run record *First placed engine top*).
 
 .. figure:: figures/engine_floorplan.png
    :width: 360
@@ -490,7 +490,8 @@ slew against a limit of 320 ps (run record *First placed engine top*).
 6.2 Tile
 --------
 
-The routed tile has the figures below. Section 7.8 derives the outline.
+The routed tile of run release-1.3 has the figures below. Section 7.8 derives
+the outline.
 
 +----------------------+--------------------------------------------------------------+
 | Item                 | Value                                                        |
@@ -499,15 +500,15 @@ The routed tile has the figures below. Section 7.8 derives the outline.
 +----------------------+--------------------------------------------------------------+
 | core                 | 70.20 x 70.20 um, 0.54-um margins, 260 rows of 1,300 sites   |
 +----------------------+--------------------------------------------------------------+
-| utilization          | 57.8% at the start, 60.0% after placement, 61.4% routed      |
+| utilization          | 57.8% at the start, 60.2% after placement, 60.5% routed      |
 +----------------------+--------------------------------------------------------------+
-| cell area            | 3,004.6 um², taps aside                                      |
+| cell area            | 2,958.6 um², taps aside, of which 9.7 um² are spare cells    |
 +----------------------+--------------------------------------------------------------+
-| threshold voltage    | RVT 59.3%, LVT 40.7%, SLVT 0% (placed)                       |
+| threshold voltage    | RVT 80.8%, LVT 19.2%, SLVT 0% (routed)                       |
 +----------------------+--------------------------------------------------------------+
 | routing layers       | signals M2 to M6, clocks M4 to M6                            |
 +----------------------+--------------------------------------------------------------+
-| routing              | 107,962 um of wire, no global route overflow, no router or   |
+| routing              | 105,076 um of wire, no global route overflow, no router or   |
 |                      | DRC violation                                                |
 +----------------------+--------------------------------------------------------------+
 
@@ -723,13 +724,16 @@ its own.
 
 The delay chain matches the L to the tiles. Buffers are added to the chain, or
 taken out, until the mean arrival at the L's flops at SS lies within half a
-buffer delay of the mean arrival at the tiles' flops. The tiles' arrival is
+buffer delay of the mean arrival at the tiles' flops less a lead of 15 ps.
+Matched with no lead, the L came 2.5 ps after the tiles, which takes hold
+from the paths of the tiles' drain into the top at FF. The tiles' arrival is
 taken as each clock pin's arrival plus the tile's own insertion from its SS
 Liberty at that pin's slew. The match is made on placement estimates of the
 wires, before routing, and is checked on the routed layout only afterwards.
 The chain is never shorter than its head buffer. In the present layout that
-buffer alone put the L's mean arrival 4.8 ps ahead of the tiles' at the match,
-within half a buffer delay, so the match added none. Before the branch was
+buffer alone put the L's mean arrival 8.3 ps ahead of the tiles' at the match
+(489.6 ps against 497.9 ps), which lies within half a buffer delay of the
+15-ps lead, so the match added none. Before the branch was
 moved one buffer ahead of the H-tree and the clock buffers were made LVT, the
 L was clocked 87 ps after the tiles, with 753 ps of insertion at SS on
 placement estimates (run record *Engine clock tree, routing and first
@@ -742,104 +746,99 @@ Hung on the leaf net itself, the SRAM's pin and wire took that leaf's 31
 registers to 70.9 ps of clock slew at TT, against the limit of 60 ps (run
 engine-signoff-first).
 
-Every measured figure of the tree is listed below with the run that gave it.
-Release 1.1 keeps the placement and the clock tree of release 1.0 cell for
-cell, because only the grid above M6 and the SRAM's straps changed before the
-top was routed again. The arrivals, the slew and the clock reports below are
-those of release 1.1, while the tree's cells, the stage estimate, the routed
-wire lengths and the tile's own figures were taken on release 1.0. The arrivals
-were measured by the clock check across both levels (make target
-``clock-check``) over all 54,872 flops, with the routed tiles' netlists and
-parasitics and the top's own, and each arrival is taken midway between the
-early and late analyses, so the 5% derates are left out. The two rows of the
-L against the tiles come from the layout flow's own clock reports, which add
-the tile's Liberty insertion to each tile pin's arrival, and the clock slews
-and the rows inside the tile come from the clock checks of sign-off at each
-level. The tree's cells
-were counted and its wires measured in the routed database. Rows marked as
-estimates rest on the tile's Liberty or on the SRAM's typical-only view, and
-the row of the clock tree stage alone is a placement estimate. Every other
-figure was measured on the routed, extracted layout.
+Every measured figure of the tree is listed below with the run that gave it,
+all of them release 1.3. The arrivals were measured by the clock check across
+both levels (make target ``clock-check``) over all 54,872 flops, with the
+routed tiles' netlists and parasitics and the top's own, and each arrival is
+taken midway between the early and late analyses, so the 5% derates are left
+out. The two rows of the L against the tiles come from the layout flow's own
+clock reports, which add the tile's Liberty insertion to each tile pin's
+arrival, and the clock slews and the rows inside the tile come from the clock
+checks of sign-off at each level. The tree's cells were counted and its wires
+measured in the routed database. Rows marked as estimates rest on the tile's
+Liberty or on the SRAM's typical-only view, and the row of the clock tree
+stage alone is a placement estimate. Every other figure was measured on the
+routed, extracted layout.
 
 +--------------------------------+--------------------------------+--------+--------------------------+
 | Figure                         | Value                          | Limit  | Run                      |
 +================================+================================+========+==========================+
-| largest insertion, ``clk`` to  | 478.1 ps SS, 313.9 ps FF       | 595 ps | clock check, release-1.2 |
+| largest insertion, ``clk`` to  | 474.5 ps SS, 304.2 ps FF       | 595 ps | clock check, release-1.3 |
 | any flop                       |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| skew across both levels        | 53.6 ps SS, 37.7 ps FF         | 100 ps | clock check, release-1.2 |
+| skew across both levels        | 49.6 ps SS, 29.9 ps FF         | 100 ps | clock check, release-1.3 |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the L's flops, earliest to     | 424.5 to 474.3 ps SS, 276.2 to |        | clock check, release-1.2 |
-| latest                         | 313.9 ps FF                    |        |                          |
+| the L's flops, earliest to     | 424.9 to 469.4 ps SS, 274.3 to |        | clock check, release-1.3 |
+| latest                         | 301.4 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the tiles' flops, earliest to  | 460.3 to 478.1 ps SS, 290.7 to |        | clock check, release-1.2 |
-| latest                         | 307.6 ps FF                    |        |                          |
+| the tiles' flops, earliest to  | 455.5 to 474.5 ps SS, 287.0 to |        | clock check, release-1.3 |
+| latest                         | 304.2 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the 16 tile clock pins,        | 280.8 to 285.2 ps SS, 199.0 to |        | clock check, release-1.2 |
-| earliest to latest             | 203.0 ps FF                    |        |                          |
+| the 16 tile clock pins,        | 278.6 to 282.9 ps SS, 197.4 to |        | clock check, release-1.3 |
+| earliest to latest             | 201.2 ps FF                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| neighbouring tile clock pins,  | 4.3 ps SS, 3.9 ps FF           | 20 ps  | clock check, release-1.2 |
+| neighbouring tile clock pins,  | 4.1 ps SS, 3.7 ps FF           | 20 ps  | clock check, release-1.3 |
 | largest difference             |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| SRAM clock pin (estimate)      | 491.7 ps SS, 322.5 ps FF       |        | clock check, release-1.2 |
+| SRAM clock pin (estimate)      | 465.1 ps SS, 299.1 ps FF       |        | clock check, release-1.3 |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the L against the tiles, mean  | -19.7 ps SS, -5.2 ps FF        |        | clock report of the      |
+| the L against the tiles, mean  | -15.6 ps SS, -9.0 ps FF        |        | clock report of the      |
 | flop arrival (estimate)        |                                |        | routed layout,           |
-|                                |                                |        | release-1.2              |
+|                                |                                |        | release-1.3              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the L against the tiles after  | -5.3 ps SS, +3.4 ps FF         |        | clock report of the      |
+| the L against the tiles after  | -7.7 ps SS, -3.9 ps FF         |        | clock report of the      |
 | the clock tree stage           |                                |        | clock tree stage,        |
-| (placement estimate)           |                                |        | release-1.0              |
+| (placement estimate)           |                                |        | release-1.3              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| delay chain of the L           | its head buffer alone          |        | release-1.0              |
+| delay chain of the L           | its head buffer alone          |        | release-1.3              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| register tree of the L         | 967 buffers, which are the 971 |        | release-1.2              |
-|                                | built in 12 levels less        |        |                          |
-|                                | the 4 repeaters from the port, |        |                          |
+| register tree of the L         | 956 buffers, which are the 958 |        | release-1.3              |
+|                                | built in 11 levels less        |        |                          |
+|                                | the 2 repeaters from the port, |        |                          |
 |                                | and the 125 clock gates, none  |        |                          |
 |                                | copied (release 1.0: 1,326     |        |                          |
 |                                | buffers and 97 gates).         |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| clock slew at the top's flops, | 38.7 ps                        | 60 ps  | sign-off, release-1.1    |
+| clock slew at the top's flops, | 39.4 ps                        | 60 ps  | sign-off, release-1.3    |
 | TT                             |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, port to entry     | 2.4 um                         |        | release-1.0              |
+| routed wire, port to entry     | 2.4 um                         |        | release-1.3              |
 | buffer                         |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, trunk             | 158.1 um to the first crossing |        | release-1.0              |
+| routed wire, trunk             | 158.1 um to the first crossing |        | release-1.3              |
 |                                | (78.4 um M6, 79.4 um M7),      |        |                          |
 |                                | 161.3 um to the middle         |        |                          |
 |                                | crossing                       |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, H-tree root net   | 164.1 um, 161.8 um of it M6    |        | release-1.0              |
+| routed wire, H-tree root net   | 163.9 um, 161.4 um of it M6    |        | release-1.3              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, branch nets       | 161.0 to 162.0 um, each about  |        | release-1.0              |
+| routed wire, branch nets       | 161.0 to 162.0 um, each about  |        | release-1.3              |
 |                                | 81 um M6 and 80 um M7          |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, pair nets         | 80.9 to 82.3 um, 79.7 to 80.1  |        | release-1.0              |
+| routed wire, pair nets         | 80.9 to 81.9 um, 79.7 to 80.1  |        | release-1.3              |
 |                                | um of it M7                    |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, leaf stubs        | 3.9 to 4.5 um, M4              |        | release-1.0              |
+| routed wire, leaf stubs        | 3.9 to 4.5 um, M4              |        | release-1.3              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, the L's branch    | 161.1 um to the chain (81.1 um |        | release-1.0              |
-|                                | M6, 79.9 um M7), 3.4 um from   |        |                          |
+| routed wire, the L's branch    | 160.5 um to the chain (81.1 um |        | release-1.3              |
+|                                | M6, 79.4 um M7), 1.5 um from   |        |                          |
 |                                | the chain to the register tree |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| routed wire, SRAM buffer to    | 14.4 um                        |        | release-1.0              |
+| routed wire, SRAM buffer to    | 14.7 um                        |        | release-1.3              |
 | its pin                        |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| the tile's own insertion in    | 199 ps SS, 109 ps FF           |        | the tile's views,        |
-| its Liberty, 20-ps edge at     |                                |        | release-1.0              |
+| the tile's own insertion in    | 203 ps SS, 112 ps FF           |        | the tile's views,        |
+| its Liberty, 20-ps edge at     |                                |        | release-1.3              |
 | ``clk``                        |                                |        |                          |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| inside the tile, mean register | 199.2 ps SS, 104.3 ps FF       |        | the tile's sign-off,     |
-| arrival                        |                                |        | release-1.0              |
+| inside the tile, mean register | 199.7 ps SS, 104.6 ps FF       |        | the tile's sign-off,     |
+| arrival                        |                                |        | release-1.3              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| inside the tile, skew over all | 8.6 ps                         |        | the tile's sign-off,     |
-| registers                      |                                |        | release-1.0              |
+| inside the tile, skew over all | 13.8 ps                        |        | the tile's sign-off,     |
+| registers                      |                                |        | release-1.3              |
 +--------------------------------+--------------------------------+--------+--------------------------+
-| inside the tile, clock pin     | 38.9 ps                        | 60 ps  | the tile's sign-off,     |
-| slew at TT                     |                                |        | release-1.0              |
+| inside the tile, clock pin     | 41.4 ps                        | 60 ps  | the tile's sign-off,     |
+| slew at TT                     |                                |        | release-1.3              |
 +--------------------------------+--------------------------------+--------+--------------------------+
 
 6.5 Power grid
@@ -1124,10 +1123,10 @@ run*).
 The flat timing run of the routed engine times every hop with the tiles' routed
 netlists and parasitics and the top's own. All 48 neighbour pairs of the A,
 reset, B and drain hops meet at SS and FF in both modes, and so do the 12
-pairs of the scan chains. On the layout of release 1.2 the least setup slack
-of a hop is 523.8 ps at SS, on an A hop to the east, and the least hold
-slack 78.7 ps at FF, on a drain hop to the north (run record *Clean sign-off
-and release 1.2*).
+pairs of the scan chains. On the layout of release 1.3 the least setup slack
+of a hop is 626.7 ps at SS, on a drain hop to the north, and the least hold
+slack 75.6 ps at FF, on an A hop to the east (run record *Clean sign-off
+and release 1.3*).
 
 7.4 Clock insertion and skew
 ----------------------------
@@ -1227,33 +1226,35 @@ Each level's drop is counted with the activity of a sustained workload. The
 tile's comes from its own bench run ``+test=workload``, whose toggle rates at
 the pins and registers agree with those of tiles (1, 1) and (3, 3) in the
 engine's workload within 2% for every group of signals (``make
-tile-activity``). On the layout of release 1.2 sign-off gives the tile 0.19%
-(1.34 mV) at 8.37 mW, and the top 0.92% on VDD (6.44 mV, at the SRAM's pin)
-and 0.73% on VSS (5.09 mV, at a tile of the south row) with the engine at
-157.0 mW in its sustained workload, so the top keeps 1.58 points of its
-share. Release 1.1 dropped 0.25% in the tile and 0.96% on VDD at the top,
-with the engine at 173.6 mW (run record *Static drop at the sustained
-workload*). Release 1.0, with each tile counted at the 5.86 mW of a
+tile-activity``). On the layout of release 1.3 sign-off gives the tile 0.20%
+(1.42 mV, on VSS) at 8.40 mW, and the top 0.92% on VDD (6.44 mV, at the
+SRAM's pin) and 0.80% on VSS (5.57 mV, at the middle crossing of the array,
+where the L's register tree starts) with the engine at 157.1 mW in its
+sustained workload, so the top keeps 1.58 points of its share. Release 1.2
+dropped 0.19% in the tile, and 0.92% on VDD and 0.73% on VSS at the top, with
+the engine at 157.0 mW. Release 1.1 dropped 0.25% in the tile and 0.96% on
+VDD at the top, with the engine at 173.6 mW (run record *Static drop at the
+sustained workload*). Release 1.0, with each tile counted at the 5.86 mW of a
 ``+test=tile`` run and a sparser M8, dropped 2.45% on VDD at the SRAM.
 
-The power of the sustained workload at TT is listed below for both
-releases. The energy is the engine's power over 512 multiply-accumulates a
+The power of the sustained workload at TT is listed below for releases 1.2
+and 1.3. The energy is the engine's power over 512 multiply-accumulates a
 cycle at 800 MHz (run record *Power recovery at the sustained workload*).
 
 +--------------------------------+-------------+-------------+
-| Part                           | Release 1.1 | Release 1.2 |
+| Part                           | Release 1.2 | Release 1.3 |
 +================================+=============+=============+
-| one tile, its workload run     | 9.28 mW     | 8.37 mW     |
+| one tile, its workload run     | 8.37 mW     | 8.40 mW     |
 +--------------------------------+-------------+-------------+
-| 16 tiles                       | 148.4 mW    | 134.0 mW    |
+| 16 tiles                       | 134.0 mW    | 134.3 mW    |
 +--------------------------------+-------------+-------------+
-| the top's cells                | 19.9 mW     | 17.8 mW     |
+| the top's cells                | 17.8 mW     | 17.5 mW     |
 +--------------------------------+-------------+-------------+
 | history SRAM                   | 5.3 mW      | 5.3 mW      |
 +--------------------------------+-------------+-------------+
-| engine                         | 173.6 mW    | 157.0 mW    |
+| engine                         | 157.0 mW    | 157.1 mW    |
 +--------------------------------+-------------+-------------+
-| energy per multiply-accumulate | 0.42 pJ     | 0.38 pJ     |
+| energy per multiply-accumulate | 0.38 pJ     | 0.38 pJ     |
 +--------------------------------+-------------+-------------+
 
 The history SRAM counts with the power of its typical view plus 3 mW, and
@@ -1394,35 +1395,38 @@ these checks out, because a bench there may not reach inside the design.
 
 Sign-off runs each level's bench on the RTL and on the netlists, with coverage
 and mutants. Its bench, coverage and mutant checks gave the figures below in
-the clean run of release 1.2 (``make signoff`` from a fresh clone of commit
-a75c2a4; the earlier clean run of commit 7a7ea41 drew the same). Sign-off draws 30 mutants over all modules
-and 20 more in control logic, at random, and the draw may differ from run to
-run, so each figure is that of the run named. The limits are sign-off's
-own.
+the clean run of release 1.3 (``make signoff`` from a fresh clone of commit
+5387895). Sign-off draws 30 mutants over all modules and 20 more in control
+logic, at random, and the draw may differ from run to run, so each figure is
+that of the run named. The limits are sign-off's own.
 
-+--------------------------------+-----------------+------------------------+--------+
-| Figure                         | ``gemm_tile``   | ``gemm_engine``        | Limit  |
-+================================+=================+========================+========+
-| mutants caught, all modules    | 29 of 30        | 29 of 30               | 85%    |
-+--------------------------------+-----------------+------------------------+--------+
-| mutants caught, control logic  | 20 of 20        | 18 of 20               | 70%    |
-+--------------------------------+-----------------+------------------------+--------+
-| RTL lines covered              | 97.4%           | 99.6%                  | 90%    |
-+--------------------------------+-----------------+------------------------+--------+
-| RTL branches covered           | 96.0%           | 99.5%                  | 90%    |
-+--------------------------------+-----------------+------------------------+--------+
-| ``+test=workload``             |                 | 512.00 MACs a cycle,   |        |
-|                                |                 | 0 stall cycles         |        |
-+--------------------------------+-----------------+------------------------+--------+
++--------------------------------+--------------------+------------------------+--------+
+| Figure                         | ``gemm_tile``      | ``gemm_engine``        | Limit  |
++================================+====================+========================+========+
+| mutants caught, all modules    | 30 of 30, one set  | 29 of 30               | 85%    |
+|                                | aside              |                        |        |
++--------------------------------+--------------------+------------------------+--------+
+| mutants caught, control logic  | 20 of 20           | 18 of 20               | 70%    |
++--------------------------------+--------------------+------------------------+--------+
+| RTL lines covered              | 97.4%              | 99.6%                  | 90%    |
++--------------------------------+--------------------+------------------------+--------+
+| RTL branches covered           | 96.0%              | 99.5%                  | 90%    |
++--------------------------------+--------------------+------------------------+--------+
+| ``+test=workload``             |                    | 512.00 MACs a cycle,   |        |
+|                                |                    | 0 stall cycles         |        |
++--------------------------------+--------------------+------------------------+--------+
 
 The workload run measured its figures over pairs 4 to 44 of its jobs, 640
 cycles in which 640 slices issued.
 
-Each level's draw over all modules left one survivor, on the test input
-(SE) of one ICG cell, the same two as in release 1.1, and the engine's draw
-in control logic left two more. Release 1.0's draw of the tile had held the
-same tile mutant and set it aside by sign-off's rule for changes that act
-only in scan mode. The four are listed below with what now covers each.
+The engine's draw over all modules left one survivor (11), on the test
+input (SE) of one ICG cell, and its draw in control logic two more (91 and
+109), the same three as in release 1.2. The tile's draw included its gate
+mutant again (7, the test input of one ICG cell stuck at 1) and set it aside
+by sign-off's rule for changes that act only in scan mode, as release 1.0's
+draw had. Release 1.2's draw had left that mutant as the tile's survivor, and
+release 1.1's had left both gate mutants. The four are listed below with what
+now covers each.
 ``tests/cases/survivors.txt`` gives each as a change to one RTL file, and
 ``make mutant-proofs`` runs the proofs. A proof compares the unit that holds
 the mutant, which stands unchanged everywhere else in its level, so a unit
@@ -1495,9 +1499,9 @@ minutes on the latter, so this mutant rests on that reasoning and on the runs.
 ------------------
 
 The project's own scripts cover what the sign-off command does not measure.
-The scan shift, reset, flat timing, clock, bump row and tile activity checks
-below passed in run release-1.2 (make target ``signoff-own`` of ``make
-signoff``) on the routed layouts of both levels. The floorplan and threshold voltage checks run on
+The scan shift, reset, flat timing, clock, bump row, tile activity and spare
+cell checks below passed in run release-1.3 (make target ``signoff-own`` of
+``make signoff``) on the routed layouts of both levels. The floorplan and threshold voltage checks run on
 the placed databases in continuous integration (section 8.4).
 
 +------------------------------------+---------------------------------------------------------+
@@ -1524,17 +1528,17 @@ the placed databases in continuous integration (section 8.4).
 | (``tile-vt``, ``engine-vt``)       |                                                         |
 +------------------------------------+---------------------------------------------------------+
 | flat timing (``flat-timing``)      | all 16 tiles with the routed top, met at SS and FF in   |
-|                                    | both modes, setup +11.7 ps at SS and hold +14.7 ps at   |
+|                                    | both modes, setup +34.5 ps at SS and hold +11.2 ps at   |
 |                                    | FF at worst, and every hop between neighbouring tiles   |
 |                                    | met (section 7.3)                                       |
 +------------------------------------+---------------------------------------------------------+
-| clock check (``clock-check``)      | insertion 478.1 ps, skew 53.6 ps and neighbouring clock |
-|                                    | pins 4.3 ps apart at SS, within their limits (section   |
+| clock check (``clock-check``)      | insertion 474.5 ps, skew 49.6 ps and neighbouring clock |
+|                                    | pins 4.1 ps apart at SS, within their limits (section   |
 |                                    | 7.4)                                                    |
 +------------------------------------+---------------------------------------------------------+
 | drop at each bump row offset       | the top's static drop at ten row offsets of the bump    |
 | (``engine-drop-offsets``)          | grid along the M9 straps, 5 um apart, within the top's  |
-|                                    | 2.5%, worst 1.37% on VDD (integration notes, section    |
+|                                    | 2.5%, worst 1.39% on VDD (integration notes, section    |
 |                                    | 6.3)                                                    |
 +------------------------------------+---------------------------------------------------------+
 | tile activity (``tile-activity``)  | toggle rates of the tile run ``+test=workload`` within  |
@@ -1543,9 +1547,14 @@ the placed databases in continuous integration (section 8.4).
 |                                    | registers, and of tile (3, 3) for all but the drain;    |
 |                                    | ratios 0.984 to 1.018                                   |
 +------------------------------------+---------------------------------------------------------+
+| spare cells (``spare-check``)      | every spare of both levels kept its place and cell from |
+|                                    | placement to routing, with every input tied and every   |
+|                                    | output open: 760 cells in 38 islands at the top and 70  |
+|                                    | in 5 islands in the tile                                |
++------------------------------------+---------------------------------------------------------+
 
-The top's VT share is given in the run record *First placed engine top*
-(91.5% RVT, 8.5% LVT).
+On the routed layout of run release-1.3 the top's cells are 91.6% RVT and
+8.4% LVT. Section 6.2 gives the tile's share.
 
 8.4 Continuous integration
 --------------------------
@@ -1580,12 +1589,14 @@ sign-off does not judge. The kit has no antenna rules and no LVS deck, so
 antennas were not checked and LVS traced metal and vias to the cells' pins
 without extracting devices.
 
-The engine is signed off at release 1.2, commit a75c2a4: one clean run of
+The engine is signed off at release 1.3, commit 5387895: one clean run of
 ``make signoff`` from a fresh clone of that commit gave SIGNOFF PASS with 28
 checks for ``gemm_engine`` and 26 for ``gemm_tile``, the project's own checks
-passed, and the release runs of both levels and ``make handoff`` passed after
-it at the same commit (run record *Clean sign-off and release 1.2*).
-Release 1.1 is commit be23cf8, and release 1.0 is commit d17ec8a (run record *Clean sign-off and release
-1.0*).
+passed, and the release runs of both levels (29 and 27 checks, with the
+record compared) and ``make handoff`` passed after it at the same commit (run
+record *Clean sign-off and release 1.3*).
+Release 1.2 is commit a75c2a4 (run record *Clean sign-off and release 1.2*),
+release 1.1 is commit be23cf8, and release 1.0 is commit d17ec8a (run record
+*Clean sign-off and release 1.0*).
 The DRC deck ran on windows that sign-off draws, and the SRAM, which has no
 layout, is a black box in DRC and LVS.

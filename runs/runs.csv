@@ -79,3 +79,7 @@ spares-9,d38185b+spares+lead,gemm_engine,final,24.1,0.0,15.6,,0,9401.1,55209
 spares-10,1a4061b,gemm_tile,signoff,56.3,0.0,14.8,,0,2958.6,22155
 spares-10,1a4061b,gemm_engine,signoff,66.6,0.0,6.6,,0,9395.4,54929
 spares-11,0adc648,gemm_engine,signoff,55.8,0.0,9.1,,0,9398.4,54941
+release-1.3-d7b861f,d7b861f,gemm_tile,signoff,56.3,0.0,14.8,,0,2958.6,22155
+release-1.3-d7b861f,d7b861f,gemm_engine,signoff,55.8,0.0,9.1,,0,9398.4,54941
+release-1.3,5387895,gemm_tile,signoff,56.3,0.0,14.8,,0,2958.6,22155
+release-1.3,5387895,gemm_engine,signoff,55.8,0.0,9.1,,0,9398.4,54941

@@ -176,8 +176,34 @@ from a register to the nearest cell of any island.
 | power corner)                  |                     |                     |
 +--------------------------------+---------------------+---------------------+
 
-The units' own islands and farthest registers are in the specification,
-section 6.6. Every spare of both levels kept its place and cell from
+By unit, the islands, cells and area are listed below, an island being
+2.41 um² at the top and 1.94 um² in the tile, with the farthest register
+from any island and the islands within reach of the unit's worst placed
+register.
+
++-------+--------------------------+---------+-------+-----------+----------+----------+
+| Level | Unit                     | Islands | Cells | Area      | Farthest | In reach |
++=======+==========================+=========+=======+===========+==========+==========+
+| top   | command and reset        | 4       | 80    | 9.6 um²   | 19.3 um  | 4        |
++-------+--------------------------+---------+-------+-----------+----------+----------+
+| top   | issue and job table      | 4       | 80    | 9.6 um²   | 19.2 um  | 4        |
++-------+--------------------------+---------+-------+-----------+----------+----------+
+| top   | history                  | 2       | 40    | 4.8 um²   | 18.0 um  | 6        |
++-------+--------------------------+---------+-------+-----------+----------+----------+
+| top   | amax reduction           | 2       | 40    | 4.8 um²   | 18.1 um  | 4        |
++-------+--------------------------+---------+-------+-----------+----------+----------+
+| top   | output path and bank     | 10      | 200   | 24.1 um²  | 29.3 um  | 2        |
+|       | queues                   |         |       |           |          |          |
++-------+--------------------------+---------+-------+-----------+----------+----------+
+| top   | feeders                  | 16      | 320   | 38.5 um²  | 37.4 um  | 1        |
++-------+--------------------------+---------+-------+-----------+----------+----------+
+| tile  | each lane                | 1       | 14    | 1.9 um²   | 28.9 to  | 1        |
+|       |                          |         |       |           | 31.5 um  |          |
++-------+--------------------------+---------+-------+-----------+----------+----------+
+| tile  | hop registers and drain  | 1       | 14    | 1.9 um²   | 30.3 um  | 3        |
++-------+--------------------------+---------+-------+-----------+----------+----------+
+
+The same figures stand in the specification, section 6.6. Every spare of both levels kept its place and cell from
 placement to the routed database, with its inputs tied and its outputs
 open (``SPARE CHECK PASS`` on both levels).
 
