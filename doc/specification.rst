@@ -1040,11 +1040,95 @@ and place, and fails when an island of the plan is missing or holds another
 mix, when a spare moved, changed its cell or went away between the placed and
 the routed database, or when an output is connected or an input is not on a
 tie net of its island. A fix names the spares that it takes into use
-(``--used``), which may then be connected but must keep their place and
-cell. The check also fails when a register lies beyond the reach of every
+(``--used``), which must keep their place and cell, drive a load and have
+no input left on a tie net. The check also fails when a register lies beyond the reach of every
 island in the routed layout, and prints the islands within reach of each
 unit's registers. Spare cells are a class of their own in ``make
 engine-classes``, in the tile's power breakdown and in the engine's.
+
+6.7 Release 1.4 patch
+---------------------
+
+Release 1.4 answers opcode 0x00 as a no-operation (interface specification,
+sections 4.2 and 4.4). The change is made in metal and vias on release 1.3's
+routed top, with spare gates of the command decoder's island ``command_0``,
+and the tile and every base layer stay those of release 1.3. The RTL change is
+a patch of the command decoder (``eco/nop/rtl.patch``). A NOP is recognized
+apart from the six known opcodes. Without data it is consumed ahead of the
+error test, with no action and no response, and with data its code is
+BAD_LENGTH. A NOP without data still loads BAD_OPCODE into the packet's
+error register, which is read only for a packet with data, so bit 0 of the
+code needs no gate.
+
+The gate-level patch was designed from the synthesized netlists of the two
+RTL versions, on release 1.3's routed netlist. Three terms of that netlist
+carry all that the NOP changes, and the patch reuses the nets that already
+hold their parts:
+
+- ``_23240_``, a header without data is waiting. It gates the consume term,
+  the response load and the skid buffer for every header of length 0, and is
+  the OR of ``_23232_`` (length not 0) and ``_23182_`` (no header waiting).
+  The OR's second input moves to a new term that is also true for a NOP, so a
+  NOP without data is taken like a header with data, at once and with no
+  response. ``packet_active`` still loads from the true length.
+- ``_26823_``, bit 1 of a header's error code on its way to
+  ``packet_error[1]``. For a NOP with data it is forced high, which turns
+  code 1 into 3.
+- The opcode decode of release 1.3 holds ``_23173_`` and ``_23175_`` (opcode
+  bits 0 and 1, inverted, after the skid buffer's multiplexer) and ``_23203_``
+  (opcode bits 7 to 2 not all 0), so two gates make opcode == 0.
+
+The five spare gates of the patch are listed below. Every input was cut from
+the tie nets ``spare_command_0_tie_1`` and ``_tie_2``. An input net is
+extended by the gate's pin, and an output net is new.
+
++------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
+| Spare instance               | Island    | Cell            | Function                | Inputs                       | Output                | Nets cut or extended         |
++==============================+===========+=================+=========================+==============================+=======================+==============================+
+| spare_command_0_nand2x1_1    | command_0 | NAND2x1         | opcode bit 0 or bit 1   | _23173_, _23175_             | eco_nop_low           | _23173_, _23175_ extended    |
++------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
+| spare_command_0_nor2x1_1     | command_0 | NOR2x1          | opcode == 0             | eco_nop_low, _23203_         | eco_nop               | _23203_ extended             |
++------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
+| spare_command_0_oai21x1_1    | command_0 | OAI21x1         | no header waiting, or   | eco_nop_low, _23203_ (A),    | eco_nop_wait          | _23181_ extended; _23182_    |
+|                              |           |                 | a NOP                   | _23181_ (B, header waiting)  |                       | cut at _44033_/B, which      |
+|                              |           |                 |                         |                              |                       | takes eco_nop_wait           |
++------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
+| spare_command_0_aoi21x1_1    | command_0 | AOI21x1         | error bit 1, inverted,  | eco_nop, _23232_ (A),        | eco_nop_error_n       | _23232_, _26823_ extended    |
+|                              |           |                 | with a NOP with data    | _26823_ (B)                  |                       |                              |
++------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
+| spare_command_0_invx1_1      | command_0 | INVx1           | error bit 1             | eco_nop_error_n              | eco_nop_error         | _26823_ cut at _49044_/A1,   |
+|                              |           |                 |                         |                              |                       | which takes eco_nop_error    |
++------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
+
+The patch plan (``eco/nop/patch.txt``) states these rows in the form that
+the layout script reads. It touches 14 nets: the 5 new ones, 7 nets of the
+decoder and the 2 tie nets. ``scripts/eco_terms.py`` finds the nets of a
+netlist that carry a given term, and compares the next state of every
+register of two netlists over 16,384 biased random vectors, with a patch
+plan applied to the first. With the plan applied to release 1.3's routed
+netlist it finds no register that differs from the patched RTL's netlist.
+The proof is sign-off's equivalence check of the patched layout against
+that netlist, register by register.
+
+A first plan of six gates took the decoder's existing header term and built
+the patched terms after it, which put a spare gate and two trips of wire to
+the island on the path from the length decode to the response register. It
+left +24.2 ps of setup at SS on a path that had +188.5 ps. Moving the
+change ahead of the OR, to its header-waiting input, whose paths keep 135 ps
+more setup slack than those of the length decode (+288.0 against +152.4 ps
+in release 1.3), took the patch off the critical input and saved a gate (run
+record *Release 1.4 NOP patch*).
+
+The layout script (``flow/eco``) runs in stages on release 1.3's routed
+database as make rebuilds it. It takes each spare by island and kind, cuts
+its inputs from the tie nets, wires it in, moves the load pins of the plan,
+and reroutes only the touched nets, between the marks of incremental global
+routing, on M2 to M4. The router keeps its full layer range, so that it
+still finds the access points of the tiles' M5 pins. No cell is added,
+removed, moved or resized, and no other net changes, which sign-off's frozen
+check confirms with M5 to M9 and their vias held. The patch changes M1 to M4
+and the vias V1 to V3. ``make handoff`` writes the changed masks from the
+two GDS files (``masks.txt``).
 
 ====================
 7. Sizes and margins

@@ -56,6 +56,13 @@ def check_layout(label, layout, plan, islands, directions, faults, used):
         if status != "FIXED":
             faults.append(f"{label}: {spare} is {status}, not fixed")
         if spare in used:
+            # Taken by an ECO: it drives a load, and no input stays tied
+            for pin, direction in directions.get(cell, {}).items():
+                net = nets.get((spare, pin))
+                if direction == "OUTPUT" and (net is None or len(layout.nets[net]) < 2):
+                    faults.append(f"{label}: {spare}, named as used, drives nothing")
+                elif direction == "INPUT" and (net is None or net.startswith(f"spare_{island}_tie_")):
+                    faults.append(f"{label}: input {spare}/{pin}, named as used, is on {net}")
             continue
         if cell not in directions:
             faults.append(f"{label}: {spare} is a {cell}, which no LEF given holds")

@@ -5,23 +5,13 @@
 # Spare gates: label, island, kind, pins. Each takes the first spare of its
 # kind in the island that the patch has not used yet.
 gate op_low    command_0 NAND2x1_ASAP7_75t_R  A=_23173_ B=_23175_ Y=eco_nop_low
-gate wait      command_0 OAI21x1_ASAP7_75t_R  A1=eco_nop_low A2=_23203_ B=_24379_ Y=eco_nop_wait
-gate wait_n    command_0 INVx1_ASAP7_75t_R    A=eco_nop_wait Y=eco_nop_wait_n
+gate wait      command_0 OAI21x1_ASAP7_75t_R  A1=eco_nop_low A2=_23203_ B=_23181_ Y=eco_nop_wait
 gate nop       command_0 NOR2x1_ASAP7_75t_R   A=eco_nop_low B=_23203_ Y=eco_nop
 gate length_n  command_0 AOI21x1_ASAP7_75t_R  A1=eco_nop A2=_23232_ B=_26823_ Y=eco_nop_error_n
 gate length    command_0 INVx1_ASAP7_75t_R    A=eco_nop_error_n Y=eco_nop_error
 
-# Header without data: every load but the inverter moves to the term that
-# leaves out the NOP
-move _44034_/B      eco_nop_wait
-move _47572_/B      eco_nop_wait
-move remap17265/B   eco_nop_wait
-move remap23799/A   eco_nop_wait
-move remap23801/B   eco_nop_wait
-
-# Response load of a header without data
-move _47231_/A1     eco_nop_wait_n
-move _47231_/B1     eco_nop_wait_n
+# Header without data: the header term in front of it leaves out the NOP
+move _44033_/B      eco_nop_wait
 
 # Error code bit 1 into packet_error
 move _49044_/A1     eco_nop_error
