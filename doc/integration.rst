@@ -221,6 +221,20 @@ The engine expects the following of its neighbours.
 4. Software must not rely on the order in which two words on one bank and
    one address land (the interface specification, section 10).
 
+3.3 Command padding and revisions
+---------------------------------
+
+Release 1.4 takes opcode 0x00 as a NOP (the interface specification, section
+4.2), so the zero words that fill the last burst of a command buffer are
+taken one a cycle and send no response. Release 1.3 answers each of them with
+an ERROR response of code BAD_OPCODE, and with ``rsp_ready`` low these fill
+the response queue and stop the command stream. The INFO register and every
+port are the same in both, so software tells the two apart by a NOP: it sends
+a zero word followed by a READ_REG of INFO, and takes an ERROR response with
+opcode 0x00 ahead of the REG_DATA as release 1.3. On release 1.3 the command
+master must keep taking responses, so that these ERRORs do not hold the
+command stream.
+
 ================
 4. Scan and test
 ================

@@ -188,6 +188,9 @@ register or history command that succeeds without a read sends no response.
 +------+------------+-----------+----------------------------------------+----------------+
 | Code | Name       | Length    | Action                                 | Response       |
 +======+============+===========+========================================+================+
+| 0x00 | NOP        | 0         | none. Index, tag and bits [31:0] are   | none           |
+|      |            |           | ignored, so a zero word is a NOP.      |                |
++------+------------+-----------+----------------------------------------+----------------+
 | 0x01 | WRITE_REG  | 1 or more | data word w, bits [31:0], is written   | none           |
 |      |            |           | to register index + w. Bits [63:32]    |                |
 |      |            |           | are ignored.                           |                |
@@ -206,6 +209,12 @@ register or history command that succeeds without a read sends no response.
 | 0x06 | SYNC       | 0         | waits until every earlier RUN that     | SYNC_DONE      |
 |      |            |           | started has sent its JOB_DONE          |                |
 +------+------------+-----------+----------------------------------------+----------------+
+
+The NOP is the function of release 1.4. The chip's command processor writes
+command buffers in whole bursts of eight words and fills the rest of a
+buffer's last burst with zero words, which the NOP passes without a response.
+Release 1.3 has no NOP and answers every header with opcode 0x00, whatever its
+length, with an ERROR of code BAD_OPCODE (section 4.4).
 
 4.3 Framing and order
 ---------------------
@@ -247,7 +256,11 @@ waiting command has been carried out.
 ``cmd_ready`` is also low while the response queue is full, whatever the next
 command, and during and after a reset (section 9). It is high at every other
 time. A command that waits for nothing is carried out in the cycle after its
-last word is transferred, so such commands are taken one word a cycle. After a
+last word is transferred, so such commands are taken one word a cycle. A NOP
+waits for none of the events above and needs no free holding register, so
+NOPs are taken one word a cycle whenever ``cmd_ready`` is high. A NOP
+transferred behind a waiting command is held like any other word and is
+carried out in the cycle after that command. After a
 wait, ``cmd_ready`` is high again from the cycle after the waiting command, and
 the word held behind it, have been carried out. For example, after a SYNC that
 waited with a READ_REG of a staged register held behind it, the response queue
@@ -279,7 +292,8 @@ decides the error code.
 | 1    | BAD_OPCODE   | the opcode is not one of section 4.2                         |
 +------+--------------+--------------------------------------------------------------+
 | 3    | BAD_LENGTH   | the length is wrong for the opcode: 0 for WRITE_REG, other   |
-|      |              | than 1 for WRITE_HIST, other than 0 for the rest             |
+|      |              | than 1 for WRITE_HIST, other than 0 for the rest, the NOP    |
+|      |              | included                                                     |
 +------+--------------+--------------------------------------------------------------+
 | 2    | BAD_REGISTER | READ_REG of an index that is not a register, or WRITE_REG    |
 |      |              | where any of the indices index to index + length - 1 is not  |
@@ -288,6 +302,9 @@ decides the error code.
 | 4    | REFUSED_RUN  | RUN while the staged ``STEPS`` or ``PAIRS`` is 0. No job     |
 |      |              | starts.                                                      |
 +------+--------------+--------------------------------------------------------------+
+
+A NOP with a length other than 0 is therefore BAD_LENGTH, and its ERROR
+carries opcode 0x00. Release 1.3 answers the same packet with BAD_OPCODE.
 
 ============
 5. Responses
@@ -341,6 +358,15 @@ fills with four responses, the command holding register keeps a fifth, and the
 next command that sends a response waits. From an empty queue, six READ_REG
 packets offered back to back with ``rsp_ready`` low are taken, and the seventh
 is not.
+
+A NOP sends no response and takes neither holding register nor queue entry.
+Because ``cmd_ready`` is low while the queue is full, NOPs behind four READ_REG
+packets offered from an empty queue with ``rsp_ready`` low stop at the port in
+the same way, so six words are taken. Once one response has left, the NOPs
+are taken one a cycle. With the queue empty and ``rsp_ready`` low, three
+bursts of one READ_REG and seven zero words are therefore taken one word a
+cycle, while release 1.3 takes only their first six words, because the ERROR
+responses to the zero words fill its queue.
 
 ============
 6. Registers
@@ -667,6 +693,23 @@ in which two requests meet on one address or resource.
 | response queue is full             | all their words. A completed job keeps its context     |
 |                                    | until its JOB_DONE enters the queue, so new RUNs wait  |
 |                                    | once all contexts are held.                            |
++------------------------------------+--------------------------------------------------------+
+| NOPs while jobs run or a commit or | taken and carried out one a cycle. A NOP waits for no  |
+| window refresh is under way        | job, commit or refresh and changes no state.           |
++------------------------------------+--------------------------------------------------------+
+| a NOP transferred behind a waiting | held, and carried out in the cycle after that command. |
+| RUN, SYNC or history command       | ``cmd_ready`` is high again from the cycle after, as   |
+|                                    | for any held word (section 4.3).                       |
++------------------------------------+--------------------------------------------------------+
+| NOPs while ``rsp_ready`` is low    | taken one a cycle while the response queue has room.   |
+|                                    | Once it is full, ``cmd_ready`` is low and they wait at |
+|                                    | the port like any word (section 5.2).                  |
++------------------------------------+--------------------------------------------------------+
+| a NOP as the first word after a    | transferred at edge r + 25 like any command word and   |
+| reset                              | carried out with no response                           |
++------------------------------------+--------------------------------------------------------+
+| a reset while a NOP with data      | the packet is discarded and sends no ERROR. The first  |
+| words is transferred               | word after the reset is a header (section 9.2).        |
 +------------------------------------+--------------------------------------------------------+
 | beats of the next job while the    | taken in stream order. The job boundary follows from   |
 | current job issues                 | the beat counts of section 3.2.                        |
