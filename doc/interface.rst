@@ -257,15 +257,14 @@ waiting command has been carried out.
 command, and during and after a reset (section 9). It is high at every other
 time. A command that waits for nothing is carried out in the cycle after its
 last word is transferred, so such commands are taken one word a cycle. A NOP
-waits for none of the events above and needs no free holding register, so
-NOPs are taken one word a cycle whenever ``cmd_ready`` is high. A NOP
-transferred behind a waiting command is held like any other word and is
-carried out in the cycle after that command. After a
-wait, ``cmd_ready`` is high again from the cycle after the waiting command, and
-the word held behind it, have been carried out. For example, after a SYNC that
-waited with a READ_REG of a staged register held behind it, the response queue
-empty and ``rsp_ready`` high, the next word is transferred at the edge at which
-SYNC_DONE is transferred.
+waits for none of the events above and needs no free holding register, so NOPs
+are taken one word a cycle whenever ``cmd_ready`` is high. A NOP transferred
+behind a waiting command is held like any other word and is carried out in the
+cycle after that command. After a wait, ``cmd_ready`` is high again from the
+cycle after the waiting command, and the word held behind it, have been carried
+out. For example, after a SYNC that waited with a READ_REG of a staged register
+held behind it, the response queue empty and ``rsp_ready`` high, the next word
+is transferred at the edge at which SYNC_DONE is transferred.
 
 A RUN never waits for the beats of earlier jobs, because the feeders have room
 for every job that holds a context. While ``rsp_ready`` is low and the response
