@@ -140,8 +140,8 @@ ECO_LEVELS  := $(ECO_DIR)/levels
 eco-signoff: $(ECO_FLOW)/final.gds $(ECO_SYNTH)/gemm_engine.v $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS)
 
-eco-own: eco-flat eco-drop-offsets eco-power eco-spares eco-dft
-	@echo "eco-own: flat timing, clock tree, bump rows, power breakdown, spare cells, scan shift and reset checks passed"
+eco-own: eco-flat eco-drop-offsets eco-power eco-spares eco-dft eco-bench-netlist eco-bench-base
+	@echo "eco-own: flat timing, clock tree, bump rows, power breakdown, spare cells, scan shift, reset checks and the NOP cases on the routed netlist and on release 1.3 passed"
 
 # Exactly the spares that the patch took are in use, each at its place
 eco-spares: $(ECO_FLOW)/3_final.done

@@ -118,6 +118,11 @@ eco-bench-netlist: $(ECO_DESIGN)
 	  awk "BEGIN { printf \"run time %.1f s\n\", $$(date +%s.%N) - $$start }" >> $(ECO_BENCH_DIR)/netlist/$$run.log; \
 	done
 	$(call bench_summary,$(addprefix $(ECO_BENCH_DIR)/netlist/,$(addsuffix .log,$(ECO_NETLIST_RUNS))))
+	@status=0; for entry in $(ECO_CASES); do \
+	  run=$${entry%%:*}; name=$${entry#*:}; \
+	  grep -qx "CASE $$name PASS" $(ECO_BENCH_DIR)/netlist/$$run.log \
+	    || { echo "FAIL  case $$name did not pass in run $$run on the netlist"; status=1; }; \
+	done; exit $$status
 
 # ============================================================================
 # Control unit bench

@@ -42,12 +42,15 @@ def top_content(path):
         if found:
             shapes[keys[index]] = found
     instances = Counter()
+    via_layers = {}
     for instance in top.each_inst():
         name = instance.cell.name
         if name.startswith("VIA_"):
-            for index in layout.layer_indexes():
-                if not instance.cell.shapes(index).is_empty():
-                    shapes.setdefault(keys[index], Counter())[f"{name} {instance.trans}"] += 1
+            if name not in via_layers:
+                via_layers[name] = [keys[index] for index in layout.layer_indexes()
+                                    if not instance.cell.shapes(index).is_empty()]
+            for key in via_layers[name]:
+                shapes.setdefault(key, Counter())[f"{name} {instance.trans}"] += 1
         else:
             instances[(name, str(instance.trans), instance.size())] += 1
     cells = {cell.name for cell in layout.each_cell()}
