@@ -438,8 +438,68 @@ covers them.
 |      | leaf.                        |          | timing its sign-off checks.  |                                |
 +------+------------------------------+----------+------------------------------+--------------------------------+
 
+6. Review of the release 1.4 NOP patch
+======================================
+
+Release 1.4 makes opcode 0x00 a no-operation by a metal-only patch of the
+top (the specification, section 6.7). The change was reviewed by reading, by
+a reviewer who did not write it and saw only the requirements, the changed
+interface specification and the patch table. The review worked 34 cases
+through the documents that hold: the five gates' functions for every opcode,
+every collision of a NOP in the interface specification, section 10, data
+words that look like NOP headers, the error register, ``packet_active`` and
+the length terms, both examples of the interface specification, section 5.2,
+and the timing and load of the patched nets. Its findings are listed below.
+
++-------+------------------------------+----------+------------------------------+--------------------------------+
+| ID    | Failing case                 | Severity | Fix, or reason for none      | Covered by                     |
++=======+==============================+==========+==============================+================================+
+| NOP-1 | The patch table shows only   | moderate | The model and benches of     | ``make eco-bench`` and ``make  |
+|       | that the layout equals the   |          | release 1.4 are patches with | eco-model-test`` (CI), ``make  |
+|       | patched RTL's netlist. An    |          | NOP cases written from the   | eco-bench-netlist`` and ``make |
+|       | RTL patch that sent no ERROR |          | interface specification,     | eco-bench-base`` (the          |
+|       | for a NOP with data (header  |          | covering section 10 and both | specification, section 8.6)    |
+|       | 0x0000025A00000000 and two   |          | examples of section 5.2. The |                                |
+|       | data words) would pass both  |          | specification, section 6.7,  |                                |
+|       | of its checks.               |          | now names them.              |                                |
++-------+------------------------------+----------+------------------------------+--------------------------------+
+| NOP-2 | The plan's reason did not    | minor    | The code of a NOP is now     | run eco-nop (paths through     |
+|       | match its timing table: the  |          | BAD_LENGTH whatever its      | the patch, specification,      |
+|       | length decode ``_23232_``    |          | length, so error bit 1 needs | section 6.7), sign-off of      |
+|       | still fed the AOI21 on the   |          | a NOR2 without the length    | ``gemm_engine_nop``            |
+|       | island and lost 28.4 ps      |          | term. ``_23232_`` is no      |                                |
+|       | (+152.4 to +124.0 ps).       |          | longer touched (13 nets),    |                                |
+|       |                              |          | and the text quotes the      |                                |
+|       |                              |          | table's figures.             |                                |
++-------+------------------------------+----------+------------------------------+--------------------------------+
+| NOP-3 | The NOP row said the tag is  | minor    | The row and section 4.4 now  | case ``nop_length_error``,     |
+|       | ignored, while every ERROR   |          | say that a NOP with data is  | which expects the tag in the   |
+|       | carries the packet's tag: a  |          | BAD_LENGTH and its ERROR     | ERROR                          |
+|       | NOP of length 2 and tag 0x5A |          | carries the tag.             |                                |
+|       | could be read to give        |          |                              |                                |
+|       | 0x0E03000000000000.          |          |                              |                                |
++-------+------------------------------+----------+------------------------------+--------------------------------+
+| NOP-4 | Section 10 said a NOP        | minor    | Reworded: a NOP changes no   | equivalence in sign-off, and   |
+|       | changes no state, but a NOP  |          | register of section 6 and    | the NOP cases                  |
+|       | without data loads the       |          | nothing seen at the ports.   |                                |
+|       | packet's error register,     |          |                              |                                |
+|       | which nothing reads.         |          |                              |                                |
++-------+------------------------------+----------+------------------------------+--------------------------------+
+| NOP-5 | Section 10 could be read to  | minor    | Reworded: high again from    | cases ``nop_held_behind_sync`` |
+|       | raise ``cmd_ready`` one      |          | the cycle after the NOP has  | and ``nop_held_behind_run``    |
+|       | cycle early after a NOP held |          | been carried out.            |                                |
+|       | behind a waiting SYNC.       |          |                              |                                |
++-------+------------------------------+----------+------------------------------+--------------------------------+
+| NOP-6 | The INFO register reads the  | minor    | None in the hardware: the    | the integration notes, section |
+|       | same in both releases, so a  |          | change keeps INFO and every  | 3.3                            |
+|       | master that pads with zero   |          | port as release 1.3's. The   |                                |
+|       | words on a release 1.3 part  |          | integration notes give a     |                                |
+|       | gets an ERROR for each.      |          | probe, made once before      |                                |
+|       |                              |          | padding is used.             |                                |
++-------+------------------------------+----------+------------------------------+--------------------------------+
+
 =================
-6. Tests and runs
+7. Tests and runs
 =================
 
 The tests and runs named above are listed below with their state. Run records

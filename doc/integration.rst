@@ -231,9 +231,11 @@ an ERROR response of code BAD_OPCODE, and with ``rsp_ready`` low these fill
 the response queue and stop the command stream. The INFO register and every
 port are the same in both, so software tells the two apart by a NOP: it sends
 a zero word followed by a READ_REG of INFO, and takes an ERROR response with
-opcode 0x00 ahead of the REG_DATA as release 1.3. On release 1.3 the command
-master must keep taking responses, so that these ERRORs do not hold the
-command stream.
+opcode 0x00 ahead of the REG_DATA as release 1.3. The INFO register alone
+does not tell them apart, so the probe is made once, before the command
+processor pads its bursts. On release 1.3 the command master must keep
+taking responses, so that the ERRORs of the padding do not hold the command
+stream.
 
 ================
 4. Scan and test

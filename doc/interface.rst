@@ -190,6 +190,7 @@ register or history command that succeeds without a read sends no response.
 +======+============+===========+========================================+================+
 | 0x00 | NOP        | 0         | none. Index, tag and bits [31:0] are   | none           |
 |      |            |           | ignored, so a zero word is a NOP.      |                |
+|      |            |           | With data it is BAD_LENGTH (4.4).      |                |
 +------+------------+-----------+----------------------------------------+----------------+
 | 0x01 | WRITE_REG  | 1 or more | data word w, bits [31:0], is written   | none           |
 |      |            |           | to register index + w. Bits [63:32]    |                |
@@ -303,7 +304,8 @@ decides the error code.
 +------+--------------+--------------------------------------------------------------+
 
 A NOP with a length other than 0 is therefore BAD_LENGTH, and its ERROR
-carries opcode 0x00. Release 1.3 answers the same packet with BAD_OPCODE.
+carries opcode 0x00 and the packet's tag, as for any packet in error. Release
+1.3 answers the same packet with BAD_OPCODE.
 
 ============
 5. Responses
@@ -694,11 +696,13 @@ in which two requests meet on one address or resource.
 |                                    | once all contexts are held.                            |
 +------------------------------------+--------------------------------------------------------+
 | NOPs while jobs run or a commit or | taken and carried out one a cycle. A NOP waits for no  |
-| window refresh is under way        | job, commit or refresh and changes no state.           |
+| window refresh is under way        | job, commit or refresh, and changes no register of     |
+|                                    | section 6 and nothing seen at the ports.               |
 +------------------------------------+--------------------------------------------------------+
 | a NOP transferred behind a waiting | held, and carried out in the cycle after that command. |
-| RUN, SYNC or history command       | ``cmd_ready`` is high again from the cycle after, as   |
-|                                    | for any held word (section 4.3).                       |
+| RUN, SYNC or history command       | ``cmd_ready`` is high again from the cycle after the   |
+|                                    | NOP has been carried out, as for any held word         |
+|                                    | (section 4.3).                                         |
 +------------------------------------+--------------------------------------------------------+
 | NOPs while ``rsp_ready`` is low    | taken one a cycle while the response queue has room.   |
 |                                    | Once it is full, ``cmd_ready`` is low and they wait at |

@@ -1055,13 +1055,17 @@ routed top, with spare gates of the command decoder's island ``command_0``,
 and the tile and every base layer stay those of release 1.3. The RTL change is
 a patch of the command decoder (``eco/nop/rtl.patch``). A NOP is recognized
 apart from the six known opcodes. Without data it is consumed ahead of the
-error test, with no action and no response, and with data its code is
-BAD_LENGTH. A NOP without data still loads BAD_OPCODE into the packet's
-error register, which is read only for a packet with data, so bit 0 of the
-code needs no gate.
+error test, with no action and no response, and with data it is answered as a
+packet in error. Its error code is BAD_LENGTH whatever its length, because a
+NOP without data never reads it. The code then needs no length term, and
+bit 0 of it (1 in BAD_OPCODE and in BAD_LENGTH) no gate. The model and the
+benches of release 1.4 are patches too (``eco/nop/model.patch``,
+``eco/nop/tb.patch``), and their NOP cases (section 8.6) are checked on the
+patched RTL, on the patched routed netlist and, where they must fail, on
+release 1.3's RTL.
 
 The gate-level patch was designed from the synthesized netlists of the two
-RTL versions, on release 1.3's routed netlist. Three terms of that netlist
+RTL versions, on release 1.3's routed netlist. Two terms of that netlist
 carry all that the NOP changes, and the patch reuses the nets that already
 hold their parts:
 
@@ -1072,15 +1076,14 @@ hold their parts:
   NOP without data is taken like a header with data, at once and with no
   response. ``packet_active`` still loads from the true length.
 - ``_26823_``, bit 1 of a header's error code on its way to
-  ``packet_error[1]``. For a NOP with data it is forced high, which turns
-  code 1 into 3.
-- The opcode decode of release 1.3 holds ``_23173_`` and ``_23175_`` (opcode
-  bits 0 and 1, inverted, after the skid buffer's multiplexer) and ``_23203_``
-  (opcode bits 7 to 2 not all 0), so two gates make opcode == 0.
+  ``packet_error[1]``. It is forced high for a NOP, which turns code 1 into 3.
 
-The five spare gates of the patch are listed below. Every input was cut from
-the tie nets ``spare_command_0_tie_1`` and ``_tie_2``. An input net is
-extended by the gate's pin, and an output net is new.
+The opcode decode of release 1.3 holds ``_23173_`` and ``_23175_`` (opcode
+bits 0 and 1, inverted, after the skid buffer's multiplexer) and ``_23203_``
+(opcode bits 7 to 2 not all 0), so two gates make opcode == 0. The five spare
+gates of the patch are listed below. Every input was cut from the tie nets
+``spare_command_0_tie_1`` and ``_tie_2``. An input net is extended by the
+gate's pin, and an output net is new.
 
 +------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
 | Spare instance               | Island    | Cell            | Function                | Inputs                       | Output                | Nets cut or extended         |
@@ -1093,42 +1096,77 @@ extended by the gate's pin, and an output net is new.
 |                              |           |                 | a NOP                   | _23181_ (B, header waiting)  |                       | cut at _44033_/B, which      |
 |                              |           |                 |                         |                              |                       | takes eco_nop_wait           |
 +------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
-| spare_command_0_aoi21x1_1    | command_0 | AOI21x1         | error bit 1, inverted,  | eco_nop, _23232_ (A),        | eco_nop_error_n       | _23232_, _26823_ extended    |
-|                              |           |                 | with a NOP with data    | _26823_ (B)                  |                       |                              |
+| spare_command_0_nor2x1_2     | command_0 | NOR2x1          | error bit 1, inverted,  | eco_nop, _26823_             | eco_nop_error_n       | _26823_ extended             |
+|                              |           |                 | set for a NOP           |                              |                       |                              |
 +------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
 | spare_command_0_invx1_1      | command_0 | INVx1           | error bit 1             | eco_nop_error_n              | eco_nop_error         | _26823_ cut at _49044_/A1,   |
 |                              |           |                 |                         |                              |                       | which takes eco_nop_error    |
 +------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
 
 The patch plan (``eco/nop/patch.txt``) states these rows in the form that
-the layout script reads. It touches 14 nets: the 5 new ones, 7 nets of the
+the layout script reads. It touches 13 nets: the 5 new ones, 6 nets of the
 decoder and the 2 tie nets. ``scripts/eco_terms.py`` finds the nets of a
 netlist that carry a given term, and compares the next state of every
 register of two netlists over 16,384 biased random vectors, with a patch
 plan applied to the first. With the plan applied to release 1.3's routed
 netlist it finds no register that differs from the patched RTL's netlist.
 The proof is sign-off's equivalence check of the patched layout against
-that netlist, register by register.
+that netlist, register by register. That the patched RTL does what the
+interface specification says rests on the NOP cases, which are written from
+the specification.
 
-A first plan of six gates took the decoder's existing header term and built
-the patched terms after it, which put a spare gate and two trips of wire to
-the island on the path from the length decode to the response register. It
-left +24.2 ps of setup at SS on a path that had +188.5 ps. Moving the
-change ahead of the OR, to its header-waiting input, whose paths keep 135 ps
-more setup slack than those of the length decode (+288.0 against +152.4 ps
-in release 1.3), took the patch off the critical input and saved a gate (run
-record *Release 1.4 NOP patch*).
+Two earlier plans were dropped (run record *Release 1.4 NOP patch*). The
+first, of six gates, built the patched terms after the header term, which
+put a spare gate and two trips of wire to the island on the path from the
+length decode to the response register, and left +24.2 ps of setup at SS on
+a path that had +188.5 ps. The change now enters the header term on its
+input ``_23182_``, whose paths keep +288.0 ps against the length decode's
++152.4 ps, and the length decode reaches the term's loads through release
+1.3's own gates. The second plan set error bit 1 only for a NOP with data,
+with an AOI21 on the length decode, which cost that net 28 ps of setup and a
+touched net. With BAD_LENGTH for every NOP, a NOR2 does it without the
+length term.
+
+The patched paths keep the margins of every level. The worst setup slack at
+SS and hold slack at FF through each net of the patch are listed below, in
+mode func, with extracted parasitics and the constraints' 5% derates (run
+eco-nop). In mode shift the same paths keep over 8.8 ns of setup and the
+same hold. The top's worst paths lie elsewhere and do not change.
+
++---------------------------------------+----------------------+----------------------+
+| Through                               | Setup at SS, ps      | Hold at FF, ps       |
+|                                       | (1.3, 1.4)           | (1.3, 1.4)           |
++=======================================+======================+======================+
+| _23203_ (opcode bits 7 to 2)          | +142.4, +110.6       | +85.1, +92.7         |
++---------------------------------------+----------------------+----------------------+
+| _26823_ (error bit 1 of release 1.3)  | +169.0, +122.2       | +95.2, +116.3        |
++---------------------------------------+----------------------+----------------------+
+| _49044_/A1 (into packet_error[1])     | +205.1, +122.2       | +95.2, +115.6        |
++---------------------------------------+----------------------+----------------------+
+| _23175_ (opcode bit 1)                | +200.3, +187.2       | +47.5, +51.1         |
++---------------------------------------+----------------------+----------------------+
+| _23173_ (opcode bit 0)                | +216.0, +204.7       | +53.5, +57.7         |
++---------------------------------------+----------------------+----------------------+
+| _23181_ (a header word waiting)       | +288.0, +252.7       | +56.4, +64.6         |
++---------------------------------------+----------------------+----------------------+
+| _44033_/B (header term's input)       | +288.0, +186.4       | +56.4, +64.6         |
++---------------------------------------+----------------------+----------------------+
+| eco_nop (opcode == 0)                 | new, +659.2          | new, +115.6          |
++---------------------------------------+----------------------+----------------------+
+
+The new nets drive one or two pins each and meet every slew, capacitance and
+fanout limit, with no buffer.
 
 The layout script (``flow/eco``) runs in stages on release 1.3's routed
 database as make rebuilds it. It takes each spare by island and kind, cuts
-its inputs from the tie nets, wires it in, moves the load pins of the plan,
+its inputs from the tie nets, wires them in, moves the load pins of the plan,
 and reroutes only the touched nets, between the marks of incremental global
-routing, on M2 to M4. The router keeps its full layer range, so that it
-still finds the access points of the tiles' M5 pins. No cell is added,
-removed, moved or resized, and no other net changes, which sign-off's frozen
-check confirms with M5 to M9 and their vias held. The patch changes M1 to M4
-and the vias V1 to V3. ``make handoff`` writes the changed masks from the
-two GDS files (``masks.txt``).
+routing. The router keeps its full layer range, so that it still finds the
+access points of the tiles' M5 pins, and a net setting holds the touched
+nets to M2 to M4. No cell is added, removed, moved or resized, and no other
+net changes, which sign-off's frozen check confirms with M5 to M9 and their
+vias held. The patch changes M1 to M4 and the vias V1 to V3. ``make
+handoff`` writes the changed masks from the two GDS files (``masks.txt``).
 
 ====================
 7. Sizes and margins
@@ -1684,3 +1722,69 @@ release 1.1 is commit be23cf8, and release 1.0 is commit d17ec8a (run record
 *Clean sign-off and release 1.0*).
 The DRC deck ran on windows that sign-off draws, and the SRAM, which has no
 layout, is a black box in DRC and LVS.
+
+8.6 Release 1.4
+---------------
+
+Release 1.4's RTL, model and benches are those of release 1.3 with the
+patches of ``eco/nop`` applied to a copy (``make eco-tree``), which fails
+when a patch no longer applies. The model gains six NOP tests (``make
+eco-model-test``). The engine bench gains the named cases below in its
+existing runs, so it keeps twelve runs, and its model and both random runs
+know the NOP, each random run sending about 700 zero words. Each case prints
+``CASE name PASS``, or ``CASE name FAIL`` with its first error. The control
+unit bench's opcode 0x00 check becomes two NOPs followed by an unknown
+opcode, and a NOP with data.
+
++-----------------------------+-----------+-------------------------------------------------------+
+| Case                        | Run       | Checks                                                |
++=============================+===========+=======================================================+
+| nop_between_packets         | commands  | zero words between packets, taken one a cycle         |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_burst_tail              | commands  | zero words as the tail of eight-word bursts while a   |
+|                             |           | job runs                                              |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_held_behind_sync        | commands  | a NOP held behind a waiting SYNC, and the next word   |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_held_behind_run         | commands  | a NOP held behind a RUN that waits for a context      |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_length_error            | commands  | NOPs of lengths 1, 3 and 255 with their data words:   |
+|                             |           | one BAD_LENGTH ERROR each, with the packet's tag      |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_rsp_ready_low           | rsp_stall | three bursts of one READ_REG and seven zero words     |
+|                             |           | with ``rsp_ready`` low: all 24 words taken            |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_queue_full              | rsp_stall | NOPs behind a full response queue: six words taken,   |
+|                             |           | then one a cycle once a response has left             |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_first_cycle_after_reset | reset     | a zero word as the first word after a reset           |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_around_reset            | reset     | a reset at the header of a NOP with data in mid       |
+|                             |           | traffic, and NOPs after it                            |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_random_fill             | random1,  | zero words and NOPs with ignored fields set, among    |
+|                             | random2   | random packets                                        |
++-----------------------------+-----------+-------------------------------------------------------+
+
+``make eco-bench`` runs the patched bench on the patched RTL and passes when
+every run and every case passes. ``make eco-bench-base`` runs it on release
+1.3's RTL and passes only when every case fails there and the runs without a
+case still pass. ``make eco-bench-netlist`` runs it on the patched routed
+netlist with the routed tile's netlist, four-state from X. Continuous
+integration runs ``make ci-eco``: the patched copy, the patched model's
+tests, the patched engine bench and the patched control unit bench.
+
+The patched top has its own sign-off configuration,
+``signoff/gemm_engine_nop.toml``. It includes the engine's locked limits and
+names the patched design and bench (``build/eco/nop/design.json``), the
+patched RTL's netlist as ``files.synth``, the patched layout and the tile's
+passing report. Its ``[frozen]`` table starts from release 1.3's routed DEF
+as make rebuilds it and keeps the base layers, placement, clock tree, pins
+and outline, with the layers from V4 up held. Its goals hold the cells
+added, removed, resized and moved at 0 and the nets rerouted at 13, the
+count of the patch plan. ``make eco-own`` runs the project's own checks on
+the patched top: the spare check with the spares taken named, flat timing
+of the whole array and the clock check, the drop at every bump row offset,
+the power breakdown, the scan shift simulation through every chain, the
+four-state reset checks of the patched RTL and netlist, and the NOP cases
+on the routed netlist and on release 1.3's RTL.

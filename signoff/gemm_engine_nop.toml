@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 13
 
 # Functional capture at 800 MHz
 [[mode]]

@@ -7,7 +7,7 @@
 gate op_low    command_0 NAND2x1_ASAP7_75t_R  A=_23173_ B=_23175_ Y=eco_nop_low
 gate wait      command_0 OAI21x1_ASAP7_75t_R  A1=eco_nop_low A2=_23203_ B=_23181_ Y=eco_nop_wait
 gate nop       command_0 NOR2x1_ASAP7_75t_R   A=eco_nop_low B=_23203_ Y=eco_nop
-gate length_n  command_0 AOI21x1_ASAP7_75t_R  A1=eco_nop A2=_23232_ B=_26823_ Y=eco_nop_error_n
+gate length_n  command_0 NOR2x1_ASAP7_75t_R   A=eco_nop B=_26823_ Y=eco_nop_error_n
 gate length    command_0 INVx1_ASAP7_75t_R    A=eco_nop_error_n Y=eco_nop_error
 
 # Header without data: the header term in front of it leaves out the NOP

@@ -26,21 +26,22 @@
  
    always_comb begin
      header_known = 1'b1;
-@@ -178,8 +183,12 @@
+@@ -178,8 +183,13 @@
    assign header_state   = header_index[7:4] == 4'h1;
    assign read_index_ok  = header_index <= REG_COL_STRIDE || header_state || header_index == REG_INFO;
  
-+  // A NOP stays out of header_known and gets its own length check. Without
-+  // data it never reads its code, which keeps BAD_OPCODE there.
++  // A NOP stays out of header_known, and its code is BAD_LENGTH whatever its
++  // length: a NOP without data never reads it, and the code then needs no
++  // length term.
    always_comb begin
 -    if (!header_known)
-+    if (header_nop && header_length != 8'd0)
++    if (header_nop)
 +      header_error = ERR_BAD_LENGTH;
 +    else if (!header_known)
        header_error = ERR_BAD_OPCODE;
      else if (!length_ok)
        header_error = ERR_BAD_LENGTH;
-@@ -316,6 +325,8 @@
+@@ -316,6 +326,8 @@
      if (word_valid && !packet_active) begin
        if (header_length != 8'd0) begin
          consume = 1'b1;
