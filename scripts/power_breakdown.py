@@ -160,10 +160,15 @@ def main():
     if args.level == "engine":
         holds = {name.replace("\\", ""): "hold buffers: " + group
                  for name, group in hold_paths(components, nets, lef_outputs).items()}
+    # A spare that a fix took into use drives a load. It stays a class of its
+    # own, and passes the logic ahead of it on to what it drives.
+    def in_use(name):
+        return not placed[name].startswith("TIE") and any(sinks.get(net) for net in out_net[name])
+
     group_of = {}
     for name, master in placed.items():
         if name.startswith("spare_"):
-            group_of[name] = "spare cells"
+            group_of[name] = "spare cells in use" if in_use(name) else "spare cells"
         elif name in holds:
             group_of[name] = holds[name]
         elif re.match(r"hold\d+$", name):
@@ -201,7 +206,7 @@ def main():
     # Buffers pass the logic ahead of them on to what they drive
     def transparent(inst):
         label = group_of.get(inst) or ""
-        return label in ("electrical repair", "hold buffers", "output port buffers") or \
+        return label in ("electrical repair", "hold buffers", "output port buffers", "spare cells in use") or \
             label.startswith("hold buffers:")
 
     def nearest(inst):
