@@ -566,3 +566,12 @@ are cited by their titles, and their results are kept in ``runs/``, not here.
 | *Power recovery at the sustained workload*     | made. The engine draws 157.0 mW against  |
 |                                                | the aim of 156 mW.                       |
 +------------------------------------------------+------------------------------------------+
+| release 1.4 NOP cases of the engine bench (the | passing on the patched RTL and on the    |
+| specification, section 8.6), the patched model | patched routed netlist, and each seen to |
+| tests and the patched control unit bench       | fail on release 1.3's RTL. CI runs them  |
+|                                                | on the patched RTL.                      |
++------------------------------------------------+------------------------------------------+
+| *Release 1.4 NOP patch*: run eco-nop and the   | made; SIGNOFF PASS for                   |
+| sign-off of ``gemm_engine_nop``                | ``gemm_engine_nop``, with the frozen     |
+|                                                | check and its goals                      |
++------------------------------------------------+------------------------------------------+

@@ -18,6 +18,25 @@ gemm_engine,setup_slack_ns,0.05578
 gemm_engine,synth_cells,36169
 gemm_engine,timed_endpoints,73894
 gemm_engine,wire_length_um,466120
+gemm_engine_nop,bench_cycles,857
+gemm_engine_nop,bench_k,8
+gemm_engine_nop,bench_macs_per_cycle,512
+gemm_engine_nop,bench_stall_cycles,0
+gemm_engine_nop,bench_steady_end_ns,942.5
+gemm_engine_nop,bench_steady_start_ns,142.5
+gemm_engine_nop,cell_area_um2,9398.36
+gemm_engine_nop,core_area_um2,119453
+gemm_engine_nop,die_area_um2,120201
+gemm_engine_nop,excepted_endpoints,0
+gemm_engine_nop,exceptions,4
+gemm_engine_nop,hold_slack_ns,0.009128
+gemm_engine_nop,mac_rate_ratio,1
+gemm_engine_nop,period_ns,1.25
+gemm_engine_nop,power_mw,157.14
+gemm_engine_nop,setup_slack_ns,0.05578
+gemm_engine_nop,synth_cells,36310
+gemm_engine_nop,timed_endpoints,73894
+gemm_engine_nop,wire_length_um,466210
 gemm_tile,cell_area_um2,2958.59
 gemm_tile,core_area_um2,4928.04
 gemm_tile,die_area_um2,5080.84
