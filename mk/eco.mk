@@ -135,13 +135,20 @@ eco-gds: $(ECO_FLOW)/final.gds
 ECO_SIGNOFF := signoff/gemm_engine_$(ECO_NAME).toml
 ECO_LEVELS  := $(ECO_DIR)/levels
 
-.PHONY: eco-signoff eco-own eco-spares eco-flat eco-drop-offsets eco-power eco-dft
+.PHONY: eco-signoff eco-own eco-spares eco-flat eco-drop-offsets eco-power eco-dft eco-check-routed
 
 eco-signoff: $(ECO_FLOW)/final.gds $(ECO_SYNTH)/gemm_engine.v $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS)
 
-eco-own: eco-flat eco-drop-offsets eco-power eco-spares eco-dft eco-bench-netlist eco-bench-base
-	@echo "eco-own: flat timing, clock tree, bump rows, power breakdown, spare cells, scan shift, reset checks and the NOP cases on the routed netlist and on release 1.3 passed"
+eco-own: eco-flat eco-drop-offsets eco-power eco-spares eco-dft eco-check-routed eco-bench-netlist eco-bench-base
+	@echo "eco-own: flat timing, clock tree, bump rows, power breakdown, spare cells, scan shift, reset checks, floorplan and hop wires, and the NOP cases on the routed netlist and on release 1.3 passed"
+
+# Floorplan, pins and hop wires of the patched top, as of the release's
+eco-check-routed: $(ECO_FLOW)/3_final.done
+	$(PYTHON) scripts/engine_check.py --def $(ECO_FLOW)/final.def --floorplan $(BUILD)/engine/flow/floorplan.json \
+	  --settings flow/engine/settings.tcl --tracks $(ENGINE_TRACKS) --tile-lef $(ENGINE_VIEWS)/gemm_tile.lef \
+	  --lef $(ENGINE_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(ENGINE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(ENGINE_SRAM)
 
 # Exactly the spares that the patch took are in use, each at its place
 eco-spares: $(ECO_FLOW)/3_final.done
