@@ -1157,6 +1157,15 @@ same hold. The top's worst paths lie elsewhere and do not change.
 The new nets drive one or two pins each and meet every slew, capacitance and
 fanout limit, with no buffer.
 
+.. figure:: figures/eco_nop_patch.png
+   :width: 420
+   :alt: wires of the NOP patch between island command_0 and the decoder gates
+
+   The NOP patch on the routed top (``make figure-eco-patch``), a window of
+   18.6 x 17.5 um in the west arm: wires and vias added in red, removed
+   in blue, the spare gates in use in dark grey at island ``command_0``
+   (lower left), and the decoder's gates at the upper right.
+
 The layout script (``flow/eco``) runs in stages on release 1.3's routed
 database as make rebuilds it. It takes each spare by island and kind, cuts
 its inputs from the tie nets, wires them in, moves the load pins of the plan,
@@ -1688,8 +1697,9 @@ then takes the tile through synthesis and placement, with its report, the
 floorplan check, the VT share, an equivalence proof of the placed netlist
 against the RTL and sign-off's early run on the placed DEF. The top goes
 through synthesis and placement with its report, floorplan check, VT share and
-early run. Last come the tile's scan shift simulation and the four-state reset
-simulations of the tile and of the engine's RTL. The engine's scan shift, its
+early run. Then come the tile's scan shift simulation and the four-state reset
+simulations of the tile and of the engine's RTL, and last the release 1.4
+patches (``make ci-eco``, section 8.6). The engine's scan shift, its
 four-state netlist run, flat timing, the clock check and every stage after
 placement run outside CI.
 
