@@ -1721,12 +1721,14 @@ sign-off does not judge. The kit has no antenna rules and no LVS deck, so
 antennas were not checked and LVS traced metal and vias to the cells' pins
 without extracting devices.
 
-The engine is signed off at release 1.3, commit 5387895: one clean run of
-``make signoff`` from a fresh clone of that commit gave SIGNOFF PASS with 28
-checks for ``gemm_engine`` and 26 for ``gemm_tile``, the project's own checks
-passed, and the release runs of both levels (29 and 27 checks, with the
-record compared) and ``make handoff`` passed after it at the same commit (run
-record *Clean sign-off and release 1.3*).
+The engine is signed off at release 1.4, commit 744a39d: one clean run of
+``make signoff`` from a fresh clone of that commit gave SIGNOFF PASS for
+``gemm_tile`` (26 checks), release 1.3's top ``gemm_engine`` (28) and the
+patched top ``gemm_engine_nop`` (29), the project's own checks passed on
+both tops, and the release runs of all three (27, 29 and 30 checks, with the
+record compared) and ``make handoff`` passed after it at the same commit
+(run record *Clean sign-off and release 1.4*). Release 1.3 is commit 5387895
+(run record *Clean sign-off and release 1.3*).
 Release 1.2 is commit a75c2a4 (run record *Clean sign-off and release 1.2*),
 release 1.1 is commit be23cf8, and release 1.0 is commit d17ec8a (run record
 *Clean sign-off and release 1.0*).

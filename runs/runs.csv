@@ -87,3 +87,6 @@ eco-nop-a,895fced+plan-a,gemm_engine_nop,final,24.2,0.0,10.5,,0,9398.4,54941
 eco-nop-b,895fced+plan-a,gemm_engine_nop,route,,,,,,,
 eco-nop-c,2267b89,gemm_engine_nop,final,34.6,0.0,10.5,,0,9398.4,54941
 eco-nop,a79a8ae,gemm_engine_nop,final,34.6,0.0,10.5,,0,9398.4,54941
+release-1.4,744a39d,gemm_tile,signoff,56.3,0.0,14.8,,0,2958.6,22155
+release-1.4,744a39d,gemm_engine,signoff,55.8,0.0,9.1,,0,9398.4,54941
+release-1.4,744a39d,gemm_engine_nop,signoff,55.8,0.0,9.1,,0,9398.4,54941
