@@ -5,16 +5,13 @@
 CI_OUT  := $(BUILD)/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-units ci-function ci-function-tile ci-function-engine ci-dft ci-eco
+.PHONY: ci ci-units ci-function ci-function-tile ci-function-engine ci-dft
 
 # Model, unit benches, sign-off's function checks, the tile through placement
 # with equivalence and the early sign-off, the engine through placement with
-# the early sign-off, the scan and reset simulations, and the ECO's patched
-# model and benches
-ci: model-test ci-units ci-function ci-tile ci-engine ci-dft ci-eco
+# the early sign-off, and the scan and reset simulations
+ci: model-test ci-units ci-function ci-tile ci-engine ci-dft
 	@echo "ci: every check passed"
-
-ci-eco: eco-tree eco-model-test eco-bench eco-control-test
 
 ci-units: lane-test control-rtl-test feed-rtl output-rtl bench-lane bench-tile bench
 

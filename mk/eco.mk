@@ -1,18 +1,34 @@
 # ============================================================================
-# eco.mk -- metal-only ECOs on the routed top of release 1.3
+# eco.mk -- metal-only ECOs on the routed top
 # ============================================================================
 
-# Each ECO keeps its RTL, model and bench changes as patches under eco/NAME.
-# They are applied to a copy of the sources in the build folder, and the
-# frozen sources are never touched.
-ECO_NAME    ?= nop
+# Each ECO keeps its RTL, model and bench changes as patches under eco/NAME,
+# with its patch plan beside them. They are applied to a copy of the sources
+# in the build folder, and the frozen sources are never touched.
+ECO_TARGETS := eco-tree eco-synth eco-connect eco-route eco-final eco-gds eco-masks eco-picture \
+               eco-signoff eco-own eco-check-routed eco-spares eco-flat eco-drop-offsets eco-power eco-dft \
+               eco-model-test eco-bench eco-bench-verilator eco-bench-netlist eco-control-test
+
+.PHONY: $(ECO_TARGETS)
+
+# Nothing builds an ECO unless it is named on the command line, for
+# example make eco-final ECO_NAME=fix
+ifeq ($(strip $(ECO_NAME)),)
+
+$(ECO_TARGETS):
+	@echo "eco: name the ECO, for example make $@ ECO_NAME=NAME (sources in eco/NAME)"; exit 1
+
+else
+
+ifeq ($(wildcard eco/$(ECO_NAME)/patch.txt),)
+$(error eco: eco/$(ECO_NAME)/patch.txt is missing)
+endif
+
 ECO_DIR     := $(BUILD)/eco/$(ECO_NAME)
 ECO_TREE    := $(ECO_DIR)/tree
 ECO_SOURCES := rtl tb model tests sim
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_DESIGN  := $(ECO_DIR)/design.json
-
-.PHONY: eco-tree eco-synth
 
 # ============================================================================
 # Patched sources
@@ -62,8 +78,8 @@ eco-synth: $(ECO_SYNTH)/gemm_engine.v
 # Layout stages
 # ============================================================================
 
-# The ECO starts from release 1.3's routed top as make rebuilds it, and
-# each stage writes its own database beside the records of the patch.
+# The ECO starts from the top's own routed database as make rebuilds it,
+# and each stage writes its own database beside the records of the patch.
 ECO_FLOW      := $(ECO_DIR)/flow
 ECO_BASE      := $(BUILD)/engine/flow/final.odb
 ECO_BASE_SPEF := $(BUILD)/engine/flow/final.spef
@@ -78,8 +94,6 @@ ECO_ENV       = FLOW_VT="$(ENGINE_VT)" FLOW_SDC=$(ENGINE_SDC) THREADS=$(THREADS)
                 TILE_VIEWS=$(ENGINE_VIEWS) ENGINE_HOOK=$(ENGINE_PNR_HOOK) ENGINE_LAYOUT_HOOK=$(ENGINE_LAYOUT_HOOK) \
                 ECO_HOOK=$(ECO_PNR_HOOK) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF) \
                 ECO_OUT=$(ECO_FLOW) ECO_PLAN=$(ECO_PLAN)
-
-.PHONY: eco-connect eco-route eco-final eco-gds
 
 # $(call eco_stage,STAGE,SCRIPT,INPUTS,DATABASE)
 define eco_stage
@@ -107,7 +121,7 @@ eco-final: $(ECO_FLOW)/3_final.done $(foreach when,before after,$(foreach mode,f
 	@for mode in func shift; do echo "mode $$mode: before, after"; \
 	  paste $(ECO_FLOW)/paths_before_$$mode.txt $(ECO_FLOW)/paths_after_$$mode.txt; done
 
-# Patched paths in each mode, on release 1.3 and on the patched top
+# Patched paths in each mode, on the base and on the patched top
 ECO_PATHS_before := PATHS_DATABASE=$(ECO_BASE) PATHS_PARASITICS=$(ECO_BASE_SPEF)
 ECO_PATHS_after  := PATHS_DATABASE=$(ECO_FLOW)/final.odb PATHS_PARASITICS=$(ECO_FLOW)/final.spef
 
@@ -128,6 +142,21 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/3_final.done $(ECO_FLOW)/klayout.lyt
 
 eco-gds: $(ECO_FLOW)/final.gds
 
+# GDS layers of the patched top that differ from the base's, and a picture
+# of the wires and vias that the patch added and removed
+ECO_BASE_GDS := $(BUILD)/engine/flow/final.gds
+
+$(ECO_DIR)/masks.txt: $(ECO_BASE_GDS) $(ECO_FLOW)/final.gds scripts/mask_changes.py
+	$(PYTHON) scripts/mask_changes.py --base $(ECO_BASE_GDS) --changed $(ECO_FLOW)/final.gds \
+	  --layers $(ENGINE_KIT)/KLayout/asap7.lyp --out $@
+
+eco-masks: $(ECO_DIR)/masks.txt
+	@cat $<
+
+eco-picture: $(ECO_BASE_GDS) $(ECO_FLOW)/final.gds
+	$(PYTHON_EXE) scripts/patch_picture.py --base $(ECO_BASE_GDS) --changed $(ECO_FLOW)/final.gds \
+	  --def $(ECO_FLOW)/final.def --used $(ECO_FLOW)/spares_used.list --out $(ECO_DIR)/patch.png
+
 # ============================================================================
 # Sign-off and the project's own checks on the patched top
 # ============================================================================
@@ -135,13 +164,11 @@ eco-gds: $(ECO_FLOW)/final.gds
 ECO_SIGNOFF := signoff/gemm_engine_$(ECO_NAME).toml
 ECO_LEVELS  := $(ECO_DIR)/levels
 
-.PHONY: eco-signoff eco-own eco-spares eco-flat eco-drop-offsets eco-power eco-dft eco-check-routed
-
 eco-signoff: $(ECO_FLOW)/final.gds $(ECO_SYNTH)/gemm_engine.v $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS)
 
-eco-own: eco-flat eco-drop-offsets eco-power eco-spares eco-dft eco-check-routed eco-bench-netlist eco-bench-base
-	@echo "eco-own: flat timing, clock tree, bump rows, power breakdown, spare cells, scan shift, reset checks, floorplan and hop wires, and the NOP cases on the routed netlist and on release 1.3 passed"
+eco-own: eco-flat eco-drop-offsets eco-power eco-spares eco-dft eco-check-routed eco-bench-netlist eco-masks
+	@echo "eco-own: flat timing, clock tree, bump rows, power breakdown, spare cells, scan shift, reset checks, floorplan and hop wires, the bench on the routed netlist and the changed masks passed"
 
 # Floorplan, pins and hop wires of the patched top, as of the release's
 eco-check-routed: $(ECO_FLOW)/3_final.done
@@ -184,3 +211,5 @@ eco-dft: $(ECO_FLOW)/3_final.done $(ECO_DESIGN)
 	$(MAKE) scan-sim-engine xcheck-engine DFT_DIR=$(ECO_DIR)/dft DFT_ENGINE_NETLIST=$(ECO_FLOW)/final.v \
 	  DFT_TILE_NETLIST=$(BUILD)/tile/flow/final.v \
 	  DFT_ENGINE_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')"
+
+endif

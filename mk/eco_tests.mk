@@ -3,21 +3,12 @@
 # ============================================================================
 
 # The patched copy comes from eco.mk and the bench lists from bench.mk, both
-# read before this file
+# read before this file. Its targets exist only with an ECO named.
+ifneq ($(strip $(ECO_NAME)),)
+
 ECO_BENCH_DIR := $(ECO_DIR)/bench
 ECO_TB        = $(addprefix $(ECO_TREE)/,$(BENCH_REF) tb/gemm_tb_model_pkg.sv tb/gemm_engine_tb.sv \
                   $(BENCH_GATES) $(BENCH_CONTEXT))
-
-# Directed cases of the NOP, as run:case. Each prints CASE NAME PASS, or
-# CASE NAME FAIL with its first error line.
-ECO_CASES := commands:nop_between_packets commands:nop_burst_tail commands:nop_held_behind_sync \
-             commands:nop_held_behind_run commands:nop_length_error \
-             rsp_stall:nop_rsp_ready_low rsp_stall:nop_queue_full \
-             reset:nop_first_cycle_after_reset reset:nop_around_reset \
-             random1:nop_random_fill random2:nop_random_fill
-ECO_CASE_RUNS = $(sort $(foreach entry,$(ECO_CASES),$(firstword $(subst :, ,$(entry)))))
-
-.PHONY: eco-model-test eco-bench eco-bench-verilator eco-bench-base eco-bench-netlist eco-control-test
 
 # ============================================================================
 # Model
@@ -34,14 +25,9 @@ eco-model-test: $(ECO_DESIGN)
 # Engine bench, four-state
 # ============================================================================
 
-# Patched bench on the patched RTL: every run passes, and so does every case
+# Patched bench on the patched RTL: every run passes
 eco-bench: $(addprefix $(ECO_BENCH_DIR)/rtl/,$(addsuffix .log,$(BENCH_RUNS)))
 	$(call bench_summary,$^)
-	@status=0; for entry in $(ECO_CASES); do \
-	  run=$${entry%%:*}; name=$${entry#*:}; \
-	  grep -qx "CASE $$name PASS" $(ECO_BENCH_DIR)/rtl/$$run.log \
-	    || { echo "FAIL  case $$name did not pass in run $$run"; status=1; }; \
-	done; exit $$status
 
 $(ECO_BENCH_DIR)/rtl/%.log: $(ECO_DESIGN)
 	@mkdir -p $(@D)
@@ -62,36 +48,6 @@ eco-bench-verilator: $(addprefix $(ECO_BENCH_DIR)/verilator/,$(addsuffix .log,$(
 
 $(ECO_BENCH_DIR)/verilator/%.log: $(ECO_BENCH_DIR)/verilator/gemm_engine_tb
 	@( /usr/bin/time -f "run time %e s" $< $(call bench_args,$*) ) > $@ 2>&1 || true
-
-# Patched bench on release 1.3's RTL. Each case must fail there, every run
-# must reach its verdict, and a run without a case must still pass, because
-# the ECO changes nothing else.
-eco-bench-base: $(addprefix $(ECO_BENCH_DIR)/base/,$(addsuffix .log,$(BENCH_RUNS)))
-	@status=0; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(ECO_BENCH_DIR)/base/$$run.log; \
-	  verdict=$$(grep -o -m1 -e '^BENCH PASS' -e '^BENCH FAIL' $$log); \
-	  case " $(ECO_CASE_RUNS) " in \
-	    *" $$run "*) [ -n "$$verdict" ] || { echo "FAIL  run $$run gave no verdict, see $$log"; status=1; } ;; \
-	    *) [ "$$verdict" = "BENCH PASS" ] || { echo "FAIL  run $$run has no NOP case and failed, see $$log"; status=1; } ;; \
-	  esac; \
-	done; \
-	printf '%-28s %-10s %s\n' case run "first failing line"; \
-	for entry in $(ECO_CASES); do \
-	  run=$${entry%%:*}; name=$${entry#*:}; log=$(ECO_BENCH_DIR)/base/$$run.log; \
-	  line=$$(grep -m1 "^CASE $$name FAIL" $$log | sed 's/^[^,]*, [0-9]* errors, first //'); \
-	  if [ -z "$$line" ]; then \
-	    line=$$(grep -q -x "CASE $$name PASS" $$log && echo "passed" || echo "not reached"); status=1; \
-	  fi; \
-	  printf '%-28s %-10s %s\n' $$name $$run "$$line"; \
-	done; \
-	[ $$status = 0 ] && echo "eco-bench-base: every case fails on release 1.3" || echo "eco-bench-base: failed"; \
-	exit $$status
-
-$(ECO_BENCH_DIR)/base/%.log: $(ECO_DESIGN) $(BENCH_RTL)
-	@mkdir -p $(@D)
-	@$(SIM_RUN) -t gemm_engine_tb -T $(BENCH_TIMESCALE) -c $(ECO_BENCH_DIR)/base/cache \
-	  $(BENCH_RTL) $(ECO_TB) $(call bench_args,$*) > $@ 2>&1 || true
 
 # ============================================================================
 # Engine bench on a netlist
@@ -118,11 +74,6 @@ eco-bench-netlist: $(ECO_DESIGN)
 	  awk "BEGIN { printf \"run time %.1f s\n\", $$(date +%s.%N) - $$start }" >> $(ECO_BENCH_DIR)/netlist/$$run.log; \
 	done
 	$(call bench_summary,$(addprefix $(ECO_BENCH_DIR)/netlist/,$(addsuffix .log,$(ECO_NETLIST_RUNS))))
-	@status=0; for entry in $(ECO_CASES); do \
-	  run=$${entry%%:*}; name=$${entry#*:}; \
-	  grep -qx "CASE $$name PASS" $(ECO_BENCH_DIR)/netlist/$$run.log \
-	    || { echo "FAIL  case $$name did not pass in run $$run on the netlist"; status=1; }; \
-	done; exit $$status
 
 # ============================================================================
 # Control unit bench
@@ -144,3 +95,5 @@ eco-control-test: $(ECO_DESIGN)
 	  fi; \
 	  echo "control unit: seed $$seed passed"; \
 	done
+
+endif

@@ -36,12 +36,3 @@ figure-engine-units: $(BUILD)/engine/flow/final.def
 	$(PICTURE) $< doc/figures/engine_units.png $(PICTURE_CELLS) \
 	  --lef $(BUILD)/engine/views/gemm_tile.lef --lef $(KIT_LEF)/fakeram7_256x32.lef \
 	  $(ENGINE_GROUPS) --mark 'spare cells=^spare_' --size 600
-
-# Wires and vias of the NOP patch, added in red and removed in blue, with
-# the spare gates in use in dark grey
-.PHONY: figure-eco-patch
-
-figure-eco-patch: $(BUILD)/eco/nop/flow/final.gds
-	$(PYTHON_EXE) scripts/patch_picture.py --base $(BUILD)/engine/flow/final.gds --changed $< \
-	  --def $(BUILD)/eco/nop/flow/final.def --used $(BUILD)/eco/nop/flow/spares_used.list \
-	  --out doc/figures/eco_nop_patch.png

@@ -8,12 +8,6 @@ HANDOFF_ENGINE := $(HANDOFF_DIR)/gemm_engine
 HANDOFF_LOGS   := $(HANDOFF_DIR)/logs
 HANDOFF_WORK   := $(HANDOFF_DIR)/work
 
-# The shipped top is release 1.3's with the NOP patched in metal, beside
-# release 1.3's tile. Its flat timing runs in the ECO's own folder.
-HANDOFF_ENGINE_FLOW := $(ECO_FLOW)
-HANDOFF_FLAT_DIR    := $(ECO_LEVELS)/flat
-HANDOFF_WORKLOAD    := $(ECO_BENCH_DIR)/rtl/workload.log
-
 # Ports at which the engine's timing model is held against flat timing
 HANDOFF_INPUTS  := a_data[0] b_data[0] cmd_data[0] wr_ready[0]
 HANDOFF_OUTPUTS := rsp_data[0] wr_data[0] a_ready
@@ -70,21 +64,20 @@ $(HANDOFF_TILE)/gemm_tile_%.sdc: $(TILE_VIEWS)/gemm_tile_ss.lib flow/handoff/con
 HANDOFF_ENGINE_COPIES := odb def v spef gds
 
 $(addprefix $(HANDOFF_ENGINE)/gemm_engine.,$(HANDOFF_ENGINE_COPIES)): $(HANDOFF_ENGINE)/gemm_engine.%: \
-  $(HANDOFF_ENGINE_FLOW)/3_final.done $(HANDOFF_ENGINE_FLOW)/final.gds
-	$(call handoff_copy,$(HANDOFF_ENGINE_FLOW)/final.$*,$@)
+  $(ENGINE_FLOW)/final.odb $(ENGINE_FLOW)/final.gds
+	$(call handoff_copy,$(ENGINE_FLOW)/final.$*,$@)
 
-$(HANDOFF_ENGINE)/gemm_engine.lef: $(HANDOFF_ENGINE_FLOW)/3_final.done $(ENGINE_VIEWS)/gemm_tile_ss.lib \
-  flow/handoff/abstract.tcl
+$(HANDOFF_ENGINE)/gemm_engine.lef: $(ENGINE_FLOW)/final.odb $(ENGINE_VIEWS)/gemm_tile_ss.lib flow/handoff/abstract.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(call engine_logged,$(ENGINE_ENV) ENGINE_OUT=$(HANDOFF_ENGINE_FLOW) HANDOFF_OUT=$(@D) \
-	  $(PNR_RUN) flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/engine_abstract.log)
+	$(call engine_logged,$(ENGINE_ENV) HANDOFF_OUT=$(@D) $(PNR_RUN) flow/handoff/abstract.tcl,\
+	  $(HANDOFF_LOGS)/engine_abstract.log)
 	$(call handoff_written,$@)
 
-$(HANDOFF_ENGINE)/gemm_engine_%.sdc: $(HANDOFF_ENGINE_FLOW)/3_final.done $(ENGINE_VIEWS)/gemm_tile_ss.lib \
+$(HANDOFF_ENGINE)/gemm_engine_%.sdc: $(ENGINE_FLOW)/final.odb $(ENGINE_VIEWS)/gemm_tile_ss.lib \
   flow/handoff/constraints.tcl $(ENGINE_SDC)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(call engine_logged,$(ENGINE_LATE_ENV) HANDOFF_LEVEL=engine SIGNOFF_MODE=$* HANDOFF_OUT=$(@D) \
-	  HANDOFF_DATABASE=$(HANDOFF_ENGINE_FLOW)/final.odb HANDOFF_PARASITICS=$(HANDOFF_ENGINE_FLOW)/final.spef \
+	  HANDOFF_DATABASE=$(ENGINE_FLOW)/final.odb HANDOFF_PARASITICS=$(ENGINE_FLOW)/final.spef \
 	  $(PNR_RUN) flow/handoff/constraints.tcl,$(HANDOFF_LOGS)/engine_$*.log)
 	$(call handoff_written,$@)
 
@@ -97,9 +90,8 @@ $(HANDOFF_ENGINE)/gemm_engine_%.sdc: $(HANDOFF_ENGINE_FLOW)/3_final.done $(ENGIN
 # clock trees and the scan chains through them are timed on their gates
 # and wires rather than through the tile's model.
 HANDOFF_FLAT_ENV := THREADS=$(THREADS) FLAT_HOOK=$(FLAT_PNR_HOOK) FLAT_TOP_PARASITICS=routed \
-                    FLAT_TOP_NETLIST=$(HANDOFF_FLAT_DIR)/netlist/gemm_engine.v \
-                    FLAT_TOP_SPEF=$(HANDOFF_ENGINE_FLOW)/final.spef \
-                    FLAT_TILE_NETLIST=$(HANDOFF_FLAT_DIR)/netlist/gemm_tile.v FLAT_TILE_SPEF=$(TILE_VIEWS)/gemm_tile.spef \
+                    FLAT_TOP_NETLIST=$(FLAT_DIR)/netlist/gemm_engine.v FLAT_TOP_SPEF=$(ENGINE_FLOW)/final.spef \
+                    FLAT_TILE_NETLIST=$(FLAT_DIR)/netlist/gemm_tile.v FLAT_TILE_SPEF=$(TILE_VIEWS)/gemm_tile.spef \
                     HANDOFF_OUT=$(HANDOFF_ENGINE) HANDOFF_WORK=$(HANDOFF_WORK) \
                     HANDOFF_INPUTS="$(HANDOFF_INPUTS)" HANDOFF_OUTPUTS="$(HANDOFF_OUTPUTS)"
 
@@ -110,7 +102,7 @@ $(HANDOFF_WORK)/gemm_engine_views.sdc: $(ENGINE_SDC)
 # Each corner in a session of its own, in mode flow, which leaves scan_en
 # and test_mode free so that the model has the arcs of both modes. The
 # sessions follow the flat timing run, so every hand-off writes them anew.
-$(HANDOFF_ENGINE)/gemm_engine_%.lib: eco-flat $(HANDOFF_WORK)/gemm_engine_views.sdc flow/handoff/engine_model.tcl
+$(HANDOFF_ENGINE)/gemm_engine_%.lib: flat-timing $(HANDOFF_WORK)/gemm_engine_views.sdc flow/handoff/engine_model.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(call engine_logged,$(HANDOFF_FLAT_ENV) FLAT_CORNER=$* HANDOFF_STEP=model SIGNOFF_MODE=flow \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/gemm_engine_views.sdc $(PNR_RUN) flow/handoff/engine_model.tcl,\
@@ -120,7 +112,7 @@ $(HANDOFF_ENGINE)/gemm_engine_%.lib: eco-flat $(HANDOFF_WORK)/gemm_engine_views.
 $(HANDOFF_WORK)/ports_model_%.txt: $(HANDOFF_ENGINE)/gemm_engine_%.lib
 	$(call handoff_written,$@)
 
-$(HANDOFF_WORK)/ports_signoff_%.txt: eco-flat flow/handoff/engine_model.tcl $(ENGINE_SDC)
+$(HANDOFF_WORK)/ports_signoff_%.txt: flat-timing flow/handoff/engine_model.tcl $(ENGINE_SDC)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(call engine_logged,$(HANDOFF_FLAT_ENV) FLAT_CORNER=$* HANDOFF_STEP=signoff SIGNOFF_MODE=func \
 	  HANDOFF_SDC=$(ENGINE_SDC) $(PNR_RUN) flow/handoff/engine_model.tcl,$(HANDOFF_LOGS)/engine_ports_$*.log)
@@ -140,21 +132,16 @@ HANDOFF_FLAT_FILES := summary.txt clock_summary.txt inputs.txt clock_ss.txt cloc
                       $(foreach mode,func shift,$(foreach corner,ss ff,timing_$(mode)_$(corner).txt \
                         hops_$(mode)_$(corner).txt setup_$(mode)_$(corner).rpt hold_$(mode)_$(corner).rpt))
 
-handoff-flat: eco-flat
+handoff-flat: flat-timing clock-check
 	@mkdir -p $(HANDOFF_DIR)/flat
 	@for name in $(HANDOFF_FLAT_FILES); do \
-	  test -s $(HANDOFF_FLAT_DIR)/$$name || { echo "missing or empty $(HANDOFF_FLAT_DIR)/$$name"; exit 1; }; \
+	  test -s $(FLAT_DIR)/$$name || { echo "missing or empty $(FLAT_DIR)/$$name"; exit 1; }; \
 	done
-	cp $(addprefix $(HANDOFF_FLAT_DIR)/,$(HANDOFF_FLAT_FILES)) $(HANDOFF_DIR)/flat/
+	cp $(addprefix $(FLAT_DIR)/,$(HANDOFF_FLAT_FILES)) $(HANDOFF_DIR)/flat/
 
 # Rewritten every time, since it names the commit of the hand-off
-$(HANDOFF_DIR)/throughput.txt: $(HANDOFF_WORKLOAD) FORCE
-	$(PYTHON) scripts/handoff.py throughput --log $< --sources $(addprefix $(ECO_TREE)/,$(BENCH_RTL)) $(ECO_TB) --out $@
-
-# Layers of the shipped top that differ from release 1.3's, by its GDS
-$(HANDOFF_DIR)/masks.txt: $(ENGINE_FLOW)/final.gds $(HANDOFF_ENGINE_FLOW)/final.gds scripts/mask_changes.py
-	$(PYTHON) scripts/mask_changes.py --base $(ENGINE_FLOW)/final.gds --changed $(HANDOFF_ENGINE_FLOW)/final.gds \
-	  --layers $(ENGINE_KIT)/KLayout/asap7.lyp --out $@
+$(HANDOFF_DIR)/throughput.txt: $(BENCH_BUILD)/sim/workload.log FORCE
+	$(PYTHON) scripts/handoff.py throughput --log $< --sources $(BENCH_TOP) --out $@
 
 # ============================================================================
 # Hand-off
@@ -165,7 +152,5 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_TILE)/,$(HANDOFF_TILE_COPIES) $(HANDOFF_T
                  $(addprefix $(HANDOFF_ENGINE)/,gemm_engine_func.sdc gemm_engine_shift.sdc \
                    gemm_engine_ss.lib gemm_engine_ff.lib)
 
-handoff: handoff-flat $(HANDOFF_VIEWS) $(HANDOFF_DIR)/engine_model_check.txt $(HANDOFF_DIR)/throughput.txt \
-  $(HANDOFF_DIR)/masks.txt
-	$(PYTHON) scripts/handoff.py manifest --out $(HANDOFF_DIR) --build $(BUILD) --engine-flow $(HANDOFF_ENGINE_FLOW) \
-	  --engine-log 3_final.log --flat $(HANDOFF_FLAT_DIR) --workload $(HANDOFF_WORKLOAD)
+handoff: handoff-flat $(HANDOFF_VIEWS) $(HANDOFF_DIR)/engine_model_check.txt $(HANDOFF_DIR)/throughput.txt
+	$(PYTHON) scripts/handoff.py manifest --out $(HANDOFF_DIR) --build $(BUILD)

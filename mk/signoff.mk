@@ -9,14 +9,11 @@ ROUTED_NETLISTS := DFT_TILE_NETLIST=$(BUILD)/tile/flow/final.v \
                    DFT_DIR=$(BUILD)/dft_routed
 
 # The tile first: the engine's levels check reads the tile's passing run.
-# Release 1.3's top follows, and the ECO on it last. Every whole run
-# writes its figures to runs/signoff.csv.
+# Both whole runs write their figures to runs/signoff.csv.
 signoff: SIGNOFF_FLAGS = --record
 signoff: tile-signoff
 	$(MAKE) engine-signoff SIGNOFF_FLAGS=--record
-	$(MAKE) eco-signoff SIGNOFF_FLAGS=--record
 	$(MAKE) signoff-own
-	$(MAKE) eco-own
 
 # Checks that the sign-off command does not make, on the routed netlists,
 # and the tile workload's activity against the engine's tiles

@@ -337,12 +337,13 @@ def model_check(args):
 # Manifest
 # ============================================================================
 
-def expected(build, engine_flow, engine_log, flat, workload):
+def expected(build):
     """Each hand-off file with the runs that wrote it and the database it comes from."""
     tile_views = f"{build}/tile/views"
     tile_flow = f"{build}/tile/flow"
+    engine_flow = f"{build}/engine/flow"
     logs = f"{build}/handoff/logs"
-    flat_logs = [f"{flat}/logs/timing_{mode}_{corner}.log" for mode in MODES for corner in CORNERS]
+    flat_logs = [f"{build}/flat/logs/timing_{mode}_{corner}.log" for mode in MODES for corner in CORNERS]
     flat_source = (f"{engine_flow}/final.v and final.spef with 16 copies of "
                    f"{tile_views}/gemm_tile.v and gemm_tile.spef")
     model_note = "written from the constraints in mode flow, without set_driving_cell"
@@ -360,10 +361,10 @@ def expected(build, engine_flow, engine_log, flat, workload):
          "routed database, the base of a metal-only fix"),
         ("gemm_tile/gemm_tile.def", [f"{tile_flow}/10_final.log"], f"{tile_flow}/final.odb", "", "",
          "routed database, the base of a metal-only fix"),
-        ("gemm_engine/gemm_engine.odb", [engine_log], f"{engine_flow}/final.odb", "", "", ""),
-        ("gemm_engine/gemm_engine.def", [engine_log], f"{engine_flow}/final.odb", "", "", ""),
-        ("gemm_engine/gemm_engine.v", [engine_log], f"{engine_flow}/final.odb", "", "", ""),
-        ("gemm_engine/gemm_engine.spef", [engine_log], f"{engine_flow}/final.odb", "ss ff", "",
+        ("gemm_engine/gemm_engine.odb", [f"{engine_flow}/10_final.log"], f"{engine_flow}/final.odb", "", "", ""),
+        ("gemm_engine/gemm_engine.def", [f"{engine_flow}/10_final.log"], f"{engine_flow}/final.odb", "", "", ""),
+        ("gemm_engine/gemm_engine.v", [f"{engine_flow}/10_final.log"], f"{engine_flow}/final.odb", "", "", ""),
+        ("gemm_engine/gemm_engine.spef", [f"{engine_flow}/10_final.log"], f"{engine_flow}/final.odb", "ss ff", "",
          ONE_RC_SET),
         ("gemm_engine/gemm_engine.gds", [f"{engine_flow}/gds.log"], f"{engine_flow}/final.odb", "", "",
          "the history SRAM is an empty cell, a black box"),
@@ -379,14 +380,14 @@ def expected(build, engine_flow, engine_log, flat, workload):
                         flat_source, corner, "", model_note + ", flat with every tile"))
     for mode in MODES:
         for corner in CORNERS:
-            session = [f"{flat}/logs/timing_{mode}_{corner}.log"]
+            session = [f"{build}/flat/logs/timing_{mode}_{corner}.log"]
             for name in ("timing", "hops"):
                 entries.append((f"flat/{name}_{mode}_{corner}.txt", session, flat_source, corner, mode, ""))
             for name in ("setup", "hold"):
                 entries.append((f"flat/{name}_{mode}_{corner}.rpt", session, flat_source, corner, mode, ""))
-    func_sessions = [f"{flat}/logs/timing_func_{corner}.log" for corner in CORNERS]
+    func_sessions = [f"{build}/flat/logs/timing_func_{corner}.log" for corner in CORNERS]
     for corner in CORNERS:
-        entries.append((f"flat/clock_{corner}.txt", [f"{flat}/logs/timing_func_{corner}.log"], flat_source,
+        entries.append((f"flat/clock_{corner}.txt", [f"{build}/flat/logs/timing_func_{corner}.log"], flat_source,
                         corner, "func", "clock arrival at every flop of both levels"))
     entries += [
         ("flat/summary.txt", flat_logs, flat_source, "ss ff", "func shift", "flat timing verdict"),
@@ -395,9 +396,7 @@ def expected(build, engine_flow, engine_log, flat, workload):
         ("engine_model_check.txt",
          [f"{logs}/engine_model_{corner}.log" for corner in CORNERS]
          + [f"{logs}/engine_ports_{corner}.log" for corner in CORNERS], flat_source, "ss ff", "func", ""),
-        ("throughput.txt", [workload], "", "", "", "RTL bench +test=workload"),
-        ("masks.txt", [f"{build}/engine/flow/gds.log", f"{engine_flow}/gds.log"], f"{engine_flow}/final.odb",
-         "", "", "layers of the top whose shapes differ from the release before"),
+        ("throughput.txt", [f"{build}/bench/sim/workload.log"], "", "", "", "RTL bench +test=workload"),
     ]
     return entries
 
@@ -432,30 +431,23 @@ def manifest(args):
     build = args.build
     commit = git("describe", "--always", "--dirty")
 
-    # Whether each level's database was built from the inputs of this checkout.
-    # The shipped top is the release before it with a patch, so its stamps
-    # are those of both.
+    # Whether each level's database was built from the inputs of this checkout
     levels = {
         "gemm_tile": [f"{build}/tile/synth/inputs.sha", *sorted(Path(build, "tile/flow").glob("*.sha"))],
         "gemm_engine": [f"{build}/engine/views/inputs.sha", f"{build}/engine/synth/inputs.sha",
-                        *sorted(Path(build, "engine/flow").glob("*.sha")),
-                        *sorted(Path(args.engine_flow).parent.glob("*.sha")),
-                        *sorted(Path(args.engine_flow).parent.glob("synth/inputs.sha")),
-                        *sorted(Path(args.engine_flow).glob("*.sha"))],
+                        *sorted(Path(build, "engine/flow").glob("*.sha"))],
     }
     sources = {}
     for level, stamps in levels.items():
         sources[level] = {"stamps": len(stamps), "inputs_changed_since_build": stamp_changes(stamps)}
 
     files = []
-    engine_log = f"{args.engine_flow}/{args.engine_log}"
-    for name, runs, database, corners, modes, note in expected(build, args.engine_flow, engine_log, args.flat,
-                                                               args.workload):
+    for name, runs, database, corners, modes, note in expected(build):
         path = need_file(out / name)
         for run in runs:
             need_file(run)
         changed = set()
-        for level, marker in (("gemm_tile", "/tile/"), ("gemm_engine", args.engine_flow)):
+        for level, marker in (("gemm_tile", "/tile/"), ("gemm_engine", "/engine/")):
             if marker in database:
                 for names in sources[level]["inputs_changed_since_build"].values():
                     changed.update(names)
@@ -500,10 +492,6 @@ def main():
     command = commands.add_parser("manifest", help="list, size and SHA-256 of every hand-off file")
     command.add_argument("--out", required=True, help="hand-off folder")
     command.add_argument("--build", default="build")
-    command.add_argument("--engine-flow", default="build/engine/flow", help="folder of the shipped top's final views")
-    command.add_argument("--engine-log", default="10_final.log", help="log of the stage that wrote them")
-    command.add_argument("--flat", default="build/flat", help="flat timing folder of the shipped top")
-    command.add_argument("--workload", default="build/bench/sim/workload.log", help="log of the workload run")
 
     args = parser.parse_args()
     try:

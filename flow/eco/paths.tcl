@@ -7,7 +7,7 @@ source flow/eco/path_timing.tcl
 load_clocked_stage $::env(PATHS_DATABASE)
 read_spef $::env(PATHS_PARASITICS)
 
-# Moved load pins and touched nets of the plan. Release 1.3 has no new nets
+# Moved load pins and touched nets of the plan. The base has no new nets
 # and no spare on a logic net, so those rows are left out of its report.
 set pins {}
 set plan [open $::env(ECO_PLAN)]

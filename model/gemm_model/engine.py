@@ -17,6 +17,7 @@ TENSORS = 16
 CONTEXTS = 4
 
 # Opcodes
+OP_NOP = 0x00
 OP_WRITE_REG = 0x01
 OP_READ_REG = 0x02
 OP_WRITE_HIST = 0x03
@@ -333,6 +334,10 @@ def sync(tag=0):
     return [header(OP_SYNC, 0, 0, tag)]
 
 
+def nop(index=0, tag=0):
+    return [header(OP_NOP, index, 0, tag)]
+
+
 def configure(config, tag=0):
     values = config.registers()
     return write_reg(REG_FORMAT, [values[index] for index in sorted(values)], tag)
@@ -550,7 +555,7 @@ class Engine:
         def error(code):
             answer(response(RSP_ERROR, code, opcode, tag))
 
-        if opcode not in (OP_WRITE_REG, OP_READ_REG, OP_WRITE_HIST, OP_READ_HIST, OP_RUN, OP_SYNC):
+        if opcode not in (OP_NOP, OP_WRITE_REG, OP_READ_REG, OP_WRITE_HIST, OP_READ_HIST, OP_RUN, OP_SYNC):
             error(ERR_BAD_OPCODE)
             return
         wanted = {OP_WRITE_HIST: 1}.get(opcode, 0)
@@ -558,6 +563,8 @@ class Engine:
             error(ERR_BAD_LENGTH)
             return
 
+        if opcode == OP_NOP:
+            return
         if opcode == OP_WRITE_REG:
             if not all(self.writable(index + offset) for offset in range(length)):
                 error(ERR_BAD_REGISTER)
