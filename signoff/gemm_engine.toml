@@ -38,6 +38,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and form chains 16 to 19, stitched along the control L after global placement; the RTL ties scan_out[19:16] low and leaves scan_in[19:16] unread"
 
+# Zero words refused behind a waiting SYNC or RUN, which only the
+# consecutive-edge checks of the words ahead of a held NOP catch
+[[fault]]
+patch = "tests/faults/cmd_ready_nop_behind_sync.patch"
+fails = "bench:run/test=commands"
+
+[[fault]]
+patch = "tests/faults/cmd_ready_nop_behind_run.patch"
+fails = "bench:run/test=commands"
+
 # Bumps of the chip's 50 um grid, the two rails offset by half a pitch in
 # both directions: VDD at (28.14 + 50i, 5 + 50j) um and VSS at
 # (3.14 + 50i, 30 + 50j) um from the outline's lower left corner, each fed
