@@ -454,19 +454,19 @@ and the timing and load of the patched nets. Its findings are listed below.
 +-------+------------------------------+----------+------------------------------+--------------------------------+
 | ID    | Failing case                 | Severity | Fix, or reason for none      | Covered by                     |
 +=======+==============================+==========+==============================+================================+
-| NOP-1 | The patch table shows only   | moderate | The model and benches of     | ``make eco-bench`` and ``make  |
-|       | that the layout equals the   |          | release 1.4 are patches with | eco-model-test`` (CI), ``make  |
-|       | patched RTL's netlist. An    |          | NOP cases written from the   | eco-bench-netlist`` and ``make |
-|       | RTL patch that sent no ERROR |          | interface specification,     | eco-bench-base`` (the          |
-|       | for a NOP with data (header  |          | covering section 10 and both | specification, section 8.6)    |
+| NOP-1 | The patch table shows only   | moderate | The model and benches of     | the NOP cases of the engine    |
+|       | that the layout equals the   |          | release 1.4 are patches with | bench and the model's NOP      |
+|       | patched RTL's netlist. An    |          | NOP cases written from the   | tests (CI; the specification,  |
+|       | RTL patch that sent no ERROR |          | interface specification,     | sections 8.1 and 8.2)          |
+|       | for a NOP with data (header  |          | covering section 10 and both |                                |
 |       | 0x0000025A00000000 and two   |          | examples of section 5.2. The |                                |
 |       | data words) would pass both  |          | specification, section 6.7,  |                                |
 |       | of its checks.               |          | now names them.              |                                |
 +-------+------------------------------+----------+------------------------------+--------------------------------+
 | NOP-2 | The plan's reason did not    | minor    | The code of a NOP is now     | run eco-nop (paths through     |
 |       | match its timing table: the  |          | BAD_LENGTH whatever its      | the patch, specification,      |
-|       | length decode ``_23232_``    |          | length, so error bit 1 needs | section 6.7), sign-off of      |
-|       | still fed the AOI21 on the   |          | a NOR2 without the length    | ``gemm_engine_nop``            |
+|       | length decode ``_23232_``    |          | length, so error bit 1 needs | section 6.7), sign-off of the  |
+|       | still fed the AOI21 on the   |          | a NOR2 without the length    | patched top                    |
 |       | island and lost 28.4 ps      |          | term. ``_23232_`` is no      |                                |
 |       | (+152.4 to +124.0 ps).       |          | longer touched (13 nets),    |                                |
 |       |                              |          | and the text quotes the      |                                |
@@ -566,12 +566,11 @@ are cited by their titles, and their results are kept in ``runs/``, not here.
 | *Power recovery at the sustained workload*     | made. The engine draws 157.0 mW against  |
 |                                                | the aim of 156 mW.                       |
 +------------------------------------------------+------------------------------------------+
-| release 1.4 NOP cases of the engine bench (the | passing on the patched RTL and on the    |
-| specification, section 8.6), the patched model | patched routed netlist, and each seen to |
-| tests and the patched control unit bench       | fail on release 1.3's RTL. CI runs them  |
-|                                                | on the patched RTL.                      |
+| NOP cases of the engine bench (the             | passing on the RTL in CI. Each case was  |
+| specification, section 8.2), the model's NOP   | seen to fail without the NOP, and the    |
+| tests and the control unit bench               | two faults of section 8.2 fail the       |
+|                                                | commands run.                            |
 +------------------------------------------------+------------------------------------------+
-| *Release 1.4 NOP patch*: run eco-nop and the   | made; SIGNOFF PASS for                   |
-| sign-off of ``gemm_engine_nop``                | ``gemm_engine_nop``, with the frozen     |
-|                                                | check and its goals                      |
+| *Release 1.4 NOP patch*: run eco-nop and the   | made; SIGNOFF PASS for the patched top,  |
+| sign-off of the patched top                    | with the frozen check and its goals      |
 +------------------------------------------------+------------------------------------------+

@@ -224,18 +224,19 @@ The engine expects the following of its neighbours.
 3.3 Command padding and revisions
 ---------------------------------
 
-Release 1.4 takes opcode 0x00 as a NOP (the interface specification, section
-4.2), so the zero words that fill the last burst of a command buffer are
-taken one a cycle and send no response. Release 1.3 answers each of them with
-an ERROR response of code BAD_OPCODE, and with ``rsp_ready`` low these fill
-the response queue and stop the command stream. The INFO register and every
-port are the same in both, so software tells the two apart by a NOP: it sends
-a zero word followed by a READ_REG of INFO, and takes an ERROR response with
-opcode 0x00 ahead of the REG_DATA as release 1.3. The INFO register alone
-does not tell them apart, so the probe is made once, before the command
-processor pads its bursts. On release 1.3 the command master must keep
-taking responses, so that the ERRORs of the padding do not hold the command
-stream.
+From release 1.4 on, the engine takes opcode 0x00 as a NOP (the interface
+specification, section 4.2), so the zero words that fill the last burst of a
+command buffer are taken one a cycle and send no response. Release 1.4 has
+the NOP as a metal change of release 1.3's top, and release 2.0 has it in its
+RTL. Releases before 1.4 answer each zero word with an ERROR response of code
+BAD_OPCODE, and with ``rsp_ready`` low these fill the response queue and stop
+the command stream. The INFO register and every port are the same in all of
+them, so software tells the two kinds apart by a NOP: it sends a zero word
+followed by a READ_REG of INFO, and takes an ERROR response with opcode 0x00
+ahead of the REG_DATA as a release before 1.4. The INFO register alone does
+not tell them apart, so the probe is made once, before the command processor
+pads its bursts. On a release before 1.4 the command master must keep taking
+responses, so that the ERRORs of the padding do not hold the command stream.
 
 ================
 4. Scan and test

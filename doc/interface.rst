@@ -211,10 +211,12 @@ register or history command that succeeds without a read sends no response.
 |      |            |           | started has sent its JOB_DONE          |                |
 +------+------------+-----------+----------------------------------------+----------------+
 
-The NOP is the function of release 1.4. The chip's command processor writes
-command buffers in whole bursts of eight words and fills the rest of a
-buffer's last burst with zero words, which the NOP passes without a response.
-Release 1.3 has no NOP and answers every header with opcode 0x00, whatever its
+The NOP is the function of release 1.4 and every later release. Release 1.4
+carries it as a metal change of the top, and release 2.0 in its RTL, with the
+same behaviour at the ports. The chip's command processor writes command
+buffers in whole bursts of eight words and fills the rest of a buffer's last
+burst with zero words, which the NOP passes without a response. Earlier
+releases have no NOP and answer every header with opcode 0x00, whatever its
 length, with an ERROR of code BAD_OPCODE (section 4.4).
 
 4.3 Framing and order
@@ -304,8 +306,8 @@ decides the error code.
 +------+--------------+--------------------------------------------------------------+
 
 A NOP with a length other than 0 is therefore BAD_LENGTH, and its ERROR
-carries opcode 0x00 and the packet's tag, as for any packet in error. Release
-1.3 answers the same packet with BAD_OPCODE.
+carries opcode 0x00 and the packet's tag, as for any packet in error. Releases
+before 1.4 answer the same packet with BAD_OPCODE.
 
 ============
 5. Responses
@@ -366,8 +368,8 @@ packets offered from an empty queue with ``rsp_ready`` low stop at the port in
 the same way, so six words are taken. Once one response has left, the NOPs
 are taken one a cycle. With the queue empty and ``rsp_ready`` low, three
 bursts of one READ_REG and seven zero words are therefore taken one word a
-cycle, while release 1.3 takes only their first six words, because the ERROR
-responses to the zero words fill its queue.
+cycle, while a release before 1.4 takes only their first six words, because
+the ERROR responses to the zero words fill its queue.
 
 ============
 6. Registers

@@ -1046,44 +1046,118 @@ island in the routed layout, and prints the islands within reach of each
 unit's registers. Spare cells are a class of their own in ``make
 engine-classes``, in the tile's power breakdown and in the engine's.
 
-6.7 Release 1.4 patch
----------------------
+6.7 Metal-only changes
+----------------------
 
-Release 1.4 answers opcode 0x00 as a no-operation (interface specification,
-sections 4.2 and 4.4). The change is made in metal and vias on release 1.3's
-routed top, with spare gates of the command decoder's island ``command_0``,
-and the tile and every base layer stay those of release 1.3. The RTL change is
-a patch of the command decoder (``eco/nop/rtl.patch``). A NOP is recognized
-apart from the six known opcodes. Without data it is consumed ahead of the
-error test, with no action and no response, and with data it is answered as a
-packet in error. Its error code is BAD_LENGTH whatever its length, because a
-NOP without data never reads it. The code then needs no length term, and
-bit 0 of it (1 in BAD_OPCODE and in BAD_LENGTH) no gate. The model and the
-benches of release 1.4 are patches too (``eco/nop/model.patch``,
-``eco/nop/tb.patch``), and their NOP cases (section 8.6) are checked on the
-patched RTL, on the patched routed netlist and, where they must fail, on
-release 1.3's RTL.
+A logic fix that is found after the base layers of a release's top are made
+is made in metal and vias on that top's routed database, with the spare
+cells of section 6.6, and the tile and every base layer stay as made.
+Release 2.0's top is the base of the next such change. The release's RTL and
+scripts stay frozen, so that make still rebuilds its database, and the
+change is a script on that database.
 
-The gate-level patch was designed from the synthesized netlists of the two
-RTL versions, on release 1.3's routed netlist. Two terms of that netlist
-carry all that the NOP changes, and the patch reuses the nets that already
-hold their parts:
+Each change has a name, and ``eco/NAME`` holds its RTL, model and bench
+changes as patches for ``patch -p1`` together with its patch plan
+(``patch.txt``). Make applies the patches to a copy of the sources in
+``build/eco/NAME/tree`` and fails when a patch no longer applies exactly.
+Every ECO target of make takes the name on its command line (for example
+``make eco-final ECO_NAME=NAME``). No target has a default name, and
+neither ``make signoff`` nor ``make ci`` builds a change.
+
+The gate-level patch is designed from the synthesized netlists of the frozen
+and the patched RTL (``make eco-synth`` runs the release's synthesis script
+on the patched copy), on the release's routed netlist. Synthesis names
+gates and nets anew, so the plan is made by function. ``scripts/eco_terms.py``
+finds the nets of a netlist that carry a given term, and compares the next
+state of every register of two netlists over 16,384 random vectors, with a
+patch plan applied to the first. The bits of each bus share a probability
+of a one drawn per vector (0.02 to 0.98), so that all-zero bytes occur in
+about a fifth of the vectors. A plan is complete when, applied to the routed
+netlist, it leaves no register that differs from the patched RTL's netlist.
+That comparison is no proof. The proof is sign-off's equivalence check of
+the patched layout against the patched RTL's netlist, register by register
+(section 8.6).
+
+The rows of a patch plan are listed below. Lines after ``#`` are comments.
+
++----------+--------------------------------+------------------------------------------------+
+| Row      | Fields                         | Action                                         |
++==========+================================+================================================+
+| ``gate`` | label, island, cell, then      | takes the first free spare of that cell in     |
+|          | ``PIN=NET`` for every pin      | the island, in name order, cuts its inputs     |
+|          |                                | from the tie nets and connects each pin. A     |
+|          |                                | net whose name starts with ``eco_`` is new.    |
++----------+--------------------------------+------------------------------------------------+
+| ``move`` | ``INSTANCE/PIN``, net          | moves one load pin onto the net                |
++----------+--------------------------------+------------------------------------------------+
+
+The layout script (``flow/eco``) runs in the stages below. Each writes its
+own database in ``build/eco/NAME/flow`` and starts from the top's routed
+database as make rebuilds it (``build/engine/flow/final.odb``).
+
++------------+----------------------+---------------------------------------------------------+
+| Stage      | Make target          | Result                                                  |
++============+======================+=========================================================+
+| connect    | ``eco-connect``      | the plan applied, with the spares taken listed by       |
+|            |                      | island and kind                                         |
++------------+----------------------+---------------------------------------------------------+
+| route      | ``eco-route``        | the plan applied between the marks of incremental       |
+|            |                      | global routing, which then routes exactly the nets      |
+|            |                      | whose pins changed, and those nets detail-routed again  |
++------------+----------------------+---------------------------------------------------------+
+| final      | ``eco-final``        | extracted parasitics, rule checks and the final views,  |
+|            |                      | with the worst setup at SS and hold at FF through every |
+|            |                      | touched net and moved pin, before and after, in both    |
+|            |                      | modes                                                   |
++------------+----------------------+---------------------------------------------------------+
+| GDS        | ``eco-gds``          | the patched top merged as the release's is              |
++------------+----------------------+---------------------------------------------------------+
+| masks      | ``eco-masks``        | the GDS layers that differ from the base's. It fails    |
+|            |                      | when a placed cell differs.                             |
++------------+----------------------+---------------------------------------------------------+
+| picture    | ``eco-picture``      | the wires and vias added and removed, beside the spares |
+|            |                      | in use                                                  |
++------------+----------------------+---------------------------------------------------------+
+
+The router keeps its full layer range, so that it still finds the access
+points of the tiles' M5 pins, and a net setting holds the touched nets to
+M2 to M4 (``flow/eco/settings.tcl``). M5 and above and their vias therefore
+stay as made. A patch that needs more layers widens that range and the
+frozen layers of its sign-off together. No cell is added, removed, moved or
+resized, and no other net changes. A spare keeps its place, its size and
+its dont_touch once wired, and the tie nets keep theirs for the spares still
+on them.
+
+Release 1.4 was made this way. It answered opcode 0x00 as a no-operation
+(interface specification, sections 4.2 and 4.4), made in metal and vias on
+release 1.3's routed top with spare gates of the command decoder's island
+``command_0``. The RTL change, which release 2.0 carries in its own RTL,
+recognizes a NOP apart from the six known opcodes. Without data it is
+consumed ahead of the error test, with no action and no response, and with
+data it is answered as a packet in error. Its error code is BAD_LENGTH
+whatever its length, because a NOP without data never reads it. The code
+then needed no length term, and bit 0 of it (1 in BAD_OPCODE and in
+BAD_LENGTH) no gate.
+
+Two terms of release 1.3's routed netlist carried all that the NOP changed,
+and the patch reused the nets that already held their parts:
 
 - ``_23240_``, a header without data is waiting. It gates the consume term,
   the response load and the skid buffer for every header of length 0, and is
   the OR of ``_23232_`` (length not 0) and ``_23182_`` (no header waiting).
-  The OR's second input moves to a new term that is also true for a NOP, so a
-  NOP without data is taken like a header with data, at once and with no
+  The OR's second input moved to a new term that is also true for a NOP, so
+  a NOP without data is taken like a header with data, at once and with no
   response. ``packet_active`` still loads from the true length.
 - ``_26823_``, bit 1 of a header's error code on its way to
-  ``packet_error[1]``. It is forced high for a NOP, which turns code 1 into 3.
+  ``packet_error[1]``. It was forced high for a NOP, which turns code 1 into
+  3.
 
 The opcode decode of release 1.3 holds ``_23173_`` and ``_23175_`` (opcode
 bits 0 and 1, inverted, after the skid buffer's multiplexer) and ``_23203_``
-(opcode bits 7 to 2 not all 0), so two gates make opcode == 0. The five spare
+(opcode bits 7 to 2 not all 0), so two gates made opcode == 0. The five spare
 gates of the patch are listed below. Every input was cut from the tie nets
-``spare_command_0_tie_1`` and ``_tie_2``. An input net is extended by the
-gate's pin, and an output net is new.
+``spare_command_0_tie_1`` and ``_tie_2``. An input net was extended by the
+gate's pin, and an output net was new.
 
 +------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
 | Spare instance               | Island    | Cell            | Function                | Inputs                       | Output                | Nets cut or extended         |
@@ -1103,35 +1177,24 @@ gate's pin, and an output net is new.
 |                              |           |                 |                         |                              |                       | which takes eco_nop_error    |
 +------------------------------+-----------+-----------------+-------------------------+------------------------------+-----------------------+------------------------------+
 
-The patch plan (``eco/nop/patch.txt``) states these rows in the form that
-the layout script reads. It touches 13 nets: the 5 new ones, 6 nets of the
-decoder and the 2 tie nets. ``scripts/eco_terms.py`` finds the nets of a
-netlist that carry a given term, and compares the next state of every
-register of two netlists over 16,384 biased random vectors, with a patch
-plan applied to the first. With the plan applied to release 1.3's routed
-netlist it finds no register that differs from the patched RTL's netlist.
-The proof is sign-off's equivalence check of the patched layout against
-that netlist, register by register. That the patched RTL does what the
-interface specification says rests on the NOP cases, which are written from
-the specification.
-
-Two earlier plans were dropped (run record *Release 1.4 NOP patch*). The
-first, of six gates, built the patched terms after the header term, which
-put a spare gate and two trips of wire to the island on the path from the
-length decode to the response register, and left +24.2 ps of setup at SS on
-a path that had +188.5 ps. The change now enters the header term on its
-input ``_23182_``, whose paths keep +288.0 ps against the length decode's
-+152.4 ps, and the length decode reaches the term's loads through release
-1.3's own gates. The second plan set error bit 1 only for a NOP with data,
-with an AOI21 on the length decode, which cost that net 28 ps of setup and a
-touched net. With BAD_LENGTH for every NOP, a NOR2 does it without the
+The plan touched 13 nets: the 5 new ones, 6 nets of the decoder and the 2
+tie nets. Two earlier plans were dropped (run record *Release 1.4 NOP
+patch*). The first, of six gates, built the patched terms after the header
+term, which put a spare gate and two trips of wire to the island on the path
+from the length decode to the response register, and left +24.2 ps of setup
+at SS on a path that had +188.5 ps. The change then entered the header term
+on its input ``_23182_``, whose paths kept +288.0 ps against the length
+decode's +152.4 ps, and the length decode reached the term's loads through
+release 1.3's own gates. The second plan set error bit 1 only for a NOP with
+data, with an AOI21 on the length decode, which cost that net 28 ps of setup
+and a touched net. With BAD_LENGTH for every NOP, a NOR2 did it without the
 length term.
 
-The patched paths keep the margins of every level. The worst setup slack at
+The patched paths kept the margins of every level. The worst setup slack at
 SS and hold slack at FF through each net of the patch are listed below, in
 mode func, with extracted parasitics and the constraints' 5% derates (run
-eco-nop). In mode shift the same paths keep over 8.8 ns of setup and the
-same hold. The top's worst paths lie elsewhere and do not change.
+eco-nop). In mode shift the same paths kept over 8.8 ns of setup and the
+same hold. The top's worst paths lay elsewhere and did not change.
 
 +---------------------------------------+----------------------+----------------------+
 | Through                               | Setup at SS, ps      | Hold at FF, ps       |
@@ -1154,28 +1217,19 @@ same hold. The top's worst paths lie elsewhere and do not change.
 | eco_nop (opcode == 0)                 | new, +659.2          | new, +115.6          |
 +---------------------------------------+----------------------+----------------------+
 
-The new nets drive one or two pins each and meet every slew, capacitance and
-fanout limit, with no buffer.
+The new nets drove one or two pins each and met every slew, capacitance and
+fanout limit, with no buffer. The patch changed M1 to M4 and the vias V1 to
+V3 of the top.
 
 .. figure:: figures/eco_nop_patch.png
    :width: 420
    :alt: wires of the NOP patch between island command_0 and the decoder gates
 
-   The NOP patch on the routed top (``make figure-eco-patch``), a window of
-   18.6 x 17.5 um in the west arm: wires and vias added in red, removed
-   in blue, the spare gates in use in dark grey at island ``command_0``
-   (lower left), and the decoder's gates at the upper right.
-
-The layout script (``flow/eco``) runs in stages on release 1.3's routed
-database as make rebuilds it. It takes each spare by island and kind, cuts
-its inputs from the tie nets, wires them in, moves the load pins of the plan,
-and reroutes only the touched nets, between the marks of incremental global
-routing. The router keeps its full layer range, so that it still finds the
-access points of the tiles' M5 pins, and a net setting holds the touched
-nets to M2 to M4. No cell is added, removed, moved or resized, and no other
-net changes, which sign-off's frozen check confirms with M5 to M9 and their
-vias held. The patch changes M1 to M4 and the vias V1 to V3. ``make
-handoff`` writes the changed masks from the two GDS files (``masks.txt``).
+   Release 1.4's NOP patch on release 1.3's routed top, drawn by
+   ``scripts/patch_picture.py`` from the two GDS files, a window of 18.6 x
+   17.5 um in the west arm: wires and vias added in red, removed in blue,
+   the spare gates in use in dark grey at island ``command_0`` (lower left),
+   and the decoder's gates at the upper right.
 
 ====================
 7. Sizes and margins
@@ -1439,7 +1493,11 @@ outline hold the size itself.
 A Python reference model implements the arithmetic specification and the
 engine's behaviour at its ports, and the RTL is bit-exact against it. Its unit
 tests (``tests/test_model.py``) check the encodings, the lane step, the worked
-examples of the arithmetic specification, and the scale and cast rules.
+examples of the arithmetic specification, and the scale and cast rules. The
+engine model's tests (``tests/test_engine_model.py``) check the commands,
+jobs and history at the ports, the NOP among them: zero words between
+packets and as burst tails, ignored fields, NOPs with 1 to 255 data words
+and a NOP packet left unfinished.
 
 8.2 Testbench runs
 ------------------
@@ -1493,6 +1551,65 @@ as listed below.
 |                          | the same tensor, which must find its history as it was       |
 +--------------------------+--------------------------------------------------------------+
 
+The runs also carry the named cases of the NOP below, each of which prints
+``CASE name PASS``, or ``CASE name FAIL`` with its first error, and fails
+its run when it fails. The bench's model and both random runs know the NOP,
+and each random run sends about 700 zero words among its packets. A check of
+consecutive edges expects every word from the first to the last that it
+covers to be taken one a cycle.
+
++-----------------------------+-----------+-------------------------------------------------------+
+| Case                        | Run       | Checks                                                |
++=============================+===========+=======================================================+
+| nop_between_packets         | commands  | zero words between packets, taken one a cycle         |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_burst_tail              | commands  | zero words as the tail of eight-word bursts while a   |
+|                             |           | job runs                                              |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_held_behind_sync        | commands  | a NOP held behind a waiting SYNC: the words up to the |
+|                             |           | NOP at consecutive edges, and the next word at the    |
+|                             |           | edge of SYNC_DONE                                     |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_held_behind_run         | commands  | a NOP held behind a RUN that waits for the earlier    |
+|                             |           | job on its tensor: the words up to the NOP at         |
+|                             |           | consecutive edges, and the next word one edge before  |
+|                             |           | the job's first A beat                                |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_length_error            | commands  | NOPs of lengths 1, 3 and 255 with their data words:   |
+|                             |           | one BAD_LENGTH ERROR each, with the packet's tag      |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_rsp_ready_low           | rsp_stall | three bursts of one READ_REG and seven zero words     |
+|                             |           | with ``rsp_ready`` low: all 24 words taken            |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_queue_full              | rsp_stall | NOPs behind a full response queue: six words taken,   |
+|                             |           | then one a cycle once a response has left             |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_first_cycle_after_reset | reset     | a zero word as the first word after a reset           |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_around_reset            | reset     | a reset at the header of a NOP with data in mid       |
+|                             |           | traffic, and NOPs after it                            |
++-----------------------------+-----------+-------------------------------------------------------+
+| nop_random_fill             | random1,  | zero words and NOPs with ignored fields set, among    |
+|                             | random2   | random packets                                        |
++-----------------------------+-----------+-------------------------------------------------------+
+
+The engine's sign-off configuration plants the two faults of the command
+decoder below in a copy of the RTL (``tests/faults``), and the run
+``+test=commands`` must fail with each. Only the consecutive-edge check of
+the words ahead of the held NOP sees either fault, because the word after
+the NOP is still taken at its own edge.
+
++---------------------------------------+-------------------------------------+-----------------------------------------------+
+| Fault                                 | Change                              | Failing check                                 |
++=======================================+=====================================+===============================================+
+| ``cmd_ready_nop_behind_sync.patch``   | ``cmd_ready`` low for a zero word   | nop_held_behind_sync, ``zero word behind a    |
+|                                       | offered while a SYNC waits          | SYNC: word 13 taken 56 edges after word 0``   |
++---------------------------------------+-------------------------------------+-----------------------------------------------+
+| ``cmd_ready_nop_behind_run.patch``    | ``cmd_ready`` low for a zero word   | nop_held_behind_run, ``zero word behind a     |
+|                                       | offered while a RUN waits           | waiting RUN: word 24 taken 86 edges after     |
+|                                       |                                     | word 0``                                      |
++---------------------------------------+-------------------------------------+-----------------------------------------------+
+
 The tile has a self-checking bench of its own for fast runs on RTL and
 netlists, with five runs, ``+test=workload``, ``+test=tile`` with seeds 1, 2
 and 3 and ``+test=test_mode``. The run ``+test=workload`` gives the tile what
@@ -1507,7 +1624,9 @@ drain data register hold between the loads that section 5.1 allows. The run
 ``+test=test_mode`` places pairs, holds ``test_mode`` high for 40 cycles with
 noise on the data inputs and every valid bit low, so that these registers must
 load at every edge, and then places pairs again. The lane, the feeders, the
-control unit and the output path also have unit testbenches. The feeder
+control unit and the output path also have unit testbenches. The control
+unit bench sends two NOPs followed by an unknown opcode, and a NOP with
+data, and checks the ERROR of each packet in error. The feeder
 bench's runs ``table`` (``make feed-rtl``) write the issue unit's job table
 with that unit's ``test_mode`` high, first held and then changed at random,
 while earlier entries still wait to issue. At every edge each entry but the
@@ -1698,8 +1817,7 @@ floorplan check, the VT share, an equivalence proof of the placed netlist
 against the RTL and sign-off's early run on the placed DEF. The top goes
 through synthesis and placement with its report, floorplan check, VT share and
 early run. Then come the tile's scan shift simulation and the four-state reset
-simulations of the tile and of the engine's RTL, and last the release 1.4
-patches (``make ci-eco``, section 8.6). The engine's scan shift, its
+simulations of the tile and of the engine's RTL. The engine's scan shift, its
 four-state netlist run, flat timing, the clock check and every stage after
 placement run outside CI.
 
@@ -1724,79 +1842,69 @@ without extracting devices.
 The engine is signed off at release 1.4, commit 744a39d: one clean run of
 ``make signoff`` from a fresh clone of that commit gave SIGNOFF PASS for
 ``gemm_tile`` (26 checks), release 1.3's top ``gemm_engine`` (28) and the
-patched top ``gemm_engine_nop`` (29), the project's own checks passed on
+patched top's own configuration (29), the project's own checks passed on
 both tops, and the release runs of all three (27, 29 and 30 checks, with the
 record compared) and ``make handoff`` passed after it at the same commit
-(run record *Clean sign-off and release 1.4*). Release 1.3 is commit 5387895
-(run record *Clean sign-off and release 1.3*).
+(run record *Clean sign-off and release 1.4*). Release 2.0 takes the NOP into
+the RTL, and its layouts have not yet been built or signed off. Release 1.3
+is commit 5387895 (run record *Clean sign-off and release 1.3*).
 Release 1.2 is commit a75c2a4 (run record *Clean sign-off and release 1.2*),
 release 1.1 is commit be23cf8, and release 1.0 is commit d17ec8a (run record
 *Clean sign-off and release 1.0*).
 The DRC deck ran on windows that sign-off draws, and the SRAM, which has no
 layout, is a black box in DRC and LVS.
 
-8.6 Release 1.4
----------------
+8.6 Verification of a metal-only change
+---------------------------------------
 
-Release 1.4's RTL, model and benches are those of release 1.3 with the
-patches of ``eco/nop`` applied to a copy (``make eco-tree``), which fails
-when a patch no longer applies. The model gains six NOP tests (``make
-eco-model-test``). The engine bench gains the named cases below in its
-existing runs, so it keeps twelve runs, and its model and both random runs
-know the NOP, each random run sending about 700 zero words. Each case prints
-``CASE name PASS``, or ``CASE name FAIL`` with its first error. The control
-unit bench's opcode 0x00 check becomes two NOPs followed by an unknown
-opcode, and a NOP with data.
+A change of section 6.7 is verified on its patched copy and on its own
+layout, by the make targets below, each with ``ECO_NAME`` on its command
+line.
 
-+-----------------------------+-----------+-------------------------------------------------------+
-| Case                        | Run       | Checks                                                |
-+=============================+===========+=======================================================+
-| nop_between_packets         | commands  | zero words between packets, taken one a cycle         |
-+-----------------------------+-----------+-------------------------------------------------------+
-| nop_burst_tail              | commands  | zero words as the tail of eight-word bursts while a   |
-|                             |           | job runs                                              |
-+-----------------------------+-----------+-------------------------------------------------------+
-| nop_held_behind_sync        | commands  | a NOP held behind a waiting SYNC, and the next word   |
-+-----------------------------+-----------+-------------------------------------------------------+
-| nop_held_behind_run         | commands  | a NOP held behind a RUN that waits for a context      |
-+-----------------------------+-----------+-------------------------------------------------------+
-| nop_length_error            | commands  | NOPs of lengths 1, 3 and 255 with their data words:   |
-|                             |           | one BAD_LENGTH ERROR each, with the packet's tag      |
-+-----------------------------+-----------+-------------------------------------------------------+
-| nop_rsp_ready_low           | rsp_stall | three bursts of one READ_REG and seven zero words     |
-|                             |           | with ``rsp_ready`` low: all 24 words taken            |
-+-----------------------------+-----------+-------------------------------------------------------+
-| nop_queue_full              | rsp_stall | NOPs behind a full response queue: six words taken,   |
-|                             |           | then one a cycle once a response has left             |
-+-----------------------------+-----------+-------------------------------------------------------+
-| nop_first_cycle_after_reset | reset     | a zero word as the first word after a reset           |
-+-----------------------------+-----------+-------------------------------------------------------+
-| nop_around_reset            | reset     | a reset at the header of a NOP with data in mid       |
-|                             |           | traffic, and NOPs after it                            |
-+-----------------------------+-----------+-------------------------------------------------------+
-| nop_random_fill             | random1,  | zero words and NOPs with ignored fields set, among    |
-|                             | random2   | random packets                                        |
-+-----------------------------+-----------+-------------------------------------------------------+
++--------------------------+---------------------------------------------------------------+
+| Make target              | Checks                                                        |
++==========================+===============================================================+
+| ``eco-model-test``       | the model's tests in the patched copy                         |
++--------------------------+---------------------------------------------------------------+
+| ``eco-bench``,           | every run of the patched engine bench on the patched RTL, in  |
+| ``eco-bench-verilator``  | the simulator and in Verilator                                |
++--------------------------+---------------------------------------------------------------+
+| ``eco-control-test``     | the patched control unit bench on the patched RTL, one run    |
+|                          | for each seed of the release's own test                       |
++--------------------------+---------------------------------------------------------------+
+| ``eco-bench-netlist``    | every run of the patched bench on the patched routed netlist  |
+|                          | with the routed tile's, four-state from X                     |
++--------------------------+---------------------------------------------------------------+
+| ``eco-signoff``          | the sign-off command on the change's own configuration        |
++--------------------------+---------------------------------------------------------------+
+| ``eco-own``              | the spare check with the spares taken named, flat timing of   |
+|                          | the whole array and the clock check, the drop at every bump   |
+|                          | row offset, the power breakdown, the scan shift simulation    |
+|                          | through every chain, the four-state reset checks of the       |
+|                          | patched RTL and netlist, the floorplan and hop wire check,    |
+|                          | the bench on the routed netlist and the changed masks         |
++--------------------------+---------------------------------------------------------------+
 
-``make eco-bench`` runs the patched bench on the patched RTL and passes when
-every run and every case passes. ``make eco-bench-base`` runs it on release
-1.3's RTL and passes only when every case fails there and the runs without a
-case still pass. ``make eco-bench-netlist`` runs it on the patched routed
-netlist with the routed tile's netlist, four-state from X. Continuous
-integration runs ``make ci-eco``: the patched copy, the patched model's
-tests, the patched engine bench and the patched control unit bench.
+The sign-off configuration of a change, ``signoff/gemm_engine_NAME.toml``,
+includes the engine's locked limits and names the patched design and bench
+(``build/eco/NAME/design.json``), the patched RTL's netlist as
+``files.synth``, so that equivalence proves the layout against the new RTL
+register by register, the patched layout and the tile's passing report.
+Its ``[frozen]`` table starts from the top's routed DEF as make rebuilds it
+and keeps the base layers, placement, clock tree, pins and outline, with the
+layers that the patch may not change (from V4 up for a patch on M1 to M4)
+listed as held. Its goals hold the cells added, removed, resized and moved
+at 0 and the nets rerouted at the count of the patch plan. The modes,
+macros, inserted scan ports and power sources are those of
+``signoff/gemm_engine.toml``.
 
-The patched top has its own sign-off configuration,
-``signoff/gemm_engine_nop.toml``. It includes the engine's locked limits and
-names the patched design and bench (``build/eco/nop/design.json``), the
-patched RTL's netlist as ``files.synth``, the patched layout and the tile's
-passing report. Its ``[frozen]`` table starts from release 1.3's routed DEF
-as make rebuilds it and keeps the base layers, placement, clock tree, pins
-and outline, with the layers from V4 up held. Its goals hold the cells
-added, removed, resized and moved at 0 and the nets rerouted at 13, the
-count of the patch plan. ``make eco-own`` runs the project's own checks on
-the patched top: the spare check with the spares taken named, flat timing
-of the whole array and the clock check, the drop at every bump row offset,
-the power breakdown, the scan shift simulation through every chain, the
-four-state reset checks of the patched RTL and netlist, and the NOP cases
-on the routed netlist and on release 1.3's RTL.
+Release 1.4's patch was verified this way (run record *Release 1.4 NOP
+patch*). Its model gained six NOP tests and its engine bench the named cases
+of section 8.2, which passed on the patched RTL and on the patched routed
+netlist, and each was seen to fail on the RTL without the NOP. Its own
+configuration gave SIGNOFF PASS with 30 checks, with the cells added,
+removed, resized and moved at 0 and 13 nets rerouted, and the project's own
+checks passed on the patched top. Release 2.0 carries the NOP in its RTL, whose command decoder
+is the patched copy's file unchanged, so the same synthesis script gives the
+netlist that the patch was proved against, and those tests are ordinary
+tests of the model and the benches.
