@@ -18,6 +18,7 @@ THREADS    ?= 4
 # tool would guess or drop, ends the run with a failure
 SYNTH_RUN       ?= $(SYNTH) --no-guess
 PNR_RUN         ?= $(PNR) --no-guess -exit
+PNR_ANALYSIS_HOOK ?= tools/hooks/analysis_checks.tcl
 
 # Tile synthesis, equivalence and the checks that end the placed report
 SYNTH_TILE      ?= $(SYNTH_RUN) tools/synth_tile.tcl

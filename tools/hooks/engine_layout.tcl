@@ -27,7 +27,23 @@ proc engine_clock_routing {nets matched layers slack} {
 # had left with that margin.
 proc engine_routed_repair {rules setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_antennas \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -repair_args [layout_logic_kept]
+}
+
+# Repair that keeps the logic
+# Setup repair and power recovery may size cells and add buffers, but
+# rebuild no cone of logic.
+proc layout_logic_kept {} {
+  return {-skip_remap}
+}
+
+# Edges sharpened only where a limit asks
+# The router's repair also buffers nets into and over the tiles against
+# crosstalk, which no limit of the sign-off asks for. It stays on while
+# the clock tree is built: turned off ahead of the tree, the L's register
+# tree came out 45 ps later and the matched chain could not bring it back.
+proc layout_edge_repair_off {} {
+  set_signoff_parts -noise_cures 0
 }
 
 # Power of the sustained workload
