@@ -37,7 +37,7 @@ ENGINE_ENV     := FLOW_VT="$(ENGINE_VT)" FLOW_SDC=$(ENGINE_SDC) THREADS=$(THREAD
 
 .PHONY: engine-power engine-views synth-engine floorplan-engine place-engine engine-report engine-check early-engine \
         engine-vt engine-figures ci-engine engine-check-routed cts-engine route-engine final-engine \
-        gds-engine engine-signoff engine-classes engine-drop engine-drop-offsets
+        gds-engine engine-signoff engine-classes engine-causes engine-drop engine-drop-offsets
 
 # ============================================================================
 # Content stamps
@@ -158,6 +158,7 @@ ENGINE_ROUTE_THREADS ?= 8
 # is one of their inputs.
 ENGINE_ACTIVITY      := $(ACTIVITY_ENGINE_VCD)
 ENGINE_LATE          := flow/engine/corners.tcl flow/engine/clock_lib.tcl flow/engine/settings.tcl flow/common/scan_reorder.tcl \
+                        flow/engine/port_delays.tcl \
                         flow/common/recover_power.tcl flow/engine/hop_nets.tcl \
                         $(ENGINE_SDC) $(ENGINE_PNR_HOOK) $(ENGINE_LAYOUT_HOOK) $(ENGINE_ACTIVITY)
 ENGINE_LATE_ENV      := $(ENGINE_ENV) ENGINE_LAYOUT_HOOK=$(ENGINE_LAYOUT_HOOK) \
@@ -312,3 +313,35 @@ engine-figures: $(ENGINE_FLOW)/7_place.odb
 	    openroad -exit -no_splash flow/engine/figures.tcl > $(ENGINE_FLOW)/figures.log 2>&1 \
 	    || { tail $(ENGINE_FLOW)/figures.log; exit 1; }; \
 	done
+
+# ============================================================================
+# Layout-added cells by cause
+# ============================================================================
+
+# Electrical repair by the net that each buffer serves and the limit that
+# the net breaks without it, and setup repair by path group with the slack
+# that its paths had in the databases saved ahead of each repair
+ENGINE_CAUSES     := $(ENGINE_DIR)/causes
+ENGINE_CAUSES_ENV := $(ENGINE_LATE_ENV) FLOW_HOME=$(FLOW_HOME) PNR_ANALYSIS_HOOK=$(PNR_ANALYSIS_HOOK)
+
+engine-causes: $(ENGINE_FLOW)/final.odb
+	@rm -rf $(ENGINE_CAUSES)
+	@mkdir -p $(ENGINE_CAUSES)/repair $(ENGINE_CAUSES)/setup $(ENGINE_CAUSES)/clock_tree $(ENGINE_CAUSES)/global_route
+	$(call engine_logged,$(ENGINE_CAUSES_ENV) CAUSES_DATABASE=$(ENGINE_FLOW)/final.odb \
+	  CAUSES_OUT=$(ENGINE_CAUSES)/repair $(PNR_RUN) flow/engine/repair_causes.tcl,$(ENGINE_CAUSES)/repair.log)
+	$(call engine_logged,$(ENGINE_CAUSES_ENV) CAUSES_DATABASE=$(ENGINE_FLOW)/final.odb CAUSES_STEP=cells \
+	  CAUSES_OUT=$(ENGINE_CAUSES)/setup $(PNR_RUN) flow/engine/setup_causes.tcl,$(ENGINE_CAUSES)/setup.log)
+	cp $(ENGINE_CAUSES)/setup/setup_cells.tsv $(ENGINE_CAUSES)/clock_tree/
+	cp $(ENGINE_CAUSES)/setup/setup_cells.tsv $(ENGINE_CAUSES)/global_route/
+	cp $(ENGINE_FLOW)/8_cts.def $(ENGINE_CAUSES)/clock_tree/stage.def
+	cp $(ENGINE_FLOW)/final.def $(ENGINE_CAUSES)/global_route/stage.def
+	$(call engine_logged,$(ENGINE_CAUSES_ENV) CAUSES_DATABASE=$(ENGINE_FLOW)/8_cts_tree.odb CAUSES_STEP=slack \
+	  CAUSES_OUT=$(ENGINE_CAUSES)/clock_tree $(PNR_RUN) flow/engine/setup_causes.tcl,$(ENGINE_CAUSES)/clock_tree.log)
+	$(call engine_logged,$(ENGINE_CAUSES_ENV) CAUSES_DATABASE=$(ENGINE_FLOW)/9_global_route_before.odb \
+	  CAUSES_STEP=slack CAUSES_OUT=$(ENGINE_CAUSES)/global_route $(PNR_RUN) flow/engine/setup_causes.tcl,$(ENGINE_CAUSES)/global_route.log)
+	$(PYTHON) scripts/cell_classes.py --lef $(ENGINE_VIEWS)/gemm_tile.lef --lef $(ENGINE_SRAM) \
+	  --stage placement=$(ENGINE_FLOW)/7_place.def --stage clock_tree=$(ENGINE_FLOW)/8_cts.def \
+	  --stage routing=$(ENGINE_FLOW)/final.def --paths $(ENGINE_FLOW)/final.def \
+	  --repair $(ENGINE_FLOW)/final.def=$(ENGINE_CAUSES)/repair \
+	  --setup $(ENGINE_CAUSES)/setup --setup-stage clock_tree=$(ENGINE_CAUSES)/clock_tree \
+	  --setup-stage global_route=$(ENGINE_CAUSES)/global_route --out $(ENGINE_DIR)/causes.txt

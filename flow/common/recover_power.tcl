@@ -5,7 +5,7 @@
 # The clock tree stays as built while power is recovered. Resized by the
 # recovery, the top's register tree came out 50 ps later than the tiles'
 # registers that its delay chain had matched, and its skew over 100 ps.
-proc recover_power {setup_margin} {
+proc recover_power {setup_margin args} {
   set block [ord::get_db_block]
   set cells {}
   foreach inst [$block getInsts] {
@@ -24,7 +24,7 @@ proc recover_power {setup_margin} {
   }
   set_dont_touch [get_cells $cells]
   set_dont_touch [get_nets $nets]
-  repair_timing -recover_power 100 -setup_margin $setup_margin
+  repair_timing -recover_power 100 -setup_margin $setup_margin {*}$args
   unset_dont_touch [get_cells $cells]
   unset_dont_touch [get_nets $nets]
   puts "recover_power: [llength $cells] clock cells and [llength $nets] clock nets held"

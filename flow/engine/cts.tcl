@@ -303,13 +303,26 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Power recovery spends what setup slack the paths have beyond the margin,
-# priced by the workload's power
+# The database ahead of repair keeps the slack that each repair started
+# from. Setup repair and power recovery size cells and keep the logic as
+# synthesis built it: rebuilt cones had stood on paths with a median of over
+# 100 ps of slack. Edges that no limit asks for are not sharpened from here
+# on, while the tree above was built with them.
 estimate_parasitics -placement
+write_db $out/8_cts_tree.odb
+layout_edge_repair_off
 repair_design
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin {*}[layout_logic_kept]
 layout_power_test
-recover_power $power_setup_margin
+recover_power $power_setup_margin {*}[layout_logic_kept]
+
+# Each operand input needs about 70 ps of hold at FF into its three beat
+# registers (run record Top cells by class and hold buffer causes, section
+# 3). The delay goes once on the input's trunk, ahead of the registers.
+source flow/engine/port_delays.tcl
+port_hold_delays {a_data* a_valid b_data* b_valid} $port_delay_cell $port_delay_margin $port_delay_rounds \
+  {estimate_parasitics -placement}
+estimate_parasitics -placement
 repair_hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
 
 detailed_placement

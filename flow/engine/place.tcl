@@ -10,7 +10,7 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 hold_hop_nets
 
 # Placement with the stitched chains
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Spare cells
 # The islands are fixed after the last global placement, where the
@@ -40,9 +40,9 @@ spare_islands $spare_units $spare_reach $spare_shared $spare_mix $spare_tie $spa
   $spare_excluded_rows $keepouts $::env(ENGINE_OUT)/spares.json
 
 # Port buffers and electrical repair
-# The fanout bound makes repair build trees on scan_en and test_mode, which
-# reach every flop, clock gate and tile and have no other limit that binds
-# before the clock tree.
+# The fanout bound is the layout's own: neither the library nor sign-off
+# sets one. It keeps wide nets of the datapath short before setup repair
+# sees them, and makes repair build the trees of scan_en and test_mode.
 buffer_ports -inputs -outputs
 set_max_fanout $place_max_fanout [current_design]
 estimate_parasitics -placement

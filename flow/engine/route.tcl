@@ -44,8 +44,9 @@ if {[regexp {VIOLATED} $limits]} {
   repair_design
 }
 
-repair_timing -setup -setup_margin $repair_setup_margin
-recover_power $power_setup_margin
+write_db $out/9_global_route_before.odb
+repair_timing -setup -setup_margin $repair_setup_margin {*}[layout_logic_kept]
+recover_power $power_setup_margin {*}[layout_logic_kept]
 repair_hold -hold_margin $route_global_hold_margin -max_buffer_percent $repair_hold_buffers
 detailed_placement
 check_placement -verbose

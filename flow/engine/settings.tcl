@@ -102,6 +102,9 @@ set cts_wire_layer         M5
 set repair_setup_margin    0
 set repair_hold_margin     4
 set repair_hold_buffers    50
+set port_delay_cell        HB4xp67_ASAP7_75t_R
+set port_delay_rounds      4
+set port_delay_margin      30
 # Setup slack that power recovery leaves on every path (ps). At 30 the
 # routed top kept 10 ps on the tiles' drain paths into the dequantizer.
 set power_setup_margin     45
