@@ -39,6 +39,7 @@ foreach inst [tile_instances] {
 spare_islands $spare_units $spare_reach $spare_shared $spare_mix $spare_tie $spare_tie_loads $spare_lines \
   $spare_excluded_rows $keepouts $::env(ENGINE_OUT)/spares.json
 
+
 # Port buffers and electrical repair
 # The fanout bound is the layout's own: neither the library nor sign-off
 # sets one. It keeps wide nets of the datapath short before setup repair
@@ -53,8 +54,51 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 
+# A register that the placement pulled into the array's channels, where no
+# island may stand, can lie beyond the reach of every island: on release
+# 2.0's first build a beat register of the A feeder stood in a horizontal
+# channel 53.2 um from the nearest island. Each register farther than
+# spare_register_pull from every spare cell moves onto the nearest one and
+# is legalized beside it. The step runs after the last repair, since the
+# islands stand on the places of the placement ahead of repair.
+proc pull_registers_to_spares {} {
+  global spare_register_pull
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set spare_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spare_cells [$inst getLocation]
+    }
+  }
+  set pull [expr {round($spare_register_pull * $units)}]
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best {}
+    set least 1e12
+    foreach place $spare_cells {
+      set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+      if {$distance < $least} {
+        set least $distance
+        set best $place
+      }
+    }
+    if {$least > $pull} {
+      $inst setLocation {*}$best
+      puts [format "spares: %s moved %.1f um onto its nearest island" [$inst getName] [expr {$least / double($units)}]]
+      incr pulled
+    }
+  }
+  puts "spares: $pulled registers moved into the reach of an island"
+}
+
 # Setup repair leaves a few long rebuffered nets over their slew limit
 repair_design
+pull_registers_to_spares
 detailed_placement
 check_placement -verbose
 

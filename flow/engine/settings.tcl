@@ -128,6 +128,10 @@ set fill_cells             {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILL
 # channels stay free for the clock tree and the tiles' buffers, and so do
 # the clearances around the tiles' clock pins (um).
 set spare_reach            50
+# A register farther than this from every spare cell after the islands are
+# fixed is moved beside the nearest one (um): the islands are planned for
+# 85% of the reach, and an island is a few um wide.
+set spare_register_pull    40
 set spare_shared           0
 set spare_lines            2
 set spare_tie              TIELOx1_ASAP7_75t_R
