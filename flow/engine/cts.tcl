@@ -321,7 +321,7 @@ recover_power $power_setup_margin {*}[layout_logic_kept]
 # 3). The delay goes once on the input's trunk, ahead of the registers.
 source flow/engine/port_delays.tcl
 port_hold_delays {a_data* a_valid b_data* b_valid} $port_delay_cell $port_delay_margin $port_delay_rounds \
-  {estimate_parasitics -placement}
+  {estimate_parasitics -placement} $port_delay_setup_room
 estimate_parasitics -placement
 repair_hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
 

@@ -39,6 +39,22 @@ proc trunk_hold_slack {net} {
   return $worst
 }
 
+# Least setup slack (ps) at the slow corner over a net's loads
+proc trunk_setup_slack {net} {
+  set worst 1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # One delay cell between a trunk and all its loads, in the middle of the
 # loads, so that the weak cell drives only the short wires to them
 proc trunk_delay {net master name} {
@@ -86,8 +102,11 @@ proc trunk_delay {net master name} {
 # Each operand bit's hold need is met once on its trunk, ahead of the
 # three beat registers that it feeds, rather than at each register. A round
 # adds one delay cell to every trunk whose loads still miss the margin and
-# times the design again.
-proc port_hold_delays {patterns master margin rounds estimate} {
+# times the design again. A trunk with less setup slack than setup_room
+# takes no delay cell, and its hold is left to the hold repair, which
+# keeps setup: a delay cell on a_valid's trunk, which also feeds a clock
+# gate's enable, took that enable 21.8 ps past its setup time.
+proc port_hold_delays {patterns master margin rounds estimate setup_room} {
   set block [ord::get_db_block]
   set trunks [dict create]
   foreach pattern $patterns {
@@ -108,6 +127,11 @@ proc port_hold_delays {patterns master margin rounds estimate} {
     set delayed 0
     dict for {port net} $trunks {
       if {[trunk_hold_slack $net] >= $margin} {
+        continue
+      }
+      if {[trunk_setup_slack $net] < $setup_room} {
+        dict unset trunks $port
+        puts "port_delays: $port keeps its trunk bare, for setup"
         continue
       }
       set net [trunk_delay $net $master port_hold_$added]

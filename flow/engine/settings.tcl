@@ -105,6 +105,9 @@ set repair_hold_buffers    50
 set port_delay_cell        HB4xp67_ASAP7_75t_R
 set port_delay_rounds      4
 set port_delay_margin      30
+# Setup slack (ps) that a trunk needs for a delay cell: the cell's own delay
+# at SS (87.5 ps on a_valid's trunk) and 30 ps to spare.
+set port_delay_setup_room  120
 # Setup slack that power recovery leaves on every path (ps). At 30 the
 # routed top kept 10 ps on the tiles' drain paths into the dequantizer.
 set power_setup_margin     45
