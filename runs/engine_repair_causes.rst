@@ -1,0 +1,275 @@
+.. ============================================================================
+.. engine_repair_causes.rst -- the top's layout-added cells by cause
+.. ============================================================================
+
+===============================
+Layout-added cells by cause
+===============================
+
+1. Starting point
+=================
+
+Release 1.4's routed top holds 54,941 cells. Synthesis made 35,389 of them
+and 760 are spares. The layout adds the rest, by the classes of ``make
+engine-classes`` (``scripts/cell_classes.py``, which sorts cells by the name
+that the step which made them gives):
+
++---------------------+-----------+------------+---------+
+| Class               | Placement | Clock tree | Routing |
++=====================+===========+============+=========+
+| port buffers        |     1,706 |      1,706 |   1,706 |
++---------------------+-----------+------------+---------+
+| electrical repair   |    10,402 |      9,457 |   9,283 |
++---------------------+-----------+------------+---------+
+| setup repair        |         0 |      1,674 |   1,802 |
++---------------------+-----------+------------+---------+
+| clock tree          |         0 |        994 |     994 |
++---------------------+-----------+------------+---------+
+| hold buffers        |         0 |      3,225 |   5,007 |
++---------------------+-----------+------------+---------+
+
+The four classes that the aims count (port buffers, electrical repair, setup
+repair and hold buffers) come to 17,798 cells. The breakdown below was made
+on that layout before any change to the flow (run causes-1.4).
+
+2. Electrical repair by net and limit
+=====================================
+
+``make engine-causes`` follows each repair buffer back through repair buffers
+to the driver of its tree (``flow/engine/repair_causes.tcl``). In a session of
+its own it then takes every repair buffer out of a copy of the routed top and
+judges each tree's net, now bare, on the final places with placement
+estimates: Liberty's slew limit (320 ps at SS), the driver's capacitance
+limit, and the layout's fanout bound of 24. ``scripts/cell_classes.py``
+groups the nets by kind, from their driver and loads. On release 1.4's top
+the 9,283 repair cells stand on 4,726 nets:
+
++-----------------------------------+---------+-------+--------+---------+---------+---------+-------------+
+| Net kind                          | Buffers | Nets  | Loads  | Median  | None    | Fanout  | Slew and    |
+|                                   |         |       |        | span um | broken  | only    | more        |
++===================================+=========+=======+========+=========+=========+=========+=============+
+| ``scan_en``                       |   1,779 |     2 | 15,529 |   561.3 |       1 |       0 |       1,778 |
++-----------------------------------+---------+-------+--------+---------+---------+---------+-------------+
+| ``test_mode``                     |      54 |     1 |    141 |   578.0 |       0 |       0 |          54 |
++-----------------------------------+---------+-------+--------+---------+---------+---------+-------------+
+| reset                             |       4 |     2 |      6 |    81.5 |       4 |       0 |           0 |
++-----------------------------------+---------+-------+--------+---------+---------+---------+-------------+
+| port inputs                       |     126 |   118 |    223 |    40.8 |     120 |       0 |           6 |
++-----------------------------------+---------+-------+--------+---------+---------+---------+-------------+
+| feeder logic                      |   1,148 |   704 |  5,408 |    20.8 |     683 |       0 |         465 |
++-----------------------------------+---------+-------+--------+---------+---------+---------+-------------+
+| tile outputs into the output path |     462 |   247 |    349 |    88.7 |     191 |       0 |         271 |
++-----------------------------------+---------+-------+--------+---------+---------+---------+-------------+
+| output path datapath              |   2,535 | 1,554 | 16,737 |    14.8 |   1,297 |     128 |       1,110 |
++-----------------------------------+---------+-------+--------+---------+---------+---------+-------------+
+| bank outputs                      |     125 |   119 |    410 |     3.9 |     118 |       0 |           7 |
++-----------------------------------+---------+-------+--------+---------+---------+---------+-------------+
+| control L logic                   |   3,050 | 1,979 | 16,544 |    17.3 |   2,205 |     335 |         510 |
++-----------------------------------+---------+-------+--------+---------+---------+---------+-------------+
+| total                             |   9,283 | 4,726 | 55,347 |         |   4,619 |     463 |       4,201 |
++-----------------------------------+---------+-------+--------+---------+---------+---------+-------------+
+
+No clock gate enable net carried a repair buffer. No net from a feeder's beat register to
+a tile carried a repair buffer: those are the bare hop wires that the flow
+holds, so that kind has no row either. Every kind but the tiles' outputs is driven from the L
+and loads the L: of the 4,726 nets, 3,795 have driver and loads in the
+north arm, 496 in the west arm and 188 in their corner, while the 247 tile
+output nets run over the array from the north row's drain pins.
+
+Three findings decide the measures:
+
+- 9,148 of the 9,283 cells are ``rebuffer`` cells of the timing-driven global
+  placement's own repair. It ran at an overflow of 0.3, while cells were still
+  moving, and added 754 um2 (9.7% of the cell area) over its two passes; the layout kept them
+  once the cells had spread. At the final places, 4,619 repair cells stand on
+  nets that break no limit at all, and 463 on nets that break only the
+  layout's own fanout bound.
+- ``scan_en`` alone carries 1,779 cells, a tree that repair grew from small
+  buffers to 15,512 scan enable pins and 16 tiles.
+- Wide selects of the feeders and the output path (nets of 255 to 512 loads,
+  driven by one inverter) break slew and fanout where synthesis made them.
+
+3. Setup repair by path group
+=============================
+
+``flow/engine/setup_causes.tcl`` lists the cells of the setup class with the
+endpoints that each one reaches, and reads those endpoints' setup slack in the
+databases that the clock tree and route stages now save just ahead of their
+repair (``8_cts_tree.odb`` and ``9_global_route_before.odb``). Each cell
+counts under its worst endpoint:
+
++--------------+---------------------+-------+------------+-------------+---------+
+| Made at      | Path group          | Cells | Worst (ps) | Median (ps) | Below 0 |
++==============+=====================+=======+============+=============+=========+
+| clock tree   | output ports        |   772 |      -99.0 |       105.9 |       4 |
++--------------+---------------------+-------+------------+-------------+---------+
+| clock tree   | output path         |   454 |       71.8 |       242.6 |       0 |
++--------------+---------------------+-------+------------+-------------+---------+
+| clock tree   | command, history,   |   140 |       90.8 | 168 to 444  |       0 |
+|              | jobs, issue, feeders|       |            |             |         |
++--------------+---------------------+-------+------------+-------------+---------+
+| global route | output ports        |   409 |       60.9 |        87.9 |       0 |
++--------------+---------------------+-------+------------+-------------+---------+
+| global route | command, output     |    27 |       -1.5 | 45 to 120   |       4 |
++--------------+---------------------+-------+------------+-------------+---------+
+
+All 1,802 cells are ``remap`` cells: cones of logic that setup repair rebuilt.
+Only 8 of them lie on paths that failed before the repair. The clock-tree
+stage's repair started from a worst slack of +22.8 ps at its margin and
+rebuilt 1,002 cones anyway, since that step sizes and rebuilds every cell
+for slack and area whichever endpoints fail. The class is therefore no setup
+repair, and it grows and shrinks with the slack of paths that met.
+
+4. Hold buffers
+===============
+
+The 5,007 hold buffers stand on these paths (run record *Top cells by class
+and hold buffer causes*): operand port registers 3,078, register to register
+847, scan shift 551, tile pins 397, command and other ports 129, other 5.
+
+5. Growth from release 1.1 to 1.3
+=================================
+
+The growth was put on its causes by rebuilding the tops of releases 1.1, 1.2
+and 1.3 from their commits, each with the released flow and with one cause
+taken out at a time (runs growth-1.1, growth-1.2 and growth-1.3). The
+released class counts came out as recorded. The figures below are those of
+these runs; their build folders were not kept.
+
+- Electrical repair is the timing-driven global placement's rebuffering,
+  less what setup repair at the clock tree stage removed again. That
+  removal fell from 3,492 cells (1.1) to 2,534 (1.2) and 0 (1.3) as the
+  slack of the paths through those buffers changed, so the class grew while
+  the buffers that placement added barely changed. The spare islands of
+  release 1.3 made the last step.
+- With the placement's own repair off and no cone rebuilt by setup repair,
+  the three releases' tops carry 4,847, 4,987 and 4,842 electrical repair
+  cells (within 3% of each other) and no setup repair cell: in that flow the
+  classes follow the design.
+- Release 1.1's setup class held 1,235 cells, not the 601 of its records
+  (those counted one stage).
+
+6. Measures and the runs that decided them
+==========================================
+
+Each measure was judged on the breakdown above, on release 1.3's RTL with
+the flow of commit 63012c9 changed one cause at a time unless noted; counts
+are of the routed top (electrical, setup, hold repair).
+
++--------+--------------------------------------------+-----------+-------+-------+----------------------------------+
+| Run    | Change                                     | Electrical| Setup | Hold  | Decision                         |
++========+============================================+===========+=======+=======+==================================+
+| a1     | placement's own repair kept out (overflow  |     5,653 |   868 | 6,568 | kept                             |
+|        | bound 0 in both global placements)         |           |       |       |                                  |
++--------+--------------------------------------------+-----------+-------+-------+----------------------------------+
+| a2     | a1 and no fanout bound                     |           | +6,349|       | dropped: setup repair rebuffered |
+|        |                                            |           |       |       | the wide selects instead         |
++--------+--------------------------------------------+-----------+-------+-------+----------------------------------+
+| b2     | edge sharpening off from the start         |           |       |       | dropped: the L's tree came 45 ps |
+|        |                                            |           |       |       | late; off after the tree instead |
++--------+--------------------------------------------+-----------+-------+-------+----------------------------------+
+| c1-c4  | ``scan_en`` and ``test_mode`` as planned   |           |       | +3,200| dropped: ``scan_en`` fell from   |
+|        | trees of strong buffers                    |           |       | to    | 1,178 to 335 cells, but the hold |
+|        |                                            |           |       | +3,800| buffers rose more                |
++--------+--------------------------------------------+-----------+-------+-------+----------------------------------+
+| e3     | a1, no cone rebuilt by setup repair or     |     2,684 |     0 | 6,229 | kept                             |
+|        | power recovery, edge sharpening off after  |           |       |       |                                  |
+|        | the tree                                   |           |       |       |                                  |
++--------+--------------------------------------------+-----------+-------+-------+----------------------------------+
+| e4     | e3 with the tree's hold margin at 0        |           |       |       | dropped: no change               |
++--------+--------------------------------------------+-----------+-------+-------+----------------------------------+
+| r20a   | e3 on the 2.0 RTL                          |           |     0 | 8,973 | base of the operand delays       |
++--------+--------------------------------------------+-----------+-------+-------+----------------------------------+
+| r20b   | r20a, one delay cell per operand trunk,    |           |     0 | 7,408 | kept, margin raised to 30        |
+|        | margin 4 ps                                |           |       |       |                                  |
++--------+--------------------------------------------+-----------+-------+-------+----------------------------------+
+| r20d   | r20b with margin 30 ps (commit e9ba901)    |     2,743 |     0 | 6,870 | signed off, but see below        |
++--------+--------------------------------------------+-----------+-------+-------+----------------------------------+
+
+Operand delays added at global route found only 24 trunks and were taken
+out. Only the final count of each run is given where the run was judged on
+it alone; the empty cells were not recorded.
+
+7. Fresh build of commit e9ba901
+================================
+
+A fresh clone of commit e9ba901 with an empty build folder ran ``make
+signoff THREADS=8`` (run trial-2.0-e9ba901). The tile came out as release
+1.3's and passed (SIGNOFF PASS, 26 checks). The top passed its sign-off
+(SIGNOFF PASS gemm_engine: 29 passed) with +33.7 ps of setup at SS, +17.7 ps
+of hold at FF, 156.90 mW in the sustained workload (157.14 mW in release
+1.4) and 8,979.8 um2 of cell area (9,398.4 um2), with 50,021 cells. The
+project's own checks then failed at the spare check: a beat register of the
+A feeder stood in a horizontal channel of the array, 53.2 um from the
+nearest island, against the reach of 50 um. The islands are planned on the
+places of the placement ahead of repair, and the register was carried there
+later.
+
+Two faults were then found and fixed:
+
+- commit 7815d61 moves, after the last repair, each register farther than
+  40 um from every spare cell onto the nearest one, where legalization
+  places it. One register moved 53.8 um; the feeders' farthest register
+  then lies 31.0 um from an island.
+- On that layout the clock tree stage failed: the operand delay cell on
+  ``a_valid``'s trunk (87.5 ps at SS) also delays the enable of a feeder
+  clock gate, which missed setup by 21.8 ps. The same stage had failed by
+  27.5 ps on release 1.3's RTL, one endpoint, in the side-by-side build.
+  Commit 5530125 gives a trunk delay cells only where it has 120 ps of
+  setup slack, so ``a_valid`` and ``b_valid`` are left to the hold repair.
+
+8. After: commit 5530125
+========================
+
+The layout of commit 5530125 on the 2.0 RTL (run r-5530125, eight threads,
+the layout's own timing on extracted wires): setup +20.8 ps at SS, hold
++18.9 ps at FF, clock insertion 483.9 ps (SS), skew 73.1 ps (SS),
+neighbouring tile clock pins 5.6 ps. Its classes, by ``make
+engine-classes``:
+
++---------------------+-------------+----------------+-----------------------+
+| Class               | Release 1.4 | Commit 5530125 | Aim                   |
++=====================+=============+================+=======================+
+| port buffers        |       1,706 |          1,827 | at most 1,706: missed |
++---------------------+-------------+----------------+-----------------------+
+| electrical repair   |       9,283 |          2,803 | at most 5,000: met    |
++---------------------+-------------+----------------+-----------------------+
+| setup repair        |       1,802 |              0 | at most 600: met      |
++---------------------+-------------+----------------+-----------------------+
+| hold buffers        |       5,007 |          5,847 | at most 5,007: missed |
++---------------------+-------------+----------------+-----------------------+
+| layout-added, total |      17,798 |         10,477 | at most 12,000: met   |
++---------------------+-------------+----------------+-----------------------+
+| clock tree          |         994 |          1,088 |                       |
++---------------------+-------------+----------------+-----------------------+
+| spare cells         |         760 |            880 |                       |
++---------------------+-------------+----------------+-----------------------+
+| all cells           |      54,941 |         49,035 |                       |
++---------------------+-------------+----------------+-----------------------+
+
+Hold buffers by path on commit 5530125: operand port registers 2,066 (the
+delay cells on 1,024 operand trunks), register to register 1,333, tile pins
+1,253, scan shift 1,031, other 119, command and other port registers 45.
+
+What limits the two misses, as read so far:
+
+- Port buffers: 121 ports of release 1.4 were driven by an electrical
+  repair buffer at the port, which placement had put in place of the port
+  buffer; with the placement's own repair kept out, each port has its port
+  buffer again.
+- Hold buffers: the 1,253 at the tile pins stand mostly on ``a_in_data`` of
+  the first tile column, and the register-to-register buffers include the
+  ``slice_q`` paths. Their causes have not been read further, and no
+  measure for them has been judged.
+
+9. Not done
+===========
+
+- Sign-off of commit 5530125 and a fresh-clone run of it, the release runs,
+  the hand-off and the second build of release 2.0.
+- The side-by-side build on release 1.3's RTL with the final flow: its only
+  run so far failed at the clock tree stage (section 7).
+- Power, area and leakage of the top after the change on the final commit;
+  the row ``workload_power_aim`` is not yet updated.
+- The electrical breakdown by net (section 2) on the layout after the
+  change; ``make engine-causes`` makes it.
