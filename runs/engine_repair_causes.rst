@@ -251,6 +251,38 @@ Hold buffers by path on commit 5530125: operand port registers 2,066 (the
 delay cells on 1,024 operand trunks), register to register 1,333, tile pins
 1,253, scan shift 1,031, other 119, command and other port registers 45.
 
+Electrical repair by net kind on commit 5530125 (``make engine-causes``,
+same method as section 2; buffers, nets, and buffers on nets that break no
+limit once their repair is taken out):
+
++-----------------------------------+---------+-------+-------------+
+| Net kind                          | Buffers | Nets  | None broken |
++===================================+=========+=======+=============+
+| ``scan_en``                       |     753 |     1 |           0 |
++-----------------------------------+---------+-------+-------------+
+| ``test_mode``                     |      26 |     1 |           0 |
++-----------------------------------+---------+-------+-------------+
+| clock gate enables                |       3 |     3 |           3 |
++-----------------------------------+---------+-------+-------------+
+| port inputs                       |      28 |    11 |           7 |
++-----------------------------------+---------+-------+-------------+
+| feeder logic                      |     519 |   178 |         118 |
++-----------------------------------+---------+-------+-------------+
+| tile outputs into the output path |     161 |   128 |          58 |
++-----------------------------------+---------+-------+-------------+
+| output path datapath              |     631 |   301 |          83 |
++-----------------------------------+---------+-------+-------------+
+| bank outputs                      |       7 |     4 |           7 |
++-----------------------------------+---------+-------+-------------+
+| control L logic                   |     675 |   468 |         321 |
++-----------------------------------+---------+-------+-------------+
+| total                             |   2,803 | 1,095 |         597 |
++-----------------------------------+---------+-------+-------------+
+
+Of 4,619 repair cells on nets that broke no limit in release 1.4, 597
+remain; ``scan_en`` fell from 1,779 cells to 753 and ``test_mode`` from 54
+to 26, both now repaired once the cells are placed.
+
 What limits the two misses, as read so far:
 
 - Port buffers: 121 ports of release 1.4 were driven by an electrical
@@ -271,5 +303,3 @@ What limits the two misses, as read so far:
   run so far failed at the clock tree stage (section 7).
 - Power, area and leakage of the top after the change on the final commit;
   the row ``workload_power_aim`` is not yet updated.
-- The electrical breakdown by net (section 2) on the layout after the
-  change; ``make engine-causes`` makes it.
