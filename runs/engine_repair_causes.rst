@@ -294,12 +294,26 @@ What limits the two misses, as read so far:
   ``slice_q`` paths. Their causes have not been read further, and no
   measure for them has been judged.
 
+Sign-off of commit 5530125 in the working build (run signoff-5530125,
+``make engine-signoff THREADS=8``, without ``--record``): 30 checks passed
+and ``record`` failed on the cell area alone, 8,967.5 um2 against release
+1.4's recorded 9,398.4 um2, as it must until release 2.0's figures are
+recorded. Setup +36.8 ps at SS, hold +10.4 ps at FF, 156.87 mW in the
+sustained workload (157.14 mW in release 1.4), 36,310 synthesis cells.
+
+Side by side, the same flow (commit ea6f2dc) on release 1.3's RTL (only
+the command unit differs; run side-1.3-ea6f2dc, four threads, layout's own
+timing): port buffers 1,827, electrical repair 2,710, setup repair 0, hold
+buffers 5,437, clock tree 1,070, 48,387 cells, setup +21.3 ps, hold +14.5
+ps. On the 2.0 RTL: 1,827, 2,803, 0, 5,847, 1,088 and 49,035 cells. The
+classes follow the design within 8%.
+
 9. Not done
 ===========
 
-- Sign-off of commit 5530125 and a fresh-clone run of it, the release runs,
-  the hand-off and the second build of release 2.0.
-- The side-by-side build on release 1.3's RTL with the final flow: its only
-  run so far failed at the clock tree stage (section 7).
-- Power, area and leakage of the top after the change on the final commit;
-  the row ``workload_power_aim`` is not yet updated.
+- A fresh-clone run of the release commit with its figures recorded, the
+  release runs, the hand-off and the second build of release 2.0.
+- The leakage of the top after the change; the row ``workload_power_aim``
+  is not yet updated (156.87 mW against the aim of 156 mW).
+- The hold buffers (5,847) and port buffers (1,827) above release 1.4's
+  counts.

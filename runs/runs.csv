@@ -93,3 +93,5 @@ release-1.4,744a39d,gemm_engine_nop,signoff,55.8,0.0,9.1,,0,9398.4,54941
 trial-2.0-e9ba901,e9ba901,gemm_tile,signoff,56.3,0.0,14.8,,0,2958.6,22155
 trial-2.0-e9ba901,e9ba901,gemm_engine,signoff,33.7,0.0,17.7,,0,8979.8,50021
 r-5530125,5530125,gemm_engine,final,20.8,0.0,18.9,,,8967.5,49035
+signoff-5530125,5530125,gemm_engine,signoff,36.8,0.0,10.4,,0,8967.5,49035
+side-1.3-ea6f2dc,ea6f2dc+rtl-1.3,gemm_engine,final,21.3,0.0,14.5,,,,48387
