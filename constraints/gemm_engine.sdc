@@ -95,6 +95,14 @@ if {$mode eq "shift"} {
 }
 set hold_min 0
 
+# The layout asks 18 ps more hold of every input than sign-off. Sign-off
+# takes the budgets from a reference register of its own choosing, whose
+# clock came 11.6 ps earlier at FF than the layout's reference, and it read
+# the inputs' hold ends 10 to 17 ps worse than the layout where register
+# ends agreed within 3.6 ps (run record Layout-added cells by cause,
+# section 10).
+set input_hold_margin [expr {$mode eq "flow" ? 18 : 0}]
+
 # The layout keeps 60 ps in hand at the outputs. Flat timing takes the
 # budgets from the mean of every flop of both levels under the early
 # derate, which came up to 45 ps ahead of the top's own reference, and the
@@ -105,7 +113,7 @@ set output_margin [expr {$mode eq "flow" ? 60 : 0}]
 set operand_in  [get_ports {a_valid a_data[*] b_valid b_data[*]}]
 set operand_out [get_ports {a_ready b_ready}]
 set_input_delay  {*}$outside -max $operand_max $operand_in
-set_input_delay  {*}$outside -min $hold_min    $operand_in
+set_input_delay  {*}$outside -min [expr {$hold_min - $input_hold_margin}] $operand_in
 set_output_delay {*}$outside -max [expr {$operand_max + $output_margin}] $operand_out
 set_output_delay {*}$outside -min $hold_min    $operand_out
 
@@ -113,7 +121,7 @@ set_output_delay {*}$outside -min $hold_min    $operand_out
 set command_in  [get_ports {cmd_valid cmd_data[*] rsp_ready}]
 set command_out [get_ports {cmd_ready rsp_valid rsp_data[*]}]
 set_input_delay  {*}$outside -max $command_max $command_in
-set_input_delay  {*}$outside -min $hold_min    $command_in
+set_input_delay  {*}$outside -min [expr {$hold_min - $input_hold_margin}] $command_in
 set_output_delay {*}$outside -max [expr {$command_max + $output_margin}] $command_out
 set_output_delay {*}$outside -min $hold_min    $command_out
 
@@ -121,7 +129,7 @@ set_output_delay {*}$outside -min $hold_min    $command_out
 set bank_in  [get_ports {wr_ready[*]}]
 set bank_out [get_ports {wr_valid[*] wr_addr[*] wr_data[*]}]
 set_input_delay  {*}$outside -max $bank_max $bank_in
-set_input_delay  {*}$outside -min $hold_min $bank_in
+set_input_delay  {*}$outside -min [expr {$hold_min - $input_hold_margin}] $bank_in
 set_output_delay {*}$outside -max [expr {$bank_max + $output_margin}] $bank_out
 set_output_delay {*}$outside -min $hold_min $bank_out
 
@@ -134,7 +142,7 @@ set control_in  [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set control_out [get_ports {scan_out[*]}]
 set scan_in_hold_margin [expr {$mode eq "flow" ? 10 : 0}]
 set_input_delay  {*}$outside -max $control_max $control_in
-set_input_delay  {*}$outside -min $hold_min    $control_in
+set_input_delay  {*}$outside -min [expr {$hold_min - $input_hold_margin}] $control_in
 set_input_delay  {*}$outside -min [expr {$hold_min - $scan_in_hold_margin}] [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {$control_max + $output_margin}] $control_out
 set_output_delay {*}$outside -min $hold_min    $control_out

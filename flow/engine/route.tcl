@@ -29,9 +29,10 @@ hold_clock_cells
 hold_hop_nets
 
 # Repair on global routes
-# Hold gets no margin here. The margin is kept by the repair on extracted
-# wires after detailed routing, since one of 4 ps on global routes added
-# 2,764 hold buffers to paths that met.
+# Hold is mended here only where it misses by more than the estimates' error
+# on the L's clock (settings). The margin is kept by the repair on extracted
+# wires after detailed routing: one of 4 ps on global routes added 2,764
+# hold buffers to paths that met, and even none added 1,856.
 estimate_parasitics -global_routing
 global_route -start_incremental
 

@@ -104,7 +104,10 @@ set repair_hold_margin     4
 set repair_hold_buffers    50
 set port_delay_cell        HB4xp67_ASAP7_75t_R
 set port_delay_rounds      4
-set port_delay_margin      30
+# Hold slack (ps) that each operand trunk keeps, read under the constraints'
+# flow-mode input hold offset of 18 ps: the 30 ps that it kept without the
+# offset.
+set port_delay_margin      12
 # Setup slack (ps) that a trunk needs for a delay cell: the cell's own delay
 # at SS (87.5 ps on a_valid's trunk) and 30 ps to spare.
 set port_delay_setup_room  120
@@ -117,8 +120,18 @@ set route_low_layers       M2-M5
 set route_low_adjustment   0.25
 set route_high_layers      M6-M7
 set route_high_adjustment  0.10
-set route_global_hold_margin 0
-set route_hold_margin      12
+# Hold on global routes mends only ends that miss by more than 50 ps. On
+# those estimates the clock of the L's registers reads 35 to 50 ps later
+# at FF than on extracted wires, while the tiles' clock pins agree within
+# 3 ps (run record Layout-added cells by cause, section 10): the repair
+# there padded tile-to-L paths that meet by 130 ps once routed and hid
+# L-to-tile misses, 1,856 buffers in all. The repair on extracted wires
+# does the rest.
+set route_global_hold_margin -50
+# Hold slack kept on extracted wires (ps). The repair ends about 7 ps past
+# it, and away from the ports sign-off read register ends at most 3.6 ps
+# worse than the layout (same record, section 10).
+set route_hold_margin      5
 # Setup slack that the repair on extracted wires keeps (ps). Without it the
 # routed top kept 4 ps by the router's own report.
 set route_setup_margin     20
