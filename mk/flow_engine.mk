@@ -37,7 +37,7 @@ ENGINE_ENV     := FLOW_VT="$(ENGINE_VT)" FLOW_SDC=$(ENGINE_SDC) THREADS=$(THREAD
 
 .PHONY: engine-power engine-views synth-engine floorplan-engine place-engine engine-report engine-check early-engine \
         engine-vt engine-figures ci-engine engine-check-routed cts-engine route-engine final-engine \
-        gds-engine engine-signoff engine-classes engine-causes engine-drop engine-drop-offsets
+        gds-engine engine-signoff engine-classes engine-causes engine-hold-compare engine-drop engine-drop-offsets
 
 # ============================================================================
 # Content stamps
@@ -270,6 +270,17 @@ engine-classes: $(ENGINE_FLOW)/final.def
 	$(PYTHON) scripts/cell_classes.py --lef $(ENGINE_VIEWS)/gemm_tile.lef --lef $(ENGINE_SRAM) \
 	  --stage placement=$(ENGINE_FLOW)/7_place.def --stage clock_tree=$(ENGINE_FLOW)/8_cts.def \
 	  --stage routing=$(ENGINE_FLOW)/final.def --paths $(ENGINE_FLOW)/final.def --out $(ENGINE_FLOW)/cell_classes.txt
+
+# The layout's hold slack at FF against sign-off's, endpoint by endpoint,
+# grouped by where the worst path starts. Reads the tables of the last whole
+# sign-off run unless HOLD_SIGNOFF names another run's folder.
+HOLD_SIGNOFF ?= $(ENGINE_DIR)/signoff
+engine-hold-compare: $(ENGINE_FLOW)/final.odb
+	$(call engine_logged,$(ENGINE_LATE_ENV) HOLD_ENDS=$(ENGINE_FLOW)/hold_ends_ff.txt \
+	  $(PNR_RUN) flow/engine/hold_ends.tcl,$(ENGINE_FLOW)/hold_ends.log)
+	$(PYTHON) scripts/hold_compare.py --layout $(ENGINE_FLOW)/hold_ends_ff.txt \
+	  --signoff $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv $(HOLD_SIGNOFF)/timing/shift/FF/sta.tsv \
+	  --out $(ENGINE_DIR)/hold_compare.txt
 
 # ============================================================================
 # Checks of the placed top
