@@ -308,8 +308,145 @@ buffers 5,437, clock tree 1,070, 48,387 cells, setup +21.3 ps, hold +14.5
 ps. On the 2.0 RTL: 1,827, 2,803, 0, 5,847, 1,088 and 49,035 cells. The
 classes follow the design within 8%.
 
-9. Not done
-===========
+9. Hold buffers at their causes
+===============================
+
+A fresh build of commit e2dbb30 at eight threads (run h-e2dbb30) gave the
+same routed top as run r-5530125, class for class. Its hold buffers were
+then put on the stage that added them, by the order of their names and the
+clock tree stage's DEF:
+
++-----------------------------+---------+-----------------------------------------------+
+| Stage                       | Buffers | Paths                                         |
++=============================+=========+===============================================+
+| clock tree, operand trunks  |   2,066 | delay cells on the 1,024 operand trunks       |
++-----------------------------+---------+-----------------------------------------------+
+| clock tree, hold repair     |     653 | scan shift 242, tile pins 179 (141 of them    |
+| (margin 4 ps)               |         | from the A feeder), register to register 142  |
++-----------------------------+---------+-----------------------------------------------+
+| global route (margin 0)     |   1,856 | register to register 871, scan shift 522,     |
+|                             |         | tile pins 389 (358 of them on the tiles'      |
+|                             |         | drain outputs into the output path)           |
++-----------------------------+---------+-----------------------------------------------+
+| extracted wires (margin 12) |   1,272 | tile pins 685 (578 from the A feeder into     |
+|                             |         | the tiles), register to register 320, scan    |
+|                             |         | shift 267                                     |
++-----------------------------+---------+-----------------------------------------------+
+
+At global route the repair found 71 ends that missed hold, the worst by
+15.3 ps, and added 1,856 buffers; on extracted wires it found 3 ends under
+its margin and added 1,253 more, since it also pads ends that meet narrowly.
+
+Two measurements then gave the causes.
+
+**The clock estimates on global routes.** The worst end at global route was
+``u_output.g_column[1].u_column.input_data[56]``, fed by tile 0,1's drain
+output. Its clock arrivals at FF on the three stages' parasitics:
+
++--------------------------------+---------------------+----------------------+--------+
+| Parasitics                     | tile 0,1 clock pin  | L register clock pin | slack  |
++================================+=====================+======================+========+
+| placement estimates (8_cts)    |                     | 355.5 ps             | +19.9  |
++--------------------------------+---------------------+----------------------+--------+
+| global routes (9_global_route) | 182.7 ps            | 371.5 ps             | -15.3  |
++--------------------------------+---------------------+----------------------+--------+
+| extracted wires (final)        | 185.1 ps            | 320.9 ps             | +130.2 |
++--------------------------------+---------------------+----------------------+--------+
+
+The L's tree reads 35 to 50 ps late on the estimates (its buffer
+``clkbuf_4_1__f_clk`` alone 81.1 ps on global routes against 59.5 ps
+extracted, with 20.3 fF of load against 15.1 fF), while the tiles' clock
+pins, on the H-tree's planned wires, agree within 3 ps. The repair on global
+routes therefore padded paths from the tiles into the L that meet by far
+once routed (this end got four hold cells and ended at +130.2 ps), and it
+saw paths from the L into the tiles as better than they are, which left
+them to the repair on extracted wires.
+
+**Sign-off against the layout.** ``make engine-hold-compare`` joins the
+layout's hold slack at FF on the final database and its extracted wires
+(``flow/engine/hold_ends.tcl``) with the hold slack of sign-off's timing
+tables at FF in both modes (``scripts/hold_compare.py``, here on the slack
+group of ``signoff run --only slack`` of the same build, run
+slack-e2dbb30, and the constraints of commit e2dbb30: run
+hold-compare-e2dbb30); the difference is sign-off's slack less the
+layout's:
+
++------------------------+--------+---------+---------+---------+----------+--------+
+| Ends by start          | Ends   | Least   | Median  | Most    | Sign-off | Layout |
+|                        |        | diff ps | diff ps | diff ps | least ps | least  |
++========================+========+=========+=========+=========+==========+========+
+| port ``a_data``        |  1,536 |  -17.29 |  -13.66 |   -6.31 |    22.69 |  37.93 |
++------------------------+--------+---------+---------+---------+----------+--------+
+| port ``b_data``        |  1,536 |  -22.29 |  -13.85 |  -12.26 |    33.16 |  46.55 |
++------------------------+--------+---------+---------+---------+----------+--------+
+| port ``cmd_data``      |     64 |  -16.80 |  -12.94 |  -11.63 |    10.40 |  26.37 |
++------------------------+--------+---------+---------+---------+----------+--------+
+| port ``rsp_ready``     |     32 |  -15.03 |  -10.02 |   -1.33 |    13.26 |  27.96 |
++------------------------+--------+---------+---------+---------+----------+--------+
+| port ``wr_ready``      |     69 |  -14.80 |  -10.25 |   -1.92 |    13.48 |  26.04 |
++------------------------+--------+---------+---------+---------+----------+--------+
+| registers, data        | 12,181 |  -13.50 |   -0.80 |   15.01 |    21.55 |  23.43 |
++------------------------+--------+---------+---------+---------+----------+--------+
+| registers, scan input  | 15,508 |   -9.61 |   -0.79 |    5.88 |    18.14 |  18.92 |
++------------------------+--------+---------+---------+---------+----------+--------+
+| tile inputs            |  1,052 |   -8.11 |   -0.39 |    3.45 |    22.97 |  25.45 |
++------------------------+--------+---------+---------+---------+----------+--------+
+| tile outputs           |  4,211 |  -10.98 |   -0.18 |    4.63 |    55.29 |  57.29 |
++------------------------+--------+---------+---------+---------+----------+--------+
+
+(The other inputs, ``a_valid``, ``b_valid``, ``cmd_valid``, ``rst_n`` and
+``scan_in``, read 3.5 to 13.2 ps worse at the median.) All 36,243 of
+sign-off's hold ends were in the layout's report. Of the ends away from the
+ports that the layout reads under 30 ps, 12,413 in all, sign-off read none
+more than 3.64 ps worse; the larger differences stand on ends that the
+layout reads at 30 ps or more. The inputs read 10 to 17 ps worse at sign-off: their budgets
+count from a reference register that the sign-off command's helper chooses
+in each tool's own timing, and sign-off's reference clocked 11.6 ps earlier
+at FF (274.3 ps at ``u_output.g_bank[5]...data_held[63]``) than the
+layout's input delay (285.7 ps with both corners loaded, and 285.9 ps with
+the fast corner alone, so the mix of corners is not the cause). The worst
+end at sign-off was therefore an input (``cmd_data[12]``, +10.4 ps), while
+the layout had padded every register end to about +19 ps.
+
+Runs from that placement (e1 and e2 on e2dbb30's clock tree database,
+e3 and e4 from its placement; four threads; the layout's own timing on
+extracted wires, and sign-off's slack group where run):
+
++------+------------------------------------------+-------+---------+---------+-------------+--------------------+
+| Run  | Change                                   | Hold  | Setup   | Hold    | Sign-off    | Decision           |
+|      |                                          | cells | (SS) ps | (FF) ps | setup, hold |                    |
++======+==========================================+=======+=========+=========+=============+====================+
+| base | commit e2dbb30                           | 5,847 |   +20.8 |   +18.9 | +36.8, +10.4|                    |
++------+------------------------------------------+-------+---------+---------+-------------+--------------------+
+| e1   | global route mends only ends that miss   | 5,098 |   +23.3 |   +19.3 | not run     | kept               |
+|      | by over 50 ps                            |       |         |         |             |                    |
++------+------------------------------------------+-------+---------+---------+-------------+--------------------+
+| e2   | e1, and the clock tree stage the same    |       |         |         |             | dropped: the stage |
+|      |                                          |       |         |         |             | failed its own end |
+|      |                                          |       |         |         |             | check (248 ends    |
+|      |                                          |       |         |         |             | missed hold)       |
++------+------------------------------------------+-------+---------+---------+-------------+--------------------+
+| e3   | e1, inputs' hold 18 ps more in the       | 4,721 |   +27.5 |   +15.5 | +42.2, +14.7| kept               |
+|      | layout's mode (operand trunk margin 30   |       |         |         |             |                    |
+|      | to 12 ps, the same need), margin on      |       |         |         |             |                    |
+|      | extracted wires 12 to 8 ps               |       |         |         |             |                    |
++------+------------------------------------------+-------+---------+---------+-------------+--------------------+
+| e4   | e3 with the margin on extracted wires at | 4,216 |   +27.5 |   +14.7 | +42.2, +13.7| kept: commit       |
+|      | 5 ps                                     |       |         |         |             | e0f10d4            |
++------+------------------------------------------+-------+---------+---------+-------------+--------------------+
+
+In run e4 the worst hold end at sign-off is a scan input of a bank queue
+entry (+13.7 ps); the inputs keep more. The offset of 18 ps covers the
+inputs' differences above but for up to 22.3 ps on ``b_data`` ends, which
+keep at least 33.2 ps at sign-off. The netlist of synthesis is unchanged by it (the
+constraints' flow mode changes only the inputs' hold budgets, and synthesis
+gave the same netlist byte for byte). Not done: the estimates of the L's
+clock wires themselves were not corrected (the platform's layer
+resistance and capacitance serve every net), so the clock tree stage's hold
+repair still works against a late L.
+
+11. Not done
+============
 
 - A fresh-clone run of the release commit with its figures recorded, the
   release runs, the hand-off and the second build of release 2.0.

@@ -95,3 +95,10 @@ trial-2.0-e9ba901,e9ba901,gemm_engine,signoff,33.7,0.0,17.7,,0,8979.8,50021
 r-5530125,5530125,gemm_engine,final,20.8,0.0,18.9,,,8967.5,49035
 signoff-5530125,5530125,gemm_engine,signoff,36.8,0.0,10.4,,0,8967.5,49035
 side-1.3-ea6f2dc,ea6f2dc+rtl-1.3,gemm_engine,final,21.3,0.0,14.5,,,,48387
+h-e2dbb30,e2dbb30,gemm_engine,final,20.8,0.0,18.9,,,8967.5,49035
+slack-e2dbb30,e2dbb30,gemm_engine,signoff-slack,36.8,0.0,10.4,,,8967.5,49035
+e1,e2dbb30+hold-grt-50,gemm_engine,final,23.3,0.0,19.3,,,8917.0,48286
+e3,e2dbb30+hold-grt-50+inputs-18+routed-8,gemm_engine,final,27.5,0.0,15.5,,,8880.2,47876
+e3,e2dbb30+hold-grt-50+inputs-18+routed-8,gemm_engine,signoff-slack,42.2,0.0,14.7,,,8880.2,47876
+e4,e2dbb30+hold-grt-50+inputs-18+routed-5,gemm_engine,final,27.5,0.0,14.7,,,8851.0,47371
+e4,e2dbb30+hold-grt-50+inputs-18+routed-5,gemm_engine,signoff-slack,42.2,0.0,13.7,,,8851.0,47371
