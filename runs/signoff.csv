@@ -5,19 +5,19 @@ gemm_engine,bench_macs_per_cycle,512
 gemm_engine,bench_stall_cycles,0
 gemm_engine,bench_steady_end_ns,942.5
 gemm_engine,bench_steady_start_ns,142.5
-gemm_engine,cell_area_um2,9398.36
+gemm_engine,cell_area_um2,8828.23
 gemm_engine,core_area_um2,119453
 gemm_engine,die_area_um2,120201
 gemm_engine,excepted_endpoints,0
 gemm_engine,exceptions,4
-gemm_engine,hold_slack_ns,0.009128
+gemm_engine,hold_slack_ns,0.013781
 gemm_engine,mac_rate_ratio,1
 gemm_engine,period_ns,1.25
-gemm_engine,power_mw,157.14
-gemm_engine,setup_slack_ns,0.05578
-gemm_engine,synth_cells,36169
+gemm_engine,power_mw,156.679
+gemm_engine,setup_slack_ns,0.067744
+gemm_engine,synth_cells,36310
 gemm_engine,timed_endpoints,73894
-gemm_engine,wire_length_um,466120
+gemm_engine,wire_length_um,472600
 gemm_engine_nop,bench_cycles,857
 gemm_engine_nop,bench_k,8
 gemm_engine_nop,bench_macs_per_cycle,512
