@@ -291,8 +291,8 @@ What limits the two misses, as read so far:
   buffer again.
 - Hold buffers: the 1,253 at the tile pins stand mostly on ``a_in_data`` of
   the first tile column, and the register-to-register buffers include the
-  ``slice_q`` paths. Their causes have not been read further, and no
-  measure for them has been judged.
+  ``slice_q`` paths. Section 9 reads their causes and
+  judges the measures.
 
 Sign-off of commit 5530125 in the working build (run signoff-5530125,
 ``make engine-signoff THREADS=8``, without ``--record``): 30 checks passed
@@ -445,12 +445,84 @@ clock wires themselves were not corrected (the platform's layer
 resistance and capacitance serve every net), so the clock tree stage's hold
 repair still works against a late L.
 
+10. After: release 2.0
+======================
+
+Release 2.0 (commit 518d84b; the layout of commit e0f10d4's flow, built at
+eight threads from a fresh clone, run release-2.0) against release 1.4, by
+``make engine-classes``:
+
++---------------------+-------------+-------------+-----------------------+
+| Class               | Release 1.4 | Release 2.0 | Aim                   |
++=====================+=============+=============+=======================+
+| port buffers        |       1,706 |       1,827 | at most 1,706: missed |
++---------------------+-------------+-------------+-----------------------+
+| electrical repair   |       9,283 |       2,804 | at most 5,000: met    |
++---------------------+-------------+-------------+-----------------------+
+| setup repair        |       1,802 |           0 | at most 600: met      |
++---------------------+-------------+-------------+-----------------------+
+| hold buffers        |       5,007 |       4,194 | at most 5,007: met    |
++---------------------+-------------+-------------+-----------------------+
+| layout-added, total |      17,798 |       8,825 | at most 12,000: met   |
++---------------------+-------------+-------------+-----------------------+
+| clock tree          |         994 |       1,088 |                       |
++---------------------+-------------+-------------+-----------------------+
+| spare cells         |         760 |         880 |                       |
++---------------------+-------------+-------------+-----------------------+
+| all cells           |      54,941 |      47,380 |                       |
++---------------------+-------------+-------------+-----------------------+
+
+Hold buffers by path: operand port registers 1,883, register to register
+801, tile pins 721, scan shift 630, command and other port registers 87,
+other 72. Placement and the clock tree stage's electrical repair are those
+of commit 5530125 (3,023 and 2,804 cells against 3,023 and 2,803), so the
+electrical breakdown by net kind of section 8 stands for the release; it
+was not run again on the release layout.
+
+Sign-off of the release (run release-2.0): setup +67.7 ps at SS, hold
++13.8 ps at FF, flat array +45.7 ps and +14.5 ps. The comparison of section
+9 on the release layout (run hold-compare-2.0, ``flow/engine/hold_ends.tcl``
+and ``scripts/hold_compare.py`` as ``make engine-hold-compare`` calls them,
+in the release clone) shows the inputs now 0.5 to 10 ps better at sign-off
+than in the layout (but for ``scan_in``, up to 6.0 ps worse, with 22.8 ps at
+sign-off), and the 13,203 ends away from the ports that the layout reads
+under 30 ps at most 4.50 ps worse.
+
+The port buffers miss their aim by 121. Sign-off's electrical check asks
+for a buffer on every port, and each of the top's 1,827 ports but the clock
+has one. In release 1.4, placement's own repair had put its buffers in place
+of 121 of them, and those counted as electrical repair (section 8). No
+measure can take the class below one buffer a port; the miss stands in
+``signoff/pending`` (row ``engine_port_buffer_aim``).
+
+Power of the engine in the sustained workload: 157.14 mW in release 1.4,
+156.68 mW in release 2.0, against the aim of 156 mW (row
+``workload_power_aim``, updated). The top's own cells: 17.52 mW against
+17.06 mW, and their leakage at TT 17.2 uW against 13.7 uW (sums of
+sign-off's power table over every instance but the tiles and the SRAM; run
+record *Clean sign-off and release 2.0*, section 3). Cell area 9,398.4 um2
+against 8,828.2 um2.
+
+Side by side, the same flow (commit 518d84b) on release 1.3's RTL, only the
+command unit differing (run side-1.3-518d84b, eight threads, the layout's
+own timing):
+port buffers 1,827, electrical repair 2,651, setup repair 0, hold buffers
+3,711, clock tree 1,070, 46,574 cells, setup +27.3 ps, hold +13.7 ps. On
+the 2.0 RTL: 1,827, 2,804, 0, 4,194, 1,088 and 47,380 cells. The same run
+at four threads (run side-1.3-e0f10d4-4t) gave the same counts and slack.
+The totals differ by 1.7% and electrical repair by 5.8%, but the hold
+buffers by 13%: register to register 534 against 801 and tile pins 495
+against 721 (scan shift 560 against 630, operand port registers 1,901
+against 1,883, command ports 163 against 87). A change to the command unit
+alone still moves the hold class by some 500 cells, through placement; that
+spread was not taken further.
+
 11. Not done
 ============
 
-- A fresh-clone run of the release commit with its figures recorded, the
-  release runs, the hand-off and the second build of release 2.0.
-- The leakage of the top after the change; the row ``workload_power_aim``
-  is not yet updated (156.87 mW against the aim of 156 mW).
-- The hold buffers (5,847) and port buffers (1,827) above release 1.4's
-  counts.
+- The estimates of the L's clock wires at the clock tree stage and on global
+  routes were not corrected (section 9).
+- The electrical breakdown by net kind was not run again on the release
+  layout (its placement and electrical repair are those of section 8).
+- The port buffers (1,827) stay above release 1.4's count, by the cause
+  above.

@@ -102,3 +102,10 @@ e3,e2dbb30+hold-grt-50+inputs-18+routed-8,gemm_engine,final,27.5,0.0,15.5,,,8880
 e3,e2dbb30+hold-grt-50+inputs-18+routed-8,gemm_engine,signoff-slack,42.2,0.0,14.7,,,8880.2,47876
 e4,e2dbb30+hold-grt-50+inputs-18+routed-5,gemm_engine,final,27.5,0.0,14.7,,,8851.0,47371
 e4,e2dbb30+hold-grt-50+inputs-18+routed-5,gemm_engine,signoff-slack,42.2,0.0,13.7,,,8851.0,47371
+side-1.3-e0f10d4-4t,e0f10d4+rtl-1.3,gemm_engine,final,27.3,0.0,13.7,,,8803.0,46574
+release-2.0,518d84b,gemm_tile,signoff,56.3,0.0,14.8,,0,2958.6,22155
+release-2.0,518d84b,gemm_engine,signoff,67.7,0.0,13.8,,0,8828.2,47380
+release-2.0,518d84b,gemm_engine,final,50.4,0.0,14.5,,,8828.2,47380
+second-2.0,518d84b,gemm_engine,final,50.4,0.0,14.5,,,8828.2,47380
+top-1.3-rebuild,5387895,gemm_engine,final,34.8,0.0,10.5,,,9398.4,54941
+side-1.3-518d84b,518d84b+rtl-1.3,gemm_engine,final,27.3,0.0,13.7,,,8803.0,46574
