@@ -15,11 +15,16 @@ between its operand buffers and its output scratchpad, and the chip places
 1,024 copies. The ports, the command set and every rule of order are given in
 the interface specification.
 
-Every figure below names the run or make target that produced it. Figures of
-the release layout come from run release-1.3, the clean sign-off run
+Every figure below names the run or make target that produced it. Most
+figures of the layout come from run release-1.3, the clean sign-off run
 (``make signoff``) of commit 5387895, in which both levels and the project's
-own checks passed. The check of the timing model in section 8.2 was taken in
-the clean run of commit d7b861f, whose layouts are the same. Figures that
+own checks passed. Release 2.0 ships the same tile, outline, pins, grid,
+bump plan and clock structure, with a top whose cells, wires and timing are
+new: its own figures (slack, clock insertion and skew, power, drop, cells)
+are in the README's table of targets and in run record *Clean sign-off and
+release 2.0* (run release-2.0), and the check of the timing model in
+section 8.2 was taken in that run. The figures of release-1.3 below were
+not measured again on release 2.0's top. Figures that
 rest on the tile's Liberty or abstract, or on the SRAM's typical-only view,
 are marked as estimates.
 
@@ -567,7 +572,7 @@ outputs and the drivers.
 
 ``make handoff`` holds the model against flat timing at seven ports and
 writes the result to ``build/handoff/engine_model_check.txt``. Its run on the
-layout of release 1.3 (run release-1.3-d7b861f) gave the figures below, in
+layout of release 2.0 (run release-2.0) gave the figures below, in
 ps. An input's figure is the
 setup or hold that it needs around the edge at ``clk``, and an output's the
 latest or earliest arrival after that edge. The flat figure is flat timing as
@@ -577,25 +582,25 @@ The difference is flat minus model.
 =============  ======  ========  =======  =======  ========  =======  =======
 Port           Check   SS model  SS flat  SS diff  FF model  FF flat  FF diff
 =============  ======  ========  =======  =======  ========  =======  =======
-a_data[0]      setup   -202.3    -171.5   +30.8    -161.8    -126.7   +35.2
-a_data[0]      hold    318.1     335.3    +17.2    227.5     239.2    +11.7
-b_data[0]      setup   -172.0    -137.1   +34.9    -153.3    -117.1   +36.2
-b_data[0]      hold    310.3     323.8    +13.4    227.3     238.1    +10.8
-cmd_data[0]    setup   -167.1    -133.5   +33.7    -156.2    -120.4   +35.9
-cmd_data[0]    hold    305.7     319.3    +13.6    226.3     237.1    +10.8
-wr_ready[0]    setup   103.9     138.8    +34.8    13.1      49.3     +36.2
-wr_ready[0]    hold    317.5     330.9    +13.5    210.0     220.8    +10.8
-rsp_data[0]    late    716.3     757.3    +41.0    415.0     438.3    +23.3
-rsp_data[0]    early   672.9     642.6    -30.3    396.4     378.5    -17.8
-wr_data[0]     late    898.9     948.5    +49.6    518.3     546.6    +28.3
-wr_data[0]     early   741.1     707.3    -33.8    430.1     410.5    -19.7
-a_ready        late    902.5     952.2    +49.7    525.3     553.9    +28.6
-a_ready        early   697.5     665.9    -31.6    422.5     403.2    -19.3
+a_data[0]      setup   -76.2     -41.3    +34.9    -115.6    -79.4    +36.2
+a_data[0]      hold    231.0     244.4    +13.4    198.0     208.7    +10.7
+b_data[0]      setup   -74.7     -39.7    +35.0    -124.5    -88.3    +36.2
+b_data[0]      hold    237.9     251.4    +13.4    208.1     218.8    +10.7
+cmd_data[0]    setup   -178.8    -144.0   +34.8    -161.0    -124.8   +36.2
+cmd_data[0]    hold    290.8     305.4    +14.7    227.5     238.6    +11.1
+wr_ready[0]    setup   88.8      123.6    +34.8    -11.4     24.7     +36.2
+wr_ready[0]    hold    292.9     306.5    +13.5    231.8     242.7    +10.8
+rsp_data[0]    late    685.3     724.5    +39.2    404.0     426.8    +22.7
+rsp_data[0]    early   648.1     619.1    -29.0    384.8     367.7    -17.1
+wr_data[0]     late    912.5     963.1    +50.7    548.8     578.8    +30.0
+wr_data[0]     early   691.1     659.8    -31.3    421.9     402.6    -19.3
+a_ready        late    939.8     991.3    +51.4    532.4     561.3    +28.9
+a_ready        early   720.8     688.0    -32.8    421.8     402.6    -19.2
 =============  ======  ========  =======  =======  ========  =======  =======
 
 The clock uncertainty, the output derate and the drivers account for these
 differences. With none of the three, the model matches flat timing within
-0.67 ps at every port checked and at both corners. The check covers bit 0 of
+0.77 ps at every port checked and at both corners. The check covers bit 0 of
 ``a_data``, ``b_data``, ``cmd_data``, ``wr_ready``, ``rsp_data`` and
 ``wr_data``, and ``a_ready``, and no other port.
 
