@@ -400,7 +400,7 @@ sign-off's hold ends were in the layout's report. Of the ends away from the
 ports that the layout reads under 30 ps, 12,413 in all, sign-off read none
 more than 3.64 ps worse; the larger differences stand on ends that the
 layout reads at 30 ps or more. The inputs read 10 to 17 ps worse at sign-off: their budgets
-count from a reference register that the sign-off command's helper chooses
+count from a reference register that the sign-off command's SDC procedure chooses
 in each tool's own timing, and sign-off's reference clocked 11.6 ps earlier
 at FF (274.3 ps at ``u_output.g_bank[5]...data_held[63]``) than the
 layout's input delay (285.7 ps with both corners loaded, and 285.9 ps with
