@@ -66,9 +66,9 @@ into the shadow register is acc' after the block's last step.
 2.1 Special values
 ------------------
 
-Special values are decided before any alignment. A NaN operand, a product of
-infinity and zero, or infinities of both signs among the products and the
-accumulator give the FP32 quiet NaN 0x7FC00000. Otherwise an infinite product
+Special values are decided before any alignment. A NaN operand, a NaN
+accumulator, a product of infinity and zero, or infinities of both signs among
+the products and the accumulator give the FP32 quiet NaN 0x7FC00000. Otherwise an infinite product
 or an infinite accumulator gives that infinity. Only E5M2 operands can be
 infinite, but an accumulator can be infinite after an overflow.
 

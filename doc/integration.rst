@@ -265,9 +265,9 @@ the scan shift simulation asserts the first.
    so does any change while the clock is stopped.
 2. ``test_mode`` changes under the running functional clock while the engine
    holds no job, word or response and its ports carry no transfer, for eight
-   cycles before the change and eight cycles after it. The clock gates may
-   open at any of those edges, and they then load only registers that hold
-   nothing.
+   cycles before the change and eight cycles after it. A window refresh may
+   be under way. The clock gates may open at any of those edges, and they
+   then load only registers that hold nothing.
 
 The engine keeps its configuration and history across a change of
 ``test_mode`` made by the second rule, and needs no reset after it.

@@ -265,9 +265,11 @@ are taken one word a cycle whenever ``cmd_ready`` is high. A NOP transferred
 behind a waiting command is held like any other word and is carried out in the
 cycle after that command. After a wait, ``cmd_ready`` is high again from the
 cycle after the waiting command, and the word held behind it, have been carried
-out. For example, after a SYNC that waited with a READ_REG of a staged register
-held behind it, the response queue empty and ``rsp_ready`` high, the next word
-is transferred at the edge at which SYNC_DONE is transferred.
+out. A held header of a packet with data words counts as carried out once it is
+taken, in the cycle after the waiting command. For example, after a SYNC that
+waited with a READ_REG of a staged register held behind it, the response queue
+empty and ``rsp_ready`` high, the next word is transferred at the edge at which
+SYNC_DONE is transferred.
 
 A RUN never waits for the beats of earlier jobs, because the feeders have room
 for every job that holds a context. While ``rsp_ready`` is low and the response
@@ -350,17 +352,25 @@ commands that follow its RUN is free.
 Responses wait in a queue of four in front of ``rsp_data``. Ahead of the queue,
 one holding register takes a command's response and one a JOB_DONE. When both
 hold a response in the same cycle, the JOB_DONE enters the queue first, because
-it frees a context that a waiting RUN may need. A RUN is carried out only once
-the command holding register is empty or passes its response to the queue
-(section 4.3), so the held response then always belongs to a command that
-follows the JOB_DONE's RUN, whose order against the JOB_DONE is free.
+it frees a context that a waiting RUN may need. One response enters the queue a
+cycle, so the command's response follows a cycle later at the earliest. A RUN
+is carried out only once the command holding register is empty or passes its
+response to the queue (section 4.3), so the held response then always belongs
+to a command that follows the JOB_DONE's RUN, whose order against the JOB_DONE
+is free.
 
 A response enters the queue in the cycle after it is loaded into its holding
-register, when the queue has room. With ``rsp_ready`` low, the queue therefore
-fills with four responses, the command holding register keeps a fifth, and the
-next command that sends a response waits. From an empty queue, six READ_REG
-packets offered back to back with ``rsp_ready`` low are taken, and the seventh
-is not.
+register, when the queue has room. Room is judged before the head leaves, so a
+response enters a full queue only in the cycle after one has left. With
+``rsp_ready`` low, the queue therefore fills with four responses, the command
+holding register keeps a fifth, and the next command that sends a response
+waits. From an empty queue, six READ_REG packets offered back to back with
+``rsp_ready`` low are taken, and the seventh is not.
+
+A READ_HIST transferred at edge e reads the SRAM in cycle e, and its response
+is loaded into the command holding register at edge e + 3. The register counts
+as full from edge e + 1. The HIST_DATA is therefore on ``rsp_valid`` from cycle
+e + 4, and READ_HISTs sent back to back are carried out one every three cycles.
 
 A NOP sends no response and takes neither holding register nor queue entry.
 Because ``cmd_ready`` is low while the queue is full, NOPs behind four READ_REG
@@ -469,8 +479,10 @@ Jobs complete in RUN order.
 
 The shortest latencies at the ports are listed below, for a job that waits for
 nothing in section 4.3, with every ``wr_ready`` and ``rsp_ready`` high. They
-are derived from the RTL and from the unit testbenches of the control unit and
-the output path, and the engine's testbench has not yet measured them.
+are exact for a job alone in the engine under these conditions, and lower
+bounds otherwise. They are derived from the RTL and from the unit testbenches
+of the control unit and the output path, and the engine's testbench has not
+yet measured them.
 
 +--------------------------------------+----------------------------+----------------------+
 | From                                 | To                         | Edge                 |
@@ -493,6 +505,9 @@ the output path, and the engine's testbench has not yet measured them.
 | a job's last bank word written at    | its JOB_DONE on            | from edge x + 5      |
 | edge x                               | ``rsp_valid``              |                      |
 +--------------------------------------+----------------------------+----------------------+
+
+The rows of a pair's first and last words are given for K = 8. At K = 2 and 4
+these two latencies are free.
 
 ==============
 8. Bank writes
@@ -548,7 +563,10 @@ one cycle holds the engine for 16. The ports behave as listed below.
 | up to s                  | transfers take place as usual. A transfer at edge s belongs  |
 |                          | to the time before the reset. A command word or beat taken   |
 |                          | then is discarded with all other state, and a response or    |
-|                          | bank word transferred then has left the engine.              |
+|                          | bank word transferred then has left the engine. After        |
+|                          | power-up the outputs are undefined up to edge s, and the     |
+|                          | neighbours keep ``cmd_valid``, ``a_valid``, ``b_valid``,     |
+|                          | ``rsp_ready`` and every ``wr_ready`` low up to it.           |
 +--------------------------+--------------------------------------------------------------+
 | s + 1 to r + 24          | no transfer takes place. ``cmd_ready``, ``a_ready``,         |
 |                          | ``b_ready``, ``rsp_valid`` and every ``wr_valid`` are low.   |

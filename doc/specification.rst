@@ -287,8 +287,10 @@ no SRAM access. The history is kept current in three steps.
 3. After a commit, and after a history command, the tensor's window maximum is
    refreshed from the SRAM, one access a cycle. A commit to a window of W
    entries takes W accesses (its write and the W - 1 other entries), so one-pair
-   jobs can commit every 16 cycles. A ``WRITE_HIST`` takes its write and up to
-   16 reads, and a ``HIST_STATE`` write up to 16 reads. The window maximum is
+   jobs can commit every 16 cycles. A ``WRITE_HIST`` takes its write and then
+   W reads, and a ``HIST_STATE`` write one cycle without an access and then W
+   reads, where W is the tensor's window after the write (the arithmetic
+   specification, section 5). The window maximum is
    ready 3 cycles after the last access, which is 18 cycles after a full-window
    commit starts.
 
