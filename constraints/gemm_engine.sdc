@@ -43,22 +43,23 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 # ============================================================================
 
 # Case analysis: functional capture has the scan muxes on D and the clock
-# gates under their enables, while shift runs every chain through SI with
-# every clock gate open.
+# gates under their enables. The shift mode leaves scan_en and test_mode
+# free, so that it times the chains, the capture edge at the shift rate and
+# the trees of both controls to every flop, clock gate and tile, with
+# changes from 0 ps after an edge. A change of test_mode under the
+# functional clock is timed for hold there too. Its setup at 1.25 ns is not
+# timed, because the engine is idle then and a clock gate may open at any
+# edge.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports test_mode]
 }
 
-# The layout's own mode leaves scan_en and test_mode free. Both are static
-# in functional operation, and every change settles for eight functional
-# cycles (10 ns, one shift cycle) before the first edge that uses it, as the
-# Integration notes, section 4, require and the benches assert. Their trees
-# to every flop, clock gate and tile therefore get eight cycles here, and
-# sign-off times them in shift mode.
+# The layout's own mode gives the trees of scan_en and test_mode eight
+# functional cycles (10 ns, one shift cycle). A change of scan_en settles
+# for that long before the next edge, and a change of test_mode does too or
+# comes while the engine is idle, when a clock gate may open at any edge
+# (Integration notes, section 4.1). The benches assert both rules.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold  7 -from [get_ports {scan_en test_mode}]

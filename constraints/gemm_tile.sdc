@@ -38,14 +38,12 @@ set_timing_derate -late  1.05 -net_delay
 # ============================================================================
 
 # Case analysis: functional capture has the scan muxes on D and the clock
-# gates under their enables, while shift runs every chain through SI with
-# every clock gate open.
+# gates under their enables. The shift mode leaves scan_en and test_mode
+# free, so that it times the chains, the capture edge at the shift rate and
+# the trees of both controls to every flop and clock gate.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports test_mode]
 }
 
 # ============================================================================

@@ -185,11 +185,11 @@ apply in the ``func`` mode at 1.25 ns.
 +------------------+------------------------------+-----------------------------+----------+----------+
 
 In the ``shift`` mode at 10 ns every port has 0 / 5,000 ps. In ``func`` the
-constraints hold ``scan_en`` and ``test_mode`` at 0, and section 4 gives the
-rules for changing them. Every input other than ``clk`` is driven by a
-``BUFx2_ASAP7_75t_R``, and every output drives 5 fF. The engine's sign-off
-applies 38 ps of setup and 8 ps of hold uncertainty and 5% OCV on top of
-these budgets.
+constraints hold ``scan_en`` and ``test_mode`` at 0, and ``shift`` leaves both
+free. Section 4 gives the rules for changing them. Every input other than
+``clk`` is driven by a ``BUFx2_ASAP7_75t_R``, and every output drives 5 fF. The
+engine's sign-off applies 38 ps of setup and 8 ps of hold uncertainty and 5%
+OCV on top of these budgets.
 
 Note that the layout's own timing mode adds 60 ps to every output budget
 (``constraints/gemm_engine.sdc``, section *Port budgets*). Flat timing takes
@@ -250,14 +250,15 @@ responses, so that the ERRORs of the padding do not hold the command stream.
 4.1 Test controls
 -----------------
 
-``scan_en`` and ``test_mode`` are static in functional operation, and both
-must be held at 0 in mission mode. ``test_mode`` acts only on the clock
-gates, which it holds open. The layout times the paths of both controls to
-every flop, clock gate and tile over eight functional cycles, and each
-change must meet one of the two rules below. A change of ``scan_en`` must meet the
-first, because under the running functional clock it would switch every flop
-to its scan input. The engine and tile testbenches assert both rules, and
-the scan shift simulation asserts the first.
+``scan_en`` and ``test_mode`` are static in functional operation, and both must
+be held at 0 in mission mode. ``test_mode`` acts only on the clock gates, which
+it holds open. Sign-off times the paths of both controls to every flop, clock
+gate and tile in the ``shift`` mode, at SS and FF, for a change from 0 ps after
+an edge, and the layout gives them eight functional cycles. Each change must
+meet one of the two rules below. A change of ``scan_en`` must meet the first,
+because under the running functional clock it would switch every flop to its
+scan input. The engine and tile testbenches assert both rules, and the scan
+shift simulation asserts the first.
 
 1. The next rising edge of ``clk`` comes at least 9.375 ns after the change,
    which is eight functional cycles less the 625-ps input budget. At the
@@ -309,12 +310,13 @@ Shift runs in the ``shift`` mode at 100 MHz, with ``scan_en`` and
 ``rst_n`` may take any value while shifting, and the scan shift simulation
 holds them unknown.
 
-For a capture, ``scan_en`` falls within 625 ps after the last shift edge
-while ``test_mode`` stays at 1. The capture edge follows one 10-ns period
-later, and ``scan_en`` rises again within 625 ps after it. Capture thus runs
-at the shift rate, since a capture edge at 800 MHz would break the first rule
-of section 4.1. Capture is not signed off as a separate mode. Its register
-paths are those that the ``func`` mode times at 1.25 ns.
+For a capture, ``scan_en`` falls within 625 ps after the last shift edge while
+``test_mode`` stays at 1. The capture edge follows one 10-ns period later, and
+``scan_en`` rises again within 625 ps after it. Capture thus runs at the shift
+rate, since a capture edge at 800 MHz would break the first rule of section
+4.1. The ``shift`` mode, which leaves ``scan_en`` free, times the capture edge
+at that rate and both changes of ``scan_en``. The capture's register paths are
+also those that the ``func`` mode times at 1.25 ns.
 
 ========
 5. Reset

@@ -96,13 +96,15 @@ K = 8 by the rule of section 7.8, so a beat carries exactly one slice.
 -------------------
 
 There is one clock, ``clk``, and no other clock domain. Two modes are signed
-off, as listed below.
+off, as listed below. The ``shift`` mode leaves ``scan_en`` and ``test_mode``
+free, so that it times the shift through every chain, a capture at the shift
+rate, and the trees of both controls.
 
 =========  =================  ===========  =============
 Mode       Clock period       ``scan_en``  ``test_mode``
 =========  =================  ===========  =============
 ``func``   1.25 ns (800 MHz)  0            0
-``shift``  10 ns (100 MHz)    1            1
+``shift``  10 ns (100 MHz)    free         free
 =========  =================  ===========  =============
 
 1.3 Targets
@@ -395,13 +397,15 @@ The interface specification, section 12, gives the chain map and the chain
 lengths. The history SRAM is a macro and is not on a chain. Shift runs at
 100 MHz in the ``shift`` mode.
 
-``scan_en`` and ``test_mode`` change only between shift and capture, so
-sign-off times their trees in the ``shift`` mode. The layout's own timing mode
-leaves both free, so that their buffer trees to every flop, clock gate and tile
-are placed and repaired. It gives them eight functional cycles, which is one
-shift cycle, because in one functional cycle they would have to cross the die
-in 625 ps, which the first placement missed by 672.6 ps (run record *First
-placed engine top*).
+Sign-off times the trees of ``scan_en`` and ``test_mode`` to every flop, clock
+gate and tile in the ``shift`` mode, at SS and FF at both levels and in flat
+timing, for a change from 0 ps after an edge (the integration notes, section
+4.1). A change of ``test_mode`` under the running functional clock is thus
+timed for hold. Its setup is not timed at 1.25 ns, because the engine is idle
+then and a clock gate may open at any edge. The layout's own timing mode gives
+both trees eight functional cycles, which is one shift cycle, because in one
+functional cycle they would have to cross the die in 625 ps, which the first
+placement missed by 672.6 ps (run record *First placed engine top*).
 
 =========================
 6. Floorplan and clocking
