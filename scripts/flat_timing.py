@@ -29,7 +29,11 @@ HOP_KINDS = {
 
 PHYSICAL_CELL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s")
 PHYSICAL_LINE = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
-PATH_GROUPS = ("registers", "inputs", "outputs", "sram")
+PATH_GROUPS = ("registers", "inputs", "outputs", "sram", "scan_en", "test_mode")
+
+# Path groups that the shift mode must time, since it leaves both test
+# controls free
+SHIFT_GROUPS = ("scan_en", "test_mode")
 STAGE_DATABASE = re.compile(r"^(\d+)_(\w+)\.odb$")
 UNTIMED = 1e20
 
@@ -341,6 +345,8 @@ def judge(args):
             setup = slack_value(item[f"{group}_setup_ps"][0], f"{mode} {corner}")
             hold = slack_value(item[f"{group}_hold_ps"][0], f"{mode} {corner}")
             cells.append(f"{show(setup)}/{show(hold)}")
+            if mode == "shift" and group in SHIFT_GROUPS and (setup is None or hold is None):
+                misses.append(f"{mode} {corner}: no path from {group} is timed")
         lines.append(f"{mode:<7}{corner:<8}" + "".join(f"{cell:>18}" for cell in cells)
                      + "  " + " ".join(item["port_reference"]))
     lines.append("")

@@ -118,7 +118,9 @@ set groups [list \
   registers [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
   inputs    [list -from [all_inputs]] \
   outputs   [list -to [all_outputs]] \
-  sram      [list -through [get_pins -of_objects $sram]]]
+  sram      [list -through [get_pins -of_objects $sram]] \
+  scan_en   [list -from [get_ports scan_en]] \
+  test_mode [list -from [get_ports test_mode]]]
 foreach {group selection} $groups {
   foreach side {max min} label {setup hold} {
     lassign [worst_path $side {*}$selection] slack from to
