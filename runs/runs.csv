@@ -109,3 +109,5 @@ release-2.0,518d84b,gemm_engine,final,50.4,0.0,14.5,,,8828.2,47380
 second-2.0,518d84b,gemm_engine,final,50.4,0.0,14.5,,,8828.2,47380
 top-1.3-rebuild,5387895,gemm_engine,final,34.8,0.0,10.5,,,9398.4,54941
 side-1.3-518d84b,518d84b+rtl-1.3,gemm_engine,final,27.3,0.0,13.7,,,8803.0,46574
+test-controls,c53a740,gemm_tile,signoff,56.3,0.0,14.8,,0,2958.6,22155
+test-controls,c53a740,gemm_engine,signoff,67.7,0.0,13.8,,0,8828.2,47380
