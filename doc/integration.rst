@@ -305,8 +305,8 @@ engine delivered its input true at ``scan_out`` (``make signoff-own``).
 4.3 Shift and capture
 ---------------------
 
-Shift runs in the ``shift`` mode at 100 MHz, with ``scan_en`` and
-``test_mode`` at 1 and a 5-ns budget on every port. The functional inputs and
+Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and the
+``shift`` mode gives every port a 5-ns budget. The functional inputs and
 ``rst_n`` may take any value while shifting, and the scan shift simulation
 holds them unknown.
 

@@ -850,8 +850,8 @@ inputs are tied to 0. In the RTL the tile's ``scan_out`` is tied low and its
 12. Scan chains
 ===============
 
-The 20 scan chains of the engine are listed below. The ``shift`` mode runs at
-100 MHz with ``scan_en`` and ``test_mode`` at 1. The data inverts at every flop
+The 20 scan chains of the engine are listed below. Shift runs at 100 MHz with
+``scan_en`` and ``test_mode`` at 1. The data inverts at every flop
 along a chain. Each tile holds four chains of 615 flops, and the engine's
 chains hold all of its 54,872 flops. A tile's chain, with its odd count,
 delivers its input inverted at ``scan_out``, while every chain of the engine
