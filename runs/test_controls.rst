@@ -77,8 +77,18 @@ Its only local change was ``runs/signoff.csv``, committed in the clone as
 commit 749354d. ``make handoff`` then ran there without local changes: 43
 files at 749354d, MODEL CHECK PASS within 0.77 ps. Its constraints of the
 ``shift`` mode hold neither port, and those of ``func`` hold both at 0.
-``.ci/run`` with an empty HOME passed on a clean clone of commit c53a740 in
-16 minutes.
+The release runs (``signoff run signoff/NAME.toml --release``) followed on
+the same build at 749354d, side by side (tile ``-j 3`` from 05:26 to 05:40,
+top ``-j 6`` from 05:26 to 06:23), and their record check compared every
+figure with ``runs/signoff.csv``::
+
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS gemm_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gemm_engine: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+``.ci/run`` with an empty HOME passed on clean clones of commit c53a740 (16
+minutes) and of commit 481c9f8 (17 minutes).
 
 4. Result
 =========
@@ -130,4 +140,4 @@ paths lie in ``func``.
 ==============
 
 The setup of ``test_mode`` at the clock gates at 1.25 ns is not timed, as
-section 2 gives. The release runs (``--release``) were not repeated.
+section 2 gives.
